@@ -226,7 +226,7 @@ Timing recovery
 
 A command is ``tr_valid`` high at an edge, with ``tr_advance`` 1 to advance
 or 0 to retard. Commands are never refused and add up. Let B be the edge at
-which the first beat of a block n is on the pins. Every command sampled at
+which the output register loads the first beat of a block n. Every command sampled at
 an edge from B-10 to B-5 (or, in general, after the previous block's
 sampling window closed, up to and including B-5) moves the start of block
 n+1: each advance adds one to its step and each retard takes one away. A
@@ -236,10 +236,13 @@ in the cycle after edge B-5, and that cycle's command is part of it.
 Lag regulation
 ~~~~~~~~~~~~~~
 
-The lag L is the number of ring samples written before the edge at which a
-block's first SRAM read is issued, less the block's start S. Every block is
-read correctly for 132 <= L <= 4,032. Each restart starts the first block at
-L = 2,080. Without commands L stays constant, each net advance shortens it by
+The lag L of a block is the number of ring samples whose SRAM write edge
+comes before the SRAM read edge of the block's read slot 0 (the single-word
+read, counted whether or not it is needed), less the block's start S. Ring
+cycle c is sampled into the write registers at edge R+c, where R is the
+restart edge, and written at edge R+c+1. Every block is read correctly for
+128 <= L <= 4,035, the window that the reference model finds by trying every
+start offset. Each restart starts the first block at L = 2,080. Without commands L stays constant, each net advance shortens it by
 one sample and each net retard lengthens it by one. The sequencer therefore
 adjusts the interval to the next block: with P = L less the net command
 count of the decision,
@@ -270,8 +273,8 @@ Start-up and loss of alignment
 
 After reset the output is invalid. Software writes the alignment pattern to
 every partition, then arms training. Training completes as described under
-``TRAIN`` below, the ring restarts, and the first block is output 71 cycles
-after the restart. When any ``lane_up`` falls, the block in flight is
+``Training`` below, the ring restarts, and the first block is output 71
+cycles after the restart edge R. When any ``lane_up`` falls, the block in flight is
 finished, no new block starts, and training is needed again. Samples of that
 last block that entered the ring after the lane went down are undefined.
 
@@ -293,7 +296,9 @@ ends with an error. The alignment pattern must not repeat within
 occur in the sample data.
 
 Writing ``TRAIN.ARM`` while armed or trained starts training again from the
-beginning.
+beginning. An arm that falls between the lanes' copies of one pattern gives
+a training error, and software arms again. Commands sampled between the
+restart and the decision for block 1 all move block 1.
 
 Resets
 ------
@@ -490,4 +495,4 @@ Requests on one resource in one cycle
      - the write is done completely or not at all; the access is not
        answered
    * - a ring write and an SRAM read of one address in one edge
-     - cannot occur while L is within 132 to 4,032
+     - cannot occur while L is within 128 to 4,035
