@@ -225,7 +225,8 @@ Timing recovery
 ~~~~~~~~~~~~~~~
 
 A command is ``tr_valid`` high at an edge, with ``tr_advance`` 1 to advance
-or 0 to retard. Commands are never refused and add up. Let B be the edge at
+or 0 to retard. Commands are never refused and add up. Commands are ignored while no
+blocks are being issued. Let B be the edge at
 which the output register loads the first beat of a block n. Every command sampled at
 an edge from B-10 to B-5 (or, in general, after the previous block's
 sampling window closed, up to and including B-5) moves the start of block
@@ -433,7 +434,8 @@ Partition registers
      - ``STATUS``
      - RO
      - [0] ``lane_up``, [1] buffer running, [2] port out of reset,
-       [3] lane fault, [7:4] synchronized fill, [12:8] deskew delay
+       [3] lane fault, [7:4] synchronized fill while the buffer runs (low
+       four bits; undefined while it is stopped), [12:8] deskew delay
    * - 11
      - ``SLIPS``
      - RW

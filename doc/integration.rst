@@ -1,0 +1,185 @@
+Integration
+===========
+
+A 200G metro DSP carries two instances of ``bf_top``, one for each
+polarization. The two are independent, each with its own eight ADC
+sub-ports, port clocks, resets, APB select and output to its FFT. Pins and
+registers are specified in Interface, and the structure and budgets in the
+Specification.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - clock
+     - source
+     - requirement
+   * - ``core_clk``
+     - sampling synthesizer, 1.125 GHz
+     - the reference of the block
+   * - ``port_clk_0`` to ``port_clk_7``
+     - divider of each ADC slice, 1.125 GHz
+     - exactly the mean rate of ``core_clk``, phase free, wander at most
+       one period. The block takes each sub-port's divided clock itself at
+       its pin, with the data.
+   * - ``apb_clk``
+     - control fabric, 100 MHz
+     - none beyond its period
+
+A port clock that wanders by more than one period makes its elastic buffer
+slip. A port clock that stops, glitches or relocks must have its
+``port_rst_n_N`` asserted around the interruption, because one or two
+missed edges can go unseen by the slip check and leave the lane out of step.
+In scan shift every root runs at 100 MHz from its own pin.
+
+Resets and bring-up
+-------------------
+
+Every reset pin is active low, asserts asynchronously and releases
+synchronously to its own clock. A clock must run for its release to take
+effect. The order at power-up is as follows.
+
+#. Assert ``core_rst_n``, ``apb_rst_n`` and every ``port_rst_n_N``.
+#. Start ``core_clk`` and ``apb_clk``, then release ``core_rst_n`` and
+   ``apb_rst_n`` in either order.
+#. Release each ``port_rst_n_N`` once ``port_clk_N`` runs at its final rate.
+   The port writes from its fifth ``port_clk`` edge after the release, and
+   its lane restarts 8 core cycles after the core side sees the port up.
+#. Write the alignment pattern to all eight partitions by broadcast,
+   ``PATTERN_LO`` at 0x320 and ``PATTERN_HI`` at 0x324. Trim values may be
+   written here too, by broadcast at 0x300 to 0x31C or per partition. Their
+   reset value is a gain of 1.0 and an offset of 0.
+#. With the front end sending the pattern, write 1 to ``TRAIN.ARM``
+   (0x000) and poll ``TRAIN`` until bit 1 (trained) or bit 2 (error) is
+   set. After an error, ``SPREAD``, ``LANES`` and each partition's
+   ``STATUS`` show the cause, and training is armed again once it is
+   corrected.
+#. When training completes the ring restarts, the first block is on the
+   pins 71 core cycles later, and ``TRAIN`` bit 3 shows that blocks are
+   running.
+
+When any ``lane_up`` falls, shown in ``LANES``, the output stops after the
+block in flight, and steps 5 and 6 are repeated once the port runs again. A
+core reset alone also needs training afterwards. An APB reset alone leaves
+the data path running.
+
+Alignment pattern
+-----------------
+
+The pattern is one 64-bit word (eight samples) on each sub-port, sent by the
+front end in all eight sub-ports for the same sample instant. Its copies
+must stand more than 2 x (``DESKEW_DEPTH`` + 1) cycles apart, that is 51
+cycles or more at the planned depth of 24. The pattern must not occur in the
+sample data. The spread of the lanes as they reach the core, from the pins
+through the elastic buffers, must be at most ``DESKEW_DEPTH`` + 1 core
+cycles, 22.2 ns at depth 24.
+
+Block output
+------------
+
+Each block is four beats of 64 samples on consecutive cycles, with
+``fft_sob`` on the first, and repeats the last 64 samples of the block
+before. The interval from one ``fft_sob`` to the next is normally 6 cycles,
+and 7 or 5 cycles when the block holds its ring lag inside its window, so
+``fft_valid`` is low for 1 to 3 cycles between blocks. The FFT must accept
+any sequence of 5-, 6- and 7-cycle intervals. Once the lag has reached its
+threshold, a sustained stream of net advances gives one 7-cycle interval
+for every 32 net advances, and net retards give 5-cycle intervals at the
+same rate. ``fft_valid`` stays low while the core is in reset, while the
+lanes are untrained or training, and after a lane loss once the block in
+flight has ended.
+
+Timing recovery
+---------------
+
+``tr_valid`` and ``tr_advance`` are inputs synchronous to ``core_clk``,
+one command per cycle at most, with advance when ``tr_advance`` is 1. Each
+command moves the start of a later block by one sample and is never
+refused. With B the edge at which the first beat of block n is on the pins,
+commands sampled from the end of the previous window up to edge B-5 move
+block n+1, and a command at B-4 moves block n+2. Commands count only while
+blocks are being issued, so a command sampled while ``TRAIN`` bit 3 is low,
+or during the last block before the ring stops, has no effect.
+
+Pin timing
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - pins
+     - edge
+     - budget at the block pins
+   * - ``adc_data_N[63:0]``
+     - south
+     - change 50 to 400 ps after ``port_clk_N`` rises at the pin. The data
+       are captured on the falling edge, so the port clock's duty cycle
+       must stay near 50%.
+   * - ``tr_valid``, ``tr_advance``
+     - west
+     - input delay 400 ps
+   * - ``fft_data``, ``fft_valid``, ``fft_sob``
+     - north
+     - output delay 445 ps, counted from the mean ``core_clk`` arrival at
+       the registers. The chip's clock tree must balance the FFT's input
+       registers with this block's core registers.
+   * - ``apb_p*``
+     - west
+     - input and output delay 5 ns
+
+Routing and power above the block
+---------------------------------
+
+The block routes signals up to M7 and leaves a third of the M7 tracks over
+its whole area free, under evenly spaced obstructions, for the equalizer
+buses that pass above it. Its own power grid ends in an M8 and M9 mesh,
+where the chip's supply connects. The block's static drop budget of 2% a
+rail (0.5% in a partition and 1.5% at the top) is counted from that mesh,
+and the chip grid's own drop adds to it. The SRAMs are analysed at 3 mW
+each, an estimate because their model is abstract.
+
+Scan
+----
+
+``scan_en`` is 0 in functional mode. Each partition has two port-domain and
+four core-domain chains, and the top adds eight core-domain chains and one
+APB-domain chain, on the pins listed in Interface. Every chain stays inside
+one clock domain and shifts on its own clock. Scan outputs are held low
+until the chains are inserted.
+
+Hand-off
+--------
+
+The Makefile builds the views below from the flow's final databases. None
+of them has been built yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - view
+     - content, for ``bf_port`` and ``bf_top``
+   * - GDS
+     - layout
+   * - LEF
+     - abstract with pins and obstructions, in which the reserved M7
+       tracks stay open
+   * - Liberty
+     - timing view at SS and at FF, one file a corner
+   * - netlist
+     - final Verilog netlist with scan inserted
+   * - SPEF
+     - extracted parasitics at each corner
+   * - SDC
+     - constraints for ``func`` and for ``shift``
+
+The Gray-bus skew report is also handed over. For every elastic buffer
+write pointer it gives the bit-to-bit skew (limit 150 ps) and the delay from
+launch to the first synchronizer flop (limit 700 ps) at both corners. The
+testbench results of the sustained run, which show that no elastic buffer
+slips and the eight ports stay aligned with every port clock wandering,
+come with it.
