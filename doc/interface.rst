@@ -291,8 +291,10 @@ above ``DESKEW_DEPTH`` + 1 (25 at the planned depth) is a training error.
 Otherwise each lane's delay is set to the latest arrival less its own, and
 after 8 more cycles the next ``lane_mark`` in any lane must arrive in all
 eight lanes in the same cycle. If it does, the lanes are trained and the ring
-restarts. If it does not, or if any ``lane_up`` falls while armed, training
-ends with an error. The alignment pattern must not repeat within
+restarts. If it does not, or if any ``lane_up`` is low after the first 8 cycles
+(a lane already down at the arm counts), training ends with an error.
+Training has no time-out: while a lane gives no mark, ``TRAIN`` stays
+armed. The alignment pattern must not repeat within
 2 x (``DESKEW_DEPTH`` + 1) + 1 cycles (51 at the planned depth), and must not
 occur in the sample data.
 
@@ -321,11 +323,14 @@ Resets
        after it sees the reset end. Slips are not counted while the lane
        fault is set. The top behaves as under loss of alignment.
    * - ``core_rst_n``
-     - Every core register takes its reset value, the output is invalid,
-       commands are ignored, and training is needed. An APB access in flight
-       ends with ``apb_pslverr``, and accesses made while the core is in
-       reset end with ``apb_pslverr`` without waiting. After the reset ends
-       the core side takes no request until it has seen the request low.
+     - Every core control register takes its reset value, the output is
+       invalid, commands are ignored, and training is needed. An APB access
+       in flight ends with ``apb_pslverr``, and accesses made while the core
+       is in reset end with ``apb_pslverr`` without waiting. The core side
+       holds its acknowledge high from its reset until 63 cycles after the
+       release and until it has seen the request low, so that a request that
+       the APB side raises before it sees the reset is never performed. The
+       first access after a core reset can therefore wait about 60 ns.
    * - ``apb_rst_n``
      - The APB slave idles and its handshake returns to idle. Core
        registers keep their values. A write that was in flight is either
@@ -335,15 +340,17 @@ Each reset pin is synchronized in its own domain (asynchronous assertion,
 synchronous release) and then passes two more registers, so that every
 register of the domain sees the reset assert and release at the same edge.
 A reset therefore acts two or three cycles of its domain after the pin falls,
-and lasts at least four cycles.
+and lasts at least two cycles of its domain, however short the pulse.
 
 APB3
 ----
 
-The slave has no wait-free accesses. A setup phase (``apb_psel`` high,
-``apb_penable`` low) starts a request to the core domain, and
-``apb_pready`` is low until the core domain has answered, about 3 ``apb_clk``
-cycles with the core running. ``apb_pslverr`` is high with ``apb_pready`` for
+A setup phase (``apb_psel`` high, ``apb_penable`` low) starts a request to
+the core domain, and ``apb_pready`` is low until the core domain has
+answered. With the core running an access has 3 wait states, and 4 when it
+follows another access directly, because a new request waits for the
+previous acknowledge to be seen low. An access while the core is in reset
+ends with ``apb_pslverr`` and no wait state. ``apb_pslverr`` is high with ``apb_pready`` for
 an unmapped address, a read of the broadcast window, or a core domain that is
 in reset, or enters reset, while the access is in flight. A read with an
 error returns 0. Writes to read-only registers are ignored without an error.
