@@ -375,7 +375,8 @@ Top registers
      - ``TRAIN``
      - RW
      - write: [0] ARM (1 arms). read: [0] armed, [1] trained, [2] error,
-       [3] running (blocks are being output)
+       [3] running (the ring runs, from the restart until the last read of
+       the final block)
    * - 0x004
      - ``LANES``
      - RO
@@ -387,7 +388,8 @@ Top registers
    * - 0x00C
      - ``LAG``
      - RO
-     - [12:0] lag L of the last block decision
+     - [12:0] lag L that the last block decision chose for the next block
+       (2,080 after a restart, 0 after reset)
    * - 0x010
      - ``INTERVALS``
      - RW

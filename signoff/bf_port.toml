@@ -1,0 +1,25 @@
+include = "signoff/bf_port.limits.toml"
+design = "designs/bf_port.json"
+
+[files]
+synth = "build/flow/bf_port/1_synth.v"
+odb = "build/flow/bf_port/6_final.odb"
+gds = "build/flow/bf_port/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bf_port.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bf_port.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_port_in*", "scan_port_out*", "scan_core_in*", "scan_core_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the ports stand in the RTL with outputs tied low"

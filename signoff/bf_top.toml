@@ -1,0 +1,26 @@
+include = "signoff/bf_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/bf_top/1_synth.v"
+odb = "build/flow/bf_top/6_final.odb"
+gds = "build/flow/bf_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bf_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bf_top.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_port_in*", "scan_port_out*", "scan_core_in*", "scan_core_out*", "scan_apb_in", "scan_apb_out"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the ports stand in the RTL with outputs tied low"
