@@ -23,3 +23,11 @@ hold = { scan_en = 0 }
 ports = ["scan_port_in*", "scan_port_out*", "scan_core_in*", "scan_core_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the ports stand in the RTL with outputs tied low"
+
+# core-side pins are registered on both sides; the top takes 540 ps of the period
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.540]
+output_ns = [0.0, 0.540]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

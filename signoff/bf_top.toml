@@ -24,3 +24,19 @@ hold = { scan_en = 0 }
 ports = ["scan_port_in*", "scan_port_out*", "scan_core_in*", "scan_core_out*", "scan_apb_in", "scan_apb_out"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the ports stand in the RTL with outputs tied low"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.4444]
+output_ns = [0.0, 0.4444]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

@@ -1,0 +1,111 @@
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := help
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+THREADS := 8
+
+include flow/common/asap7.mk
+
+# orfs LEVEL TARGET...
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(CURDIR)/build/flow/$(1)/orfs \
+  NUM_CORES=$(THREADS) \
+  DONT_USE_CELLS='$(ASAP7_DONT_USE)'
+
+# stage LEVEL NAME INPUT
+# runs flow/LEVEL/NAME.tcl on INPUT and keeps its result only when the script ends cleanly
+define stage
+@mkdir -p build/flow/$(1)/logs build/flow/$(1)/reports
+@echo "$(1) $(2)"
+@INPUT=$(3) OUTPUT=$@.new REPORT_DIR=build/flow/$(1)/reports \
+  SDC_FILE=constraints/$(1).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+  ASAP7_VT='$(ASAP7_VT)' DONT_USE='$(ASAP7_DONT_USE)' QT_QPA_PLATFORM=offscreen \
+  /usr/bin/time -f %e -o build/flow/$(1)/logs/$(2).seconds \
+  openroad -exit -no_init -threads $(THREADS) flow/$(1)/$(2).tcl > build/flow/$(1)/logs/$(2).log 2>&1 \
+  || { tail -n 30 build/flow/$(1)/logs/$(2).log; exit 1; }
+@mv $@.new $@
+@echo "$(1) $(2): $$(cat build/flow/$(1)/logs/$(2).seconds) s"
+endef
+
+PORT := build/flow/bf_port
+PORT_RESULTS := $(PORT)/orfs/results/asap7/bf_port/base
+
+.PHONY: help
+help:
+	@echo "partition bf_port, in $(PORT)"
+	@echo "  synth-port      synthesis by ORFS"
+	@echo "  floorplan-port  outline, pins, rows, tracks and taps"
+	@echo "  pdn-port        power grid"
+	@echo "  place-port      placement with timing repair"
+	@echo "  report-port     slack, cells, utilization and a layout picture of the placement"
+	@echo "  clean-port      removes $(PORT)"
+	@echo "top bf_top, not built yet"
+	@echo "  synth-top floorplan-top pdn-top place-top"
+	@echo "a stage runs again only when the content of one of its inputs changed"
+
+# bf_port
+.PHONY: synth-port floorplan-port pdn-port place-port report-port clean-port
+synth-port: $(PORT)/1_synth.odb
+floorplan-port: $(PORT)/2_floorplan.odb
+pdn-port: $(PORT)/3_pdn.odb
+place-port: $(PORT)/4_place.odb
+report-port: $(PORT)/reports/place.rpt
+
+$(PORT)/keys/synth.key: FORCE
+	@flow/common/key.sh $@ \
+	  $$($(call orfs,bf_port) -s print-VERILOG_FILES | sed 's/^VERILOG_FILES://') \
+	  flow/bf_port/config.mk flow/common/asap7.mk \
+	  -- '$(ASAP7_DONT_USE)' "$$(yosys -V)" "$$(openroad -version)"
+
+$(PORT)/1_synth.odb: $(PORT)/keys/synth.key
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@echo "bf_port synth"
+	@/usr/bin/time -f %e -o $(@D)/logs/synth.seconds \
+	  $(call orfs,bf_port) clean_synth synth > $(@D)/logs/synth.log 2>&1 \
+	  || { tail -n 30 $(@D)/logs/synth.log; exit 1; }
+	@cp $(PORT_RESULTS)/1_2_yosys.v $(PORT)/1_synth.v
+	@cp $(PORT)/orfs/reports/asap7/bf_port/base/synth_stat.txt $(@D)/reports/synth_stat.txt
+	@cp $(PORT_RESULTS)/1_synth.odb $@
+	@echo "bf_port synth: $$(cat $(@D)/logs/synth.seconds) s"
+
+$(PORT)/keys/floorplan.key: $(PORT)/1_synth.odb FORCE
+	@flow/common/key.sh $@ $< flow/bf_port/floorplan.tcl -- "$$(openroad -version)"
+
+$(PORT)/2_floorplan.odb: $(PORT)/keys/floorplan.key
+	$(call stage,bf_port,floorplan,$(PORT)/1_synth.odb)
+
+$(PORT)/keys/pdn.key: $(PORT)/2_floorplan.odb FORCE
+	@flow/common/key.sh $@ $< flow/bf_port/pdn.tcl -- "$$(openroad -version)"
+
+$(PORT)/3_pdn.odb: $(PORT)/keys/pdn.key
+	$(call stage,bf_port,pdn,$(PORT)/2_floorplan.odb)
+
+$(PORT)/keys/place.key: $(PORT)/3_pdn.odb FORCE
+	@flow/common/key.sh $@ $< flow/bf_port/place.tcl flow/common/timing.tcl \
+	  constraints/bf_port.sdc flow/common/asap7.mk -- "$$(openroad -version)"
+
+$(PORT)/4_place.odb: $(PORT)/keys/place.key
+	$(call stage,bf_port,place,$(PORT)/3_pdn.odb)
+
+$(PORT)/keys/report.key: $(PORT)/4_place.odb FORCE
+	@flow/common/key.sh $@ $< flow/bf_port/report.tcl flow/common/timing.tcl flow/common/picture.tcl \
+	  constraints/bf_port.sdc -- "$$(openroad -version)"
+
+$(PORT)/reports/place.rpt: $(PORT)/keys/report.key
+	$(call stage,bf_port,report,$(PORT)/4_place.odb)
+
+clean-port:
+	rm -rf $(PORT)
+
+# bf_top
+.PHONY: synth-top floorplan-top pdn-top place-top
+synth-top floorplan-top pdn-top place-top:
+	@echo "$@: the flow of bf_top is not built yet"
+	@exit 1
+
+.PHONY: FORCE
+FORCE:

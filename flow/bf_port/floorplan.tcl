@@ -1,0 +1,71 @@
+read_db $::env(INPUT)
+set block [ord::get_db_block]
+
+# outline
+# 870 sites by 352 rows make the 47 x 95 um core, and a margin of two rows and
+# ten sites keeps the edge pins clear of the power straps
+set site_width 0.054
+set row_height 0.27
+set core_width [expr {870 * $site_width}]
+set core_height [expr {352 * $row_height}]
+set margin_x [expr {10 * $site_width}]
+set margin_y [expr {2 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# pins
+proc bus {name} {
+  set bits {}
+  foreach term [[ord::get_db_block] getBTerms] {
+    if {[string match "$name\\\[*\\\]" [$term getName]]} {
+      lappend bits [$term getName]
+    }
+  }
+  if {![llength $bits]} {
+    error "no pins of $name"
+  }
+  return [lsort -dictionary $bits]
+}
+
+# spreads the pins evenly along the south or north edge on M5 tracks, a micron clear of each corner
+proc spread {pins edge} {
+  set die [[ord::get_db_block] getDieArea]
+  set left [ord::dbu_to_microns [$die xMin]]
+  set right [ord::dbu_to_microns [$die xMax]]
+  set y [expr {$edge eq "north" ? [ord::dbu_to_microns [$die yMax]] - 0.096 : [ord::dbu_to_microns [$die yMin]] + 0.096}]
+  set step [expr {($right - $left - 2.0) / [llength $pins]}]
+  set slot 0
+  foreach pin $pins {
+    set x [expr {$left + 1.0 + ($slot + 0.5) * $step}]
+    set x [expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}]
+    place_pin -pin_name $pin -layer M5 -location [list $x $y] -pin_size {0.024 0.192} -force_to_die_boundary
+    incr slot
+  }
+}
+
+# the samples come in on the south edge, around their clock and reset
+set adc [bus adc_data]
+set south [concat [lrange $adc 0 31] port_clk port_rst_n [lrange $adc 32 63]]
+spread $south south
+
+# the lanes and the configuration bus face the top on the north edge, with core_clk in the middle
+set lanes [concat [bus lane_data] lane_valid lane_mark lane_up]
+set scan [concat [bus scan_port_out] [bus scan_core_out] [bus scan_port_in] [bus scan_core_in]]
+set registers [concat scan_en core_rst_n cfg_valid cfg_write cfg_arm \
+  [bus cfg_addr] [bus cfg_delay] [bus cfg_wdata] [bus sts_rdata]]
+spread [concat $lanes $scan core_clk $registers] north
+
+foreach term [$block getBTerms] {
+  if {![llength [$term getBPins]]} {
+    error "pin [$term getName] has no place on an edge"
+  }
+}
+
+# taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
+
+write_db $::env(OUTPUT)
