@@ -107,5 +107,27 @@ synth-top floorplan-top pdn-top place-top:
 	@echo "$@: the flow of bf_top is not built yet"
 	@exit 1
 
+# flow gate: no constraint that matches nothing, no unconstrained endpoint,
+# legal cells and macros, and a connected supply on every pin
+.PHONY: gate-port gate-selftest
+gate-port: $(PORT)/4_place.odb
+	@INPUT=$(PORT)/4_place.odb SDC_FILE=constraints/bf_port.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  ASAP7_VT='$(ASAP7_VT)' DONT_USE='$(ASAP7_DONT_USE)' \
+	  openroad -exit -no_init -threads $(THREADS) flow/common/gate.tcl > $(PORT)/logs/gate.log 2>&1 \
+	  || { grep GATE $(PORT)/logs/gate.log; tail -n 5 $(PORT)/logs/gate.log; exit 1; }
+	@grep GATE $(PORT)/logs/gate.log
+
+# the gate must fail on a constraint that names a missing pin
+gate-selftest: $(PORT)/4_place.odb
+	@mkdir -p build/selftest
+	@cp constraints/bf_port.sdc build/selftest/unmatched.sdc
+	@echo 'set_false_path -from [get_ports no_such_pin]' >> build/selftest/unmatched.sdc
+	@if INPUT=$(PORT)/4_place.odb SDC_FILE=build/selftest/unmatched.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  ASAP7_VT='$(ASAP7_VT)' DONT_USE='$(ASAP7_DONT_USE)' \
+	  openroad -exit -no_init -threads $(THREADS) flow/common/gate.tcl > build/selftest/gate.log 2>&1; then \
+	  echo "gate-selftest: the gate passed a constraint on a missing pin"; exit 1; fi
+	@grep -q "no_such_pin" build/selftest/gate.log
+	@echo "gate-selftest: the gate fails on a constraint that matches nothing"
+
 .PHONY: FORCE
 FORCE:
