@@ -129,5 +129,22 @@ gate-selftest: $(PORT)/4_place.odb
 	@grep -q "no_such_pin" build/selftest/gate.log
 	@echo "gate-selftest: the gate fails on a constraint that matches nothing"
 
+# floorplan and scan targets of each level's placed database
+.PHONY: check-floorplan-port check-floorplan-top floorplan-selftest
+check-floorplan-port: $(PORT)/4_place.odb
+	@LEVEL=bf_port INPUT=$< openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | grep FLOORPLAN
+
+check-floorplan-top: build/flow/bf_top/4_place.odb
+	@LEVEL=bf_top INPUT=$< openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | grep FLOORPLAN
+
+# the check must fail on a partition whose port_clk pin stands on the north edge
+floorplan-selftest: $(PORT)/4_place.odb
+	@mkdir -p build/selftest
+	@INPUT=$< OUTPUT=build/selftest/moved_pin.odb openroad -exit -no_init tests/cases/move_port_clk.tcl > build/selftest/move.log 2>&1
+	@if LEVEL=bf_port INPUT=build/selftest/moved_pin.odb openroad -exit -no_init scripts/check_floorplan.tcl > build/selftest/floorplan.log 2>&1; then \
+	  echo "floorplan-selftest: the check passed a port_clk pin on the north edge"; exit 1; fi
+	@grep -q "FLOORPLAN FAIL pin port_clk is on the north edge" build/selftest/floorplan.log
+	@echo "floorplan-selftest: the check fails on a pin moved to the wrong edge"
+
 .PHONY: FORCE
 FORCE:
