@@ -68,4 +68,74 @@ foreach term [$block getBTerms] {
 # taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
 
+# domain regions
+proc cells {patterns {except {}}} {
+  set insts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        if {$inst ni $except} {
+          lappend insts $inst
+        }
+        break
+      }
+    }
+  }
+  if {![llength $insts]} {
+    error "no cells match $patterns"
+  }
+  return $insts
+}
+
+# a plain flop counts at the size of the scan flop that will replace it
+proc area {insts} {
+  set scan_width [[[ord::get_db] findMaster SDFHx1_ASAP7_75t_L] getWidth]
+  set sum 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    if {[string match DFF* [$master getName]]} {
+      set width [expr {max($width, $scan_width)}]
+    }
+    set sum [expr {$sum + [ord::dbu_to_microns $width] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  return $sum
+}
+
+# the regions are guides, which placement drops after global placement
+proc guide {name insts x0 y0 x1 y1} {
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
+  $region setRegionType SUGGESTED
+  odb::dbBox_create $region {*}[lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  puts [format "region %-5s %5d cells, %6.1f um2 of cells in %6.1f um2" $name [llength $insts] [area $insts] \
+    [expr {($x1 - $x0) * ($y1 - $y0)}]]
+}
+
+set core [$block getCoreArea]
+set left [ord::dbu_to_microns [$core xMin]]
+set right [ord::dbu_to_microns [$core xMax]]
+set bottom [ord::dbu_to_microns [$core yMin]]
+set utilization 0.58
+
+# crossing registers
+set crossing [cells {u_eb_write/wr_gray* u_eb_write/port_up* u_eb_read/u_gray_sync/* u_eb_read/u_port_up_sync/*}]
+
+# port region, with room for the buffer that placement puts on each adc pin
+set port [cells {u_capture/* u_eb_write/* u_port_rst_sync/*} $crossing]
+set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set buffer_area [expr {[ord::dbu_to_microns [$buffer getWidth]] * [ord::dbu_to_microns [$buffer getHeight]]}]
+set region_area [expr {([area $port] + [llength [bus adc_data]] * $buffer_area) / $utilization}]
+set port_top [expr {$bottom + $row_height * ceil($region_area / $core_width / $row_height)}]
+guide port $port $left $bottom $right $port_top
+
+# crossing region, on the port region between port_clk and core_clk
+set crossing_height [expr {4 * $row_height}]
+set half_width [expr {$site_width * ceil([area $crossing] / $utilization / $crossing_height / 2 / $site_width)}]
+set middle [expr {$site_width * round(($left + $right) / 2 / $site_width)}]
+guide cross $crossing [expr {$middle - $half_width}] $port_top [expr {$middle + $half_width}] [expr {$port_top + $crossing_height}]
+
 write_db $::env(OUTPUT)
