@@ -43,8 +43,16 @@ help:
 	@echo "  place-port      placement with timing repair"
 	@echo "  report-port     slack, cells, utilization and a layout picture of the placement"
 	@echo "  clean-port      removes $(PORT)"
-	@echo "top bf_top, not built yet"
-	@echo "  synth-top floorplan-top pdn-top place-top"
+	@echo "top bf_top, in build/flow/bf_top"
+	@echo "  abstract-port   LEF and slow and fast Liberty views of the placed partition"
+	@echo "  synth-top       synthesis by ORFS, with the partition as a hard block"
+	@echo "  floorplan-top   outline, partition row, SRAM cluster, pins, M7 reservation, rows and taps"
+	@echo "  pdn-top         power grid"
+	@echo "  place-top       placement with timing repair"
+	@echo "  report-top      slack, cells, utilization and a layout picture of the placement"
+	@echo "  clean-top       removes build/flow/bf_top"
+	@echo "checks"
+	@echo "  gate-port gate-selftest check-floorplan-port check-floorplan-top floorplan-selftest"
 	@echo "a stage runs again only when the content of one of its inputs changed"
 
 # bf_port
@@ -102,10 +110,7 @@ clean-port:
 	rm -rf $(PORT)
 
 # bf_top
-.PHONY: synth-top floorplan-top pdn-top place-top
-synth-top floorplan-top pdn-top place-top:
-	@echo "$@: the flow of bf_top is not built yet"
-	@exit 1
+include flow/bf_top/rules.mk
 
 # flow gate: no constraint that matches nothing, no unconstrained endpoint,
 # legal cells and macros, and a connected supply on every pin

@@ -71,11 +71,11 @@ Alignment pattern
 
 The pattern is one 64-bit word (eight samples) on each sub-port, sent by the
 front end in all eight sub-ports for the same sample instant. Its copies
-must stand more than 2 x (``DESKEW_DEPTH`` + 1) cycles apart, that is 51
-cycles or more at the planned depth of 24. The pattern must not occur in the
+must stand more than 2 x (``DESKEW_DEPTH`` + 1) + 1 cycles apart, that is 64
+cycles or more at the chosen depth of 30. The pattern must not occur in the
 sample data. The spread of the lanes as they reach the core, from the pins
 through the elastic buffers, must be at most ``DESKEW_DEPTH`` + 1 core
-cycles, 22.2 ns at depth 24.
+cycles, 27.6 ns at depth 30.
 
 Block output
 ------------

@@ -287,7 +287,7 @@ block in flight, sets every ``cfg_delay`` to 0, pulses ``cfg_arm`` to every
 partition, and waits 8 cycles. It then records, for each lane, the cycle of
 the first ``lane_mark`` with ``lane_valid`` and ``lane_up`` high. Once every
 lane has a mark, the spread is the latest arrival less the earliest. A spread
-above ``DESKEW_DEPTH`` + 1 (25 at the planned depth) is a training error.
+above ``DESKEW_DEPTH`` + 1 (31 at the chosen depth of 30) is a training error.
 Otherwise each lane's delay is set to the latest arrival less its own, and
 after 8 more cycles the next ``lane_mark`` in any lane must arrive in all
 eight lanes in the same cycle. If it does, the lanes are trained and the ring
@@ -295,13 +295,14 @@ restarts. If it does not, or if any ``lane_up`` is low after the first 8 cycles
 (a lane already down at the arm counts), training ends with an error.
 Training has no time-out: while a lane gives no mark, ``TRAIN`` stays
 armed. The alignment pattern must not repeat within
-2 x (``DESKEW_DEPTH`` + 1) + 1 cycles (51 at the planned depth), and must not
+2 x (``DESKEW_DEPTH`` + 1) + 1 cycles (63 at depth 30, so its period is at
+least 64), and must not
 occur in the sample data.
 
 Writing ``TRAIN.ARM`` while armed or trained starts training again from the
 beginning. An arm that falls between the lanes' copies of one pattern gives
-a training error, and software arms again. Commands sampled between the
-restart and the decision for block 1 all move block 1.
+a training error, and software arms again. Commands sampled from the
+restart edge R up to the decision for block 1 all move block 1.
 
 Resets
 ------
@@ -346,7 +347,8 @@ APB3
 ----
 
 A setup phase (``apb_psel`` high, ``apb_penable`` low) starts a request to
-the core domain, and ``apb_pready`` is low until the core domain has
+the core domain, and so does an access phase whose setup phase fell in the
+APB reset, and ``apb_pready`` is low until the core domain has
 answered. With the core running an access has 3 wait states, and 4 when it
 follows another access directly, because a new request waits for the
 previous acknowledge to be seen low. An access while the core is in reset

@@ -52,10 +52,11 @@ synchronizers and the SRAM sit behind the wrappers ``bf_icg``, ``bf_sync``,
 The one sizing parameter is ``DESKEW_DEPTH`` in ``bf_pkg``, 24 planned and
 allowed from 12 to 30. It is set once from the first synthesis to bring the
 partition nearest 21,000 placed cells, and the top instantiates ``bf_port``
-with no override. One deskew entry is worth about 130 cells, so the whole
-range moves a partition by only about 2,300 cells. If the partition is still
-off its planned size at the chosen depth, the planned size is corrected and
-recorded, and nothing is padded or cut.
+with no override. The first synthesis gave 16,590 cells at 24 and 17,334 at
+30, about 124 cells an entry, and placement at 30 gave 17,667 cells (runs,
+first partition trial). The depth is therefore 30, and the planned partition
+size is corrected to about 18,000 placed cells before the clock tree, hold
+repair and scan. Nothing is padded or cut.
 
 Clocks and modes
 ----------------
@@ -725,8 +726,8 @@ Deskew range and pattern period
 
 The deskew line has ``DESKEW_DEPTH`` + 1 storage entries and a zero-delay
 bypass, so its delays run from 0 to ``DESKEW_DEPTH`` + 1 cycles. The lane
-spread it corrects is ``DESKEW_DEPTH`` + 1 cycles, 25 x 888.9 ps = 22.2 ns
-at the planned depth of 24, and training reports a larger spread as an
+spread it corrects is ``DESKEW_DEPTH`` + 1 cycles, 31 x 888.9 ps = 27.6 ns
+at the chosen depth of 30, and training reports a larger spread as an
 error.
 
 Training pairs each lane with the first mark after arming. If arming falls
@@ -735,7 +736,10 @@ early lane catches the next. That pairing measures a spread of at least the
 pattern period less the true spread, which is the period less
 ``DESKEW_DEPTH`` + 1 at worst. It is reported as an error only if it exceeds
 ``DESKEW_DEPTH`` + 1, so the pattern period must exceed
-2 x (``DESKEW_DEPTH`` + 1) cycles, that is at least 51 cycles at depth 24.
+2 x (``DESKEW_DEPTH`` + 1) cycles. A lane that is one cycle beyond the range
+must also be reported rather than trained one period out, which takes one
+cycle more, so the period must exceed 2 x (``DESKEW_DEPTH`` + 1) + 1 cycles,
+that is at least 64 cycles at depth 30.
 The check of the second mark cannot stand in for this rule, because a
 periodic pattern arrives aligned even when a lane is trained one period out.
 
@@ -865,9 +869,10 @@ footprints and the 16 SRAMs as hard blocks, at 52%.
 
    * - item
      - estimate
-   * - partition flops at depth 24
-     - about 4,000 (1,030 in the buffer, 1,650 in the deskew line, 400 in
-       trim, the rest in capture, estimator and registers)
+   * - partition flops at depth 30
+     - 4,038 in the first synthesis (1,024 in the buffer, 2,077 in the
+       deskew line, 128 in capture and retime, the rest in trim, estimator
+       and registers)
    * - partition cells
      - 13,000 to 15,000 synthesized, 17,000 to 21,000 placed
    * - partition cell area, scan flops at 0.36 um2

@@ -330,8 +330,8 @@ def iterate_blocks(commands=(), restart_edge=-RESTART_TO_FIRST_BEAT):
     """Blocks after a restart, endlessly, with edges counted from the first block's first beat (B0 = 0).
 
     commands are (edge, advance) pairs, one per edge at most, for tr_valid sampled at that edge. A command
-    sampled after the restart edge and up to B - 5 of block n moves block n + 1; commands sampled at or
-    before the restart edge are ignored.
+    sampled from the restart edge on and up to B - 5 of block n moves block n + 1; commands sampled before
+    the restart edge are ignored.
     """
     schedule = {}
     for edge, advance in commands:
@@ -341,7 +341,7 @@ def iterate_blocks(commands=(), restart_edge=-RESTART_TO_FIRST_BEAT):
     ordered = sorted(schedule)
 
     position = 0
-    while position < len(ordered) and ordered[position] <= restart_edge:
+    while position < len(ordered) and ordered[position] < restart_edge:
         position += 1
 
     start, lag, net, sob = 0, RESTART_LAG, 0, 0

@@ -40,7 +40,9 @@ module bf_top_apb (
     .q   (acknowledge_sync)
   );
 
-  assign setup = apb_psel && !apb_penable;
+  // an access whose setup phase fell in the reset is taken up in its access phase,
+  // because the master holds it until it is answered
+  assign setup = apb_psel;
 
   // handshake steps
   // a core reset wins over an acknowledge seen in the same cycle, because the

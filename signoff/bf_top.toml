@@ -40,3 +40,8 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+[[macro]]
+name = "bf_port"
+lef = "build/flow/bf_port/abstract/bf_port.lef"
+lib = { slow = "build/flow/bf_port/abstract/bf_port_slow.lib", fast = "build/flow/bf_port/abstract/bf_port_fast.lib" }

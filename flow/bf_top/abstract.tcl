@@ -1,0 +1,53 @@
+set view $::env(VIEW)
+
+# libraries
+# a timing view is written with its own corner alone, because with both loaded
+# the fast view would get the slow clock-to-output
+if {$view ne "lef"} {
+  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+  set tag [dict get {slow SS fast FF} $view]
+  set library_dir $::env(PLATFORM_DIR)/lib/NLDM
+  foreach vt $::env(ASAP7_VT) {
+    foreach file [list \
+      asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz \
+      asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+      asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz \
+      asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
+      asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib] {
+      read_liberty $library_dir/$file
+    }
+  }
+}
+
+read_db $::env(INPUT)
+set block [ord::get_db_block]
+
+if {$view eq "lef"} {
+  # layout view
+  # the partition routes M1 to M6 anywhere inside its outline, so those layers
+  # are blocked over the whole die for this session only, and M7 and above stay free
+  set tech [ord::get_db_tech]
+  set die [$block getDieArea]
+  foreach name {M1 M2 M3 M4 M5 M6} {
+    odb::dbObstruction_create $block [$tech findLayer $name] \
+      [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+  }
+  write_abstract_lef -bloat_occupied_layers $::env(OUTPUT)
+
+  set file [open $::env(OUTPUT)]
+  set text [read $file]
+  close $file
+  foreach name {M7 M8 M9 Pad} {
+    if {[regexp "LAYER $name " $text]} {
+      error "the abstract has shapes on $name"
+    }
+  }
+  puts "abstract: [llength [regexp -all -inline {\n  PIN } $text]] pins, M1 to M6 blocked"
+} else {
+  # timing view
+  read_sdc $::env(SDC_FILE)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+  report_checks -path_delay max -group_path_count 1 -format end
+  write_timing_model -library_name bf_port_$view -cell_name bf_port $::env(OUTPUT)
+}

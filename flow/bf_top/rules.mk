@@ -1,0 +1,113 @@
+TOP := build/flow/bf_top
+TOP_RESULTS := $(TOP)/orfs/results/asap7/bf_top/base
+VIEWS := $(PORT)/abstract
+
+# view NAME: writes one view of the placed partition by flow/bf_top/abstract.tcl
+define view
+@mkdir -p $(VIEWS)/logs
+@echo "bf_port $(1) view"
+@VIEW=$(1) INPUT=$(PORT)/4_place.odb OUTPUT=$@.new SDC_FILE=$(VIEWS)/bf_port.sdc \
+  PLATFORM_DIR=$(PLATFORM_DIR) ASAP7_VT='$(ASAP7_VT)' \
+  /usr/bin/time -f %e -o $(VIEWS)/logs/$(1).seconds \
+  openroad -exit -no_init -threads $(THREADS) flow/bf_top/abstract.tcl > $(VIEWS)/logs/$(1).log 2>&1 \
+  || { tail -n 30 $(VIEWS)/logs/$(1).log; exit 1; }
+@mv $@.new $@
+@echo "bf_port $(1) view: $$(cat $(VIEWS)/logs/$(1).seconds) s"
+endef
+
+.PHONY: abstract-port synth-top floorplan-top pdn-top place-top report-top clean-top
+abstract-port: $(VIEWS)/bf_port.lef $(VIEWS)/bf_port_slow.lib $(VIEWS)/bf_port_fast.lib
+
+synth-top: $(TOP)/1_synth.odb
+floorplan-top: $(TOP)/2_floorplan.odb
+pdn-top: $(TOP)/3_pdn.odb
+place-top: $(TOP)/4_place.odb
+report-top: $(TOP)/reports/place.rpt
+
+# partition views
+# write_timing_model counts a driving cell on a clock port into every arc, so the
+# views are written from a copy of the constraints without one there
+$(VIEWS)/bf_port.sdc: constraints/bf_port.sdc
+	@mkdir -p $(@D)
+	@sed 's/^\(set_driving_cell .*\) \[all_inputs\]$$/\1 [all_inputs -no_clocks]/' $< > $@.new
+	@grep -q -- '-no_clocks' $@.new || { echo "$<: no set_driving_cell on all_inputs to change"; exit 1; }
+	@mv $@.new $@
+
+$(VIEWS)/keys/lef.key: $(PORT)/4_place.odb FORCE
+	@flow/common/key.sh $@ $(PORT)/4_place.odb flow/bf_top/abstract.tcl -- "$$(openroad -version)"
+
+$(VIEWS)/bf_port.lef: $(VIEWS)/keys/lef.key
+	$(call view,lef)
+
+$(VIEWS)/keys/slow.key: $(PORT)/4_place.odb $(VIEWS)/bf_port.sdc FORCE
+	@flow/common/key.sh $@ $(PORT)/4_place.odb $(VIEWS)/bf_port.sdc flow/bf_top/abstract.tcl \
+	  -- '$(ASAP7_VT)' "$$(openroad -version)"
+
+$(VIEWS)/bf_port_slow.lib: $(VIEWS)/keys/slow.key
+	$(call view,slow)
+
+$(VIEWS)/keys/fast.key: $(PORT)/4_place.odb $(VIEWS)/bf_port.sdc FORCE
+	@flow/common/key.sh $@ $(PORT)/4_place.odb $(VIEWS)/bf_port.sdc flow/bf_top/abstract.tcl \
+	  -- '$(ASAP7_VT)' "$$(openroad -version)"
+
+$(VIEWS)/bf_port_fast.lib: $(VIEWS)/keys/fast.key
+	$(call view,fast)
+
+# bf_top
+$(TOP)/bf_port_ports.v: $(VIEWS)/bf_port_slow.lib
+	@mkdir -p $(@D)
+	@yosys -q -p "read_liberty -lib $<; write_verilog -noattr -blackboxes $@.new"
+	@mv $@.new $@
+
+# the partition's timing does not change the netlist, so synthesis follows its
+# ports and outline only
+$(TOP)/keys/synth.key: $(TOP)/bf_port_ports.v $(VIEWS)/bf_port.lef FORCE
+	@flow/common/key.sh $@ \
+	  $$($(call orfs,bf_top) -s print-VERILOG_FILES | sed 's/^VERILOG_FILES://') \
+	  $(VIEWS)/bf_port.lef \
+	  flow/bf_top/config.mk flow/common/asap7.mk \
+	  -- '$(ASAP7_DONT_USE)' "$$(yosys -V)" "$$(openroad -version)"
+
+$(TOP)/1_synth.odb: $(TOP)/keys/synth.key
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@echo "bf_top synth"
+	@/usr/bin/time -f %e -o $(@D)/logs/synth.seconds \
+	  $(call orfs,bf_top) clean_synth synth > $(@D)/logs/synth.log 2>&1 \
+	  || { tail -n 30 $(@D)/logs/synth.log; exit 1; }
+	@cp $(TOP_RESULTS)/1_2_yosys.v $(TOP)/1_synth.v
+	@cp $(TOP)/orfs/reports/asap7/bf_top/base/synth_stat.txt $(@D)/reports/synth_stat.txt
+	@cp $(TOP_RESULTS)/1_synth.odb $@
+	@echo "bf_top synth: $$(cat $(@D)/logs/synth.seconds) s"
+
+$(TOP)/keys/floorplan.key: $(TOP)/1_synth.odb FORCE
+	@flow/common/key.sh $@ $< flow/bf_top/floorplan.tcl -- "$$(openroad -version)"
+
+$(TOP)/2_floorplan.odb: $(TOP)/keys/floorplan.key
+	$(call stage,bf_top,floorplan,$(TOP)/1_synth.odb)
+
+$(TOP)/keys/pdn.key: $(TOP)/2_floorplan.odb FORCE
+	@flow/common/key.sh $@ $< flow/bf_top/pdn.tcl -- "$$(openroad -version)"
+
+$(TOP)/3_pdn.odb: $(TOP)/keys/pdn.key
+	$(call stage,bf_top,pdn,$(TOP)/2_floorplan.odb)
+
+# the timing stages read both corners of the partition views
+TOP_TIMING := flow/bf_top/timing.tcl constraints/bf_top.sdc $(VIEWS)/bf_port_slow.lib $(VIEWS)/bf_port_fast.lib
+
+$(TOP)/keys/place.key: $(TOP)/3_pdn.odb $(VIEWS)/bf_port_fast.lib FORCE
+	@flow/common/key.sh $@ $< flow/bf_top/place.tcl $(TOP_TIMING) flow/common/asap7.mk \
+	  -- "$$(openroad -version)"
+
+$(TOP)/4_place.odb: export PORT_VIEWS = $(VIEWS)
+$(TOP)/4_place.odb: $(TOP)/keys/place.key
+	$(call stage,bf_top,place,$(TOP)/3_pdn.odb)
+
+$(TOP)/keys/report.key: $(TOP)/4_place.odb FORCE
+	@flow/common/key.sh $@ $< flow/bf_top/report.tcl $(TOP_TIMING) -- "$$(openroad -version)"
+
+$(TOP)/reports/place.rpt: export PORT_VIEWS = $(VIEWS)
+$(TOP)/reports/place.rpt: $(TOP)/keys/report.key
+	$(call stage,bf_top,report,$(TOP)/4_place.odb)
+
+clean-top:
+	rm -rf $(TOP) $(VIEWS)
