@@ -109,6 +109,48 @@ $(PORT)/reports/place.rpt: $(PORT)/keys/report.key
 clean-port:
 	rm -rf $(PORT)
 
+# bf_port from the placement to the layout
+.PHONY: cts-port grt-port route-port final-port gds-port
+cts-port: $(PORT)/5_cts.odb
+grt-port: $(PORT)/5_1_grt.odb
+route-port: $(PORT)/5_2_route.odb
+final-port: $(PORT)/6_final.odb
+gds-port: $(PORT)/6_final.gds
+
+$(PORT)/keys/cts.key: $(PORT)/4_place.odb FORCE
+	@flow/common/key.sh $@ $< flow/bf_port/cts.tcl flow/bf_port/figures.tcl flow/common/timing.tcl \
+	  constraints/bf_port.sdc flow/common/asap7.mk -- "$$(openroad -version)"
+
+$(PORT)/5_cts.odb: $(PORT)/keys/cts.key
+	$(call stage,bf_port,cts,$(PORT)/4_place.odb)
+
+$(PORT)/keys/grt.key: $(PORT)/5_cts.odb FORCE
+	@flow/common/key.sh $@ $< flow/bf_port/grt.tcl flow/bf_port/figures.tcl flow/bf_port/congestion.tcl flow/common/timing.tcl \
+	  constraints/bf_port.sdc flow/common/asap7.mk -- "$$(openroad -version)"
+
+$(PORT)/5_1_grt.odb: $(PORT)/keys/grt.key
+	$(call stage,bf_port,grt,$(PORT)/5_cts.odb)
+
+$(PORT)/keys/route.key: $(PORT)/5_1_grt.odb FORCE
+	@flow/common/key.sh $@ $< flow/bf_port/route.tcl flow/common/timing.tcl \
+	  constraints/bf_port.sdc -- "$$(openroad -version)"
+
+$(PORT)/5_2_route.odb: $(PORT)/keys/route.key
+	$(call stage,bf_port,route,$(PORT)/5_1_grt.odb)
+
+$(PORT)/keys/final.key: $(PORT)/5_2_route.odb FORCE
+	@flow/common/key.sh $@ $< flow/bf_port/final.tcl flow/bf_port/figures.tcl flow/common/timing.tcl \
+	  flow/common/picture.tcl constraints/bf_port.sdc -- "$$(openroad -version)"
+
+$(PORT)/6_final.odb: $(PORT)/keys/final.key
+	$(call stage,bf_port,final,$(PORT)/5_2_route.odb)
+
+$(PORT)/keys/gds.key: $(PORT)/6_final.odb FORCE
+	@flow/common/key.sh $@ $< flow/bf_port/gds.tcl -- "$$(openroad -version)" "$$(klayout -v)"
+
+$(PORT)/6_final.gds: $(PORT)/keys/gds.key
+	$(call stage,bf_port,gds,$(PORT)/6_final.odb)
+
 # bf_top
 include flow/bf_top/rules.mk
 
@@ -150,6 +192,25 @@ floorplan-selftest: $(PORT)/4_place.odb
 	  echo "floorplan-selftest: the check passed a port_clk pin on the north edge"; exit 1; fi
 	@grep -q "FLOORPLAN FAIL pin port_clk is on the north edge" build/selftest/floorplan.log
 	@echo "floorplan-selftest: the check fails on a pin moved to the wrong edge"
+
+# continuous integration
+.PHONY: ci test-model bench-top bench-port early-port early-top
+ci: test-model bench-top bench-port gate-port gate-selftest check-floorplan-port floorplan-selftest early-port early-top
+
+test-model:
+	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+
+bench-top:
+	signoff run signoff/bf_top.toml --only lock,design,bench,mutants --out build/signoff/ci_bf_top
+
+bench-port:
+	signoff run signoff/bf_port.toml --only lock,design,bench --out build/signoff/ci_bf_port
+
+early-port: $(PORT)/4_place.odb
+	signoff run signoff/bf_port.toml --early $< --out build/signoff/ci_early_bf_port
+
+early-top: build/flow/bf_top/1_synth.odb abstract-port
+	signoff run signoff/bf_top.toml --early build/flow/bf_top/1_synth.v --out build/signoff/ci_early_bf_top
 
 .PHONY: FORCE
 FORCE:

@@ -1,0 +1,49 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at SS in ``func``
+with 5% OCV and the clock uncertainty, before any clock tree (ideal
+clocks), from the flow's report stage. Utilization counts standard cells
+with taps, and at the top the partitions and SRAMs as hard blocks, over
+the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 10 10 8 8 10 18
+
+   * - run
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area, utilization
+   * - `port trial 1 <port_trial_1.rst>`_
+     - placement
+     - -13.0
+     - -815.4
+     - -7.4 (FF)
+     - not routed
+     - not routed
+     - 17,667
+     - 2,456 um2, 55.0%
+   * - `port trial 2 <port_trial_2.rst>`_
+     - placement
+     - -12.8
+     - -807.9
+     - not read
+     - not routed
+     - not routed
+     - 17,661
+     - 2,456 um2, 55.0%
+   * - `top trial 1 <top_trial_1.rst>`_
+     - placement
+     - -32.9
+     - -16,711
+     - not read
+     - not routed
+     - not routed
+     - 36,526
+     - 4,182 um2 of cells, 51.9%
