@@ -139,8 +139,8 @@ $(PORT)/5_2_route.odb: $(PORT)/keys/route.key
 	$(call stage,bf_port,route,$(PORT)/5_1_grt.odb)
 
 $(PORT)/keys/final.key: $(PORT)/5_2_route.odb FORCE
-	@flow/common/key.sh $@ $< flow/bf_port/final.tcl flow/bf_port/figures.tcl flow/common/timing.tcl \
-	  flow/common/picture.tcl constraints/bf_port.sdc -- "$$(openroad -version)"
+	@flow/common/key.sh $@ $< flow/bf_port/final.tcl flow/bf_port/figures.tcl flow/bf_port/layout.tcl \
+	  flow/common/timing.tcl constraints/bf_port.sdc -- "$$(openroad -version)"
 
 $(PORT)/6_final.odb: $(PORT)/keys/final.key
 	$(call stage,bf_port,final,$(PORT)/5_2_route.odb)
@@ -195,7 +195,8 @@ floorplan-selftest: $(PORT)/4_place.odb
 
 # continuous integration
 .PHONY: ci test-model bench-top bench-port early-port early-top
-ci: test-model bench-top bench-port gate-port gate-selftest check-floorplan-port floorplan-selftest early-port early-top
+ci: test-model bench-top bench-port gate-port gate-selftest check-floorplan-port floorplan-selftest early-port early-top \
+  check-xstate xstate-selftest check-latency latency-selftest
 
 test-model:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
@@ -214,3 +215,41 @@ early-top: build/flow/bf_top/1_synth.odb abstract-port
 
 .PHONY: FORCE
 FORCE:
+
+# four-state reset simulation of the control outputs
+.PHONY: check-xstate xstate-selftest
+check-xstate:
+	@scripts/check_xstate.sh
+
+# the check must fail on an fft_valid that lost its reset
+xstate-selftest:
+	@mkdir -p build/selftest/xstate
+	@sed '/^ *fft_valid <= 1.b0;$$/d' rtl/bf_ring_rotate.sv > build/selftest/xstate/bf_ring_rotate.sv
+	@if cmp -s rtl/bf_ring_rotate.sv build/selftest/xstate/bf_ring_rotate.sv; then \
+	  echo "xstate-selftest: no reset of fft_valid found to remove"; exit 1; fi
+	@if BUILD_DIR=build/selftest/xstate scripts/check_xstate.sh build/selftest/xstate/bf_ring_rotate.sv \
+	  > build/selftest/xstate/check.log 2>&1; then \
+	  echo "xstate-selftest: the check passed an fft_valid without reset"; exit 1; fi
+	@grep -q "^XSTATE fft_valid .* FAIL$$" build/selftest/xstate/check.log
+	@echo "xstate-selftest: the check fails on an fft_valid without reset"
+
+# register stages of the read path in the synthesized top
+LATENCY_LIBERTY := $(foreach vt,$(ASAP7_VT),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_*.lib*)) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(VIEWS)/bf_port_slow.lib
+
+.PHONY: check-latency latency-selftest
+check-latency: $(TOP)/1_synth.odb
+	@python3 scripts/check_latency.py $(TOP)/1_synth.v build/latency $(LATENCY_LIBERTY)
+
+# the check must fail on a netlist whose sample register is bypassed in one bit
+latency-selftest: $(TOP)/1_synth.odb
+	@mkdir -p build/selftest/latency
+	@sed '/^  DFF[A-Za-z0-9]*_ASAP7_75t_[A-Z]* \\sample\[100\]\$$/,/);/{s/DFF[A-Za-z0-9]*_ASAP7_75t_[A-Z]*/INVx1_ASAP7_75t_L/;/\.CLK(/d;s/\.D(/.A(/;s/\.QN(/.Y(/}' \
+	  $(TOP)/1_synth.v > build/selftest/latency/1_synth.v
+	@grep -q 'INVx1_ASAP7_75t_L \\sample\[100\]' build/selftest/latency/1_synth.v \
+	  || { echo "latency-selftest: no register sample[100] found to bypass"; exit 1; }
+	@if python3 scripts/check_latency.py build/selftest/latency/1_synth.v build/selftest/latency $(LATENCY_LIBERTY) \
+	  > build/selftest/latency/check.log 2>&1; then \
+	  echo "latency-selftest: the check passed a bypassed register"; exit 1; fi
+	@grep -q "^LATENCY FAIL fft_data\[100\] 3 registers after the SRAM, expected 4" build/selftest/latency/check.log
+	@echo "latency-selftest: the check fails on a bypassed register"
