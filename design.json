@@ -156,7 +156,8 @@
   "spec": "doc/spec.rst",
   "model": "model/bf_model.py",
   "macros": [
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "bf_port"
   ],
   "platform": "asap7",
   "flow": {

@@ -11,6 +11,8 @@ module bf_top_tb;
   localparam int RESTART_TO_FIRST_BEAT = 71;
   localparam int RESTART_LAG = 2080;
   localparam int LOSS_WINDOW = 24;
+  localparam int LEVEL_SPAN = 3000;
+  localparam int LEVEL_SETTLE = 2200;
   localparam int PRINT_LIMIT = 40;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
 
@@ -189,6 +191,24 @@ module bf_top_tb;
   logic [8:0] trim_gain [PORTS][8];
   logic [7:0] trim_offset [PORTS][8];
 
+  // time index ranges in which every lane carries one sample value, or one port repeats its pattern
+  longint level_from [2] = '{NEVER, NEVER};
+  longint level_to [2] = '{NEVER, NEVER};
+  logic [7:0] level_value [2][PORTS];
+  longint echo_from = NEVER;
+  longint echo_to = NEVER;
+  int echo_port = 0;
+  int echo_offset = 0;
+
+  function automatic logic [63:0] lane_word(input longint index, input int p);
+    for (int w = 0; w < 2; w++)
+      if (index >= level_from[w] && index < level_to[w])
+        return {8{level_value[w][p]}};
+    if (p == echo_port && index >= echo_from && index < echo_to && index % pattern_period == echo_offset)
+      return pattern[p];
+    return port_word(index, p, pattern_period, pattern[p], biased, bias[p]);
+  endfunction
+
   typedef int latency_set [PORTS];
 
   // port clocks: slot k rises at (k + 2) x period + phase, and carries time index k - latency
@@ -278,7 +298,7 @@ module bf_top_tb;
           hold = adc_delay();
           port_clk[p] = 1'b1;
           #(hold);
-          adc_data[p] = port_word(TIME_ORIGIN + slot - latency[p], p, pattern_period, pattern[p], biased, bias[p]);
+          adc_data[p] = lane_word(TIME_ORIGIN + slot - latency[p], p);
           #(period / 2.0 - hold);
           port_clk[p] = 1'b0;
 
@@ -413,6 +433,8 @@ module bf_top_tb;
   int decisions = 0;
   int long_count = 0;
   int short_count = 0;
+  int decided_pending = 0;
+  int decided_interval = 0;
   bit loss_on = 1'b0;
   longint loss_first = 0;
   longint loss_last = 0;
@@ -453,7 +475,7 @@ module bf_top_tb;
       cache_next ^= 1;
       cache_index[slot] = index;
       for (int p = 0; p < PORTS; p++)
-        cache_words[slot][p] = port_word(index, p, pattern_period, pattern[p], biased, bias[p]);
+        cache_words[slot][p] = lane_word(index, p);
     end
     k = position / 8;
     j = position % 8;
@@ -478,6 +500,8 @@ module bf_top_tb;
       interval = 6;
       lag_now = pending;
     end
+    decided_pending = pending;
+    decided_interval = interval;
     n = newest + 1;
     block_edge[block_slot(n)] = block_edge[block_slot(newest)] + interval;
     block_start[block_slot(n)] = block_start[block_slot(newest)] + 192 + net_sum;
@@ -859,6 +883,8 @@ module bf_top_tb;
           reply_data = apb_prdata;
           reply_error = apb_pslverr;
           apb_done_at = $realtime + 1.0;
+          if (!request_write && apb_pslverr === 1'b1 && apb_prdata !== '0)
+            fail($sformatf("read of %h ended with PSLVERR and returned %h", request_address, apb_prdata));
           apb_waits = waits;
           if (apb_timing && waits != (follows ? 4 : 3))
             fail($sformatf("APB %s of %h took %0d wait states, expected %0d", access_name(request_write),
@@ -904,8 +930,6 @@ module bf_top_tb;
   task automatic apb_read(input int address, output logic [31:0] data, output bit error);
     bit answered;
     apb_access(1'b0, address, '0, data, error, answered);
-    if (answered && error && data !== '0)
-      fail($sformatf("read of %h ended with PSLVERR and returned %h", address, data));
   endtask
 
   task automatic write_ok(input int address, input logic [31:0] data);
@@ -936,8 +960,6 @@ module bf_top_tb;
     apb_access(write, address, random_next(), data, error, answered);
     if (answered && !error)
       fail($sformatf("%s: %s of %h ended without PSLVERR", what, access_name(write), address));
-    if (answered && !write && data !== '0)
-      fail($sformatf("%s: failed read of %h returned %h", what, address, data));
   endtask
 
   function automatic int part_address(input int p, input int word);
@@ -1031,7 +1053,7 @@ module bf_top_tb;
   endtask
 
   task automatic program_trims();
-    logic [8:0] gains [8] = '{9'h100, 9'h12c, 9'h0c8, 9'h1ff, 9'h080, 9'h100, 9'h180, 9'h0fa};
+    logic [8:0] gains [8] = '{9'h101, 9'h12c, 9'h0c8, 9'h1ff, 9'h080, 9'h100, 9'h180, 9'h0fa};
     logic [7:0] offsets [8] = '{8'h00, 8'hfb, 8'h07, 8'h00, 8'h64, 8'h9c, 8'h03, 8'h7f};
     for (int j = 0; j < 8; j++) begin
       write_ok(BROADCAST + 4 * j, {8'h00, offsets[j], 7'h00, gains[j]});
@@ -1266,6 +1288,7 @@ module bf_top_tb;
 
   task automatic run_port_reset();
     logic [31:0] value;
+    logic [31:0] offset_value;
     logic [31:0] train_value;
     ports_wander();
     power_up();
@@ -1310,10 +1333,12 @@ module bf_top_tb;
     port_rst_n[0] = 1'b0;
     wait_idle(100);
     cycles(10);
+    read_ok(part_address(0, OFFSET), offset_value);
     lock_allowed = 1'b0;
     write_ok(TRAIN, 32'h1);
     cycles(200);
     expect_read(TRAIN, 32'h6, 32'h4, "TRAIN after an arm with a lane in reset");
+    expect_read(part_address(0, OFFSET), 32'h00ff_ffff, offset_value, "OFFSET of partition 0 while its buffer is stopped");
     port_rst_n[0] = 1'b1;
     cycles(100);
     read_ok(TRAIN, train_value);
@@ -1549,6 +1574,51 @@ module bf_top_tb;
     group_end("data path undisturbed");
   endtask
 
+  // steers the lag until a decision sees P at the target with the given command in its own cycle (1 advance,
+  // -1 retard, 0 none). Steering moves by one command an edge and keeps P between the thresholds.
+  task automatic decide_at(input int target, input int command);
+    longint first;
+    longint last;
+    int needed;
+    int moves;
+    bit placed;
+    int expected;
+    placed = 1'b0;
+    for (int tries = 0; tries < 100 && !placed && board_state == RUNNING; tries++) begin
+      wait_decision();
+      first = block_edge[block_slot(newest - 1)] - 3;
+      last = block_edge[block_slot(newest)] - 5;
+      needed = lag_now - target - command;
+      if (needed >= first - last && needed <= last - first) begin
+        for (int c = 0; c < (needed < 0 ? -needed : needed); c++)
+          schedule_command(first + c, needed > 0);
+        if (command != 0)
+          schedule_command(last, command > 0);
+        placed = 1'b1;
+      end else begin
+        moves = int'(last - first) + 1;
+        if (needed > 0) begin
+          moves = (moves < lag_now - 192) ? moves : lag_now - 192;
+          moves = (moves < needed) ? moves : needed;
+        end else begin
+          moves = (moves < 3968 - lag_now) ? moves : 3968 - lag_now;
+          moves = (moves < -needed) ? moves : -needed;
+        end
+        for (int c = 0; c < moves; c++)
+          schedule_command(first + c, needed > 0);
+      end
+    end
+    if (!placed) begin
+      fail($sformatf("the lag did not reach P = %0d for a decision", target));
+      return;
+    end
+    wait_decision();
+    expected = (target < 192) ? 7 : (target > 3968) ? 5 : 6;
+    if (decided_pending != target || decided_interval != expected)
+      fail($sformatf("decision with P = %0d and interval %0d, steered for P = %0d and interval %0d", decided_pending,
+                     decided_interval, target, expected));
+  endtask
+
   task automatic run_commands();
     int offsets [3] = '{6, 5, 4};
     longint at_edge;
@@ -1615,6 +1685,27 @@ module bf_top_tb;
     expect_read(LAG, 32'h1fff, lag_now, "LAG at the lower threshold");
     group_end($sformatf("%0d long intervals, lag %0d", long_count, lag_now));
 
+    group_begin("decisions next to the lower lag threshold");
+    for (int c = -1; c <= 1; c++) begin
+      decide_at(191, c);
+      decide_at(192, c);
+    end
+    wait_blocks(3);
+    expect_read(INTERVALS, 32'hffff_ffff, {16'(short_count), 16'(long_count)}, "INTERVALS after the lower threshold");
+    expect_read(LAG, 32'h1fff, lag_now, "LAG after the lower threshold");
+    group_end("P of 191 and 192 with an advance, a retard or no command in the decision cycle");
+
+    // a write of word 0 or 4 in a partition window must not arm training or clear INTERVALS
+    group_begin("partition writes beside the top registers");
+    set_trim(2, 4, trim_gain[2][4], trim_offset[2][4]);
+    write_ok(BROADCAST + 4 * 4, {8'h00, trim_offset[0][4], 7'h00, trim_gain[0][4]});
+    set_trim(6, 0, trim_gain[6][0], trim_offset[6][0]);
+    write_ok(BROADCAST, {8'h00, trim_offset[0][0], 7'h00, trim_gain[0][0]});
+    wait_blocks(6);
+    expect_read(INTERVALS, 32'hffff_ffff, {16'(short_count), 16'(long_count)}, "INTERVALS after partition writes");
+    expect_read(TRAIN, 32'hf, 32'ha, "TRAIN after partition writes");
+    group_end($sformatf("TRIM_0 gain %h and TRIM_4 rewritten, %0d long intervals kept", trim_gain[0][0], long_count));
+
     group_begin("retards to the upper lag threshold");
     train_ok();
     write_ok(INTERVALS, 32'h0);
@@ -1630,6 +1721,16 @@ module bf_top_tb;
     expect_read(INTERVALS, 32'hffff_ffff, {16'(short_count), 16'(long_count)}, "INTERVALS after the retards");
     expect_read(LAG, 32'h1fff, lag_now, "LAG at the upper threshold");
     group_end($sformatf("%0d short intervals, lag %0d", short_count, lag_now));
+
+    group_begin("decisions next to the upper lag threshold");
+    for (int c = -1; c <= 1; c++) begin
+      decide_at(3969, c);
+      decide_at(3968, c);
+    end
+    wait_blocks(3);
+    expect_read(INTERVALS, 32'hffff_ffff, {16'(short_count), 16'(long_count)}, "INTERVALS after the upper threshold");
+    expect_read(LAG, 32'h1fff, lag_now, "LAG after the upper threshold");
+    group_end("P of 3968 and 3969 with an advance, a retard or no command in the decision cycle");
 
     // an advance at every edge, so that a window that starts or ends one edge off shows in blocks 1 and 2
     group_begin("commands while training and across the restart");
@@ -1661,6 +1762,23 @@ module bf_top_tb;
     expect_delays("spread 0");
     wait_blocks(20);
     group_end($sformatf("DESKEW_DEPTH %0d, pattern period %0d, the shortest allowed", DEPTH, pattern_period));
+
+    // an extra copy 40 words after each pattern in partition 3 gives either spread 0, or 24 with partition 3
+    // delayed by 24. Either way partition 3 marks alone during verification.
+    group_begin("a mark in one lane alone during verification");
+    echo_port = 3;
+    echo_offset = 40;
+    echo_from = TIME_ORIGIN + port_slot[0] + 20;
+    cache_clear();
+    cycles(40);
+    train(EXPECT_ERROR, trained, spread);
+    if (spread != 0 && spread != pattern_period - echo_offset)
+      fail($sformatf("SPREAD reads %0d, expected 0 or %0d", spread, pattern_period - echo_offset));
+    expect_read(DELAY_LO, 32'h1f1f_1f1f, (spread == 0) ? 32'h0 : {8'(spread), 24'h0}, "DELAY_LO after verification");
+    expect_read(DELAY_HI, 32'h1f1f_1f1f, 32'h0, "DELAY_HI after verification");
+    echo_to = TIME_ORIGIN + port_slot[0] + 20;
+    cycles(40);
+    group_end($sformatf("training error with SPREAD %0d", spread));
 
     group_begin("spread of DESKEW_DEPTH + 1 at eight arm phases");
     set_latencies(skews(SPREAD_LIMIT, 0));
@@ -1905,6 +2023,7 @@ module bf_top_tb;
 
   task automatic run_registers();
     logic [31:0] value;
+    longint first;
     logic [31:0] hi;
     int estimate;
     real mean;
@@ -2013,13 +2132,38 @@ module bf_top_tb;
       mean = (real'(pattern_period - 1) * (real'(bias[p]) - 0.5) + real'(total) / 8.0) / real'(pattern_period);
       expected = int'(2048.0 * mean) + 128;
       read_ok(part_address(p, OFFSET), value);
-      estimate = int'($signed(value));
-      if (value[31:24] !== {8{value[23]}})
+      estimate = int'($signed(value[23:0]));
+      if (value[23:18] !== {6{value[18]}})
         fail($sformatf("OFFSET of partition %0d reads %h, not sign-extended", p, value));
       if (estimate > expected + 1500 || estimate < expected - 1500)
         fail($sformatf("OFFSET of partition %0d reads %0d, expected about %0d", p, estimate, expected));
     end
     group_end("within 1,500 of 2,048 times the mean raw sample");
+
+    // with s = 8c on every word, A = A + s - floor(A / 256) rises to exactly 256 s from below and falls to
+    // 256 s + 255 from above, and stays there
+    group_begin("offset estimate of a constant sample value");
+    first = TIME_ORIGIN + port_slot[0] + 40;
+    for (int w = 0; w < 2; w++) begin
+      level_from[w] = first + LEVEL_SPAN * w;
+      level_to[w] = first + LEVEL_SPAN * (w + 1);
+      for (int p = 0; p < PORTS; p++)
+        level_value[w][p] = 8'(bias[p] + ((w == 0) ? 12 : -12));
+    end
+    cache_clear();
+    for (int w = 0; w < 2; w++) begin
+      while (TIME_ORIGIN + port_slot[0] - SPREAD_LIMIT < level_from[w] + LEVEL_SETTLE)
+        @(negedge core_clk);
+      for (int p = 0; p < PORTS; p++) begin
+        expected = 2048 * int'($signed(level_value[w][p])) + ((w == 0) ? 0 : 255);
+        expect_read(part_address(p, OFFSET), 32'h00ff_ffff, 32'(expected) & 32'h00ff_ffff,
+                    $sformatf("OFFSET of partition %0d after %0d words of %0d", p, LEVEL_SETTLE,
+                              int'($signed(level_value[w][p]))));
+      end
+      if (TIME_ORIGIN + port_slot[0] >= level_to[w])
+        fail("the constant samples ended before every OFFSET was read");
+    end
+    group_end($sformatf("exact after %0d words, from below and from above", LEVEL_SETTLE));
 
     group_begin("counter clears");
     write_ok(INTERVALS, 32'hffff_ffff);
