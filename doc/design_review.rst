@@ -26,7 +26,8 @@ An entry marked planned has no test or script yet.
        last word of each read is kept for the next beat. Only the kept word
        takes 6 cycles.
      - ``bf_top_tb +test=schedule`` (S mod 4 = 0 to 3, all 16 start banks,
-       every sample, 5-cycle latency), model test
+       every sample), ``make check-latency`` (four registers from every SRAM
+       output to the pins, five through the kept word), model test
    * - DR-2
      - A 24-entry circular deskew line gave delays of 0 to 23 only. A spread
        of exactly 24 passed training and came out 24 cycles off.
@@ -94,8 +95,9 @@ An entry marked planned has no test or script yet.
      - high
      - Area redone with scan flop area (partition about 47 x 95 um, die
        about 406 x 203 um), outline set from the trial layout.
-     - trial placement of ``bf_port`` / ``bf_top`` (runs/), utilization as
-       defined in the specification, planned
+     - trial placements of ``bf_port`` and ``bf_top`` (runs/, port trial 1
+       and top trial 1), utilization as defined in the specification; the
+       final outline is open
    * - DR-9
      - With 550 ps of insertion planned and clock paths splitting near the
        root, 5% OCV alone took about 52 ps of skew, and the tree sat only
@@ -113,7 +115,8 @@ An entry marked planned has no test or script yet.
      - SRAM clock pins may be tapped up to 40 ps early inside the skew
        budget, and the planned count is corrected from the trial layout,
        with nothing padded or cut.
-     - trial placement of ``bf_top`` (runs/), planned
+     - trial placement of ``bf_top`` (runs/, top trial 1: 29,615 placed
+       cells before the tree and hold repair)
    * - DR-11
      - With no stated lag window, a low-latency restart put the lag at its
        lower bound, so the first advance after the restart was refused.
@@ -162,7 +165,7 @@ An entry marked planned has no test or script yet.
      - If the partition is still off 21,000 cells at the chosen depth, the
        planned size is corrected and recorded, never padded or cut.
      - cell count of the first synthesis and trial placement of ``bf_port``
-       (runs/), planned
+       (runs/, port trial 1: 17,667 placed cells at depth 30)
    * - DR-17
      - The case took the 445 ps output delay from the clock at the block
        pin, which left the output band 110 to 230 ps short.
