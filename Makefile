@@ -39,26 +39,30 @@ help:
 	@echo "partition bf_port, in $(PORT)"
 	@echo "  synth-port      synthesis by ORFS"
 	@echo "  floorplan-port  outline, pins, rows, tracks and taps"
+	@echo "  scan-port       scan flops in place of the plain ones"
 	@echo "  pdn-port        power grid"
-	@echo "  place-port      placement with timing repair"
+	@echo "  place-port      placement with scan chains and timing repair"
 	@echo "  report-port     slack, cells, utilization and a layout picture of the placement"
 	@echo "  clean-port      removes $(PORT)"
 	@echo "top bf_top, in build/flow/bf_top"
 	@echo "  abstract-port   LEF and slow and fast Liberty views of the placed partition"
 	@echo "  synth-top       synthesis by ORFS, with the partition as a hard block"
 	@echo "  floorplan-top   outline, partition row, SRAM cluster, pins, M7 reservation, rows and taps"
+	@echo "  scan-top        scan flops in place of the plain ones"
 	@echo "  pdn-top         power grid"
-	@echo "  place-top       placement with timing repair"
+	@echo "  place-top       placement with scan chains and timing repair"
 	@echo "  report-top      slack, cells, utilization and a layout picture of the placement"
 	@echo "  clean-top       removes build/flow/bf_top"
 	@echo "checks"
 	@echo "  gate-port gate-selftest check-floorplan-port check-floorplan-top floorplan-selftest"
+	@echo "  scan-shift-port scan-shift-top scan-selftest"
 	@echo "a stage runs again only when the content of one of its inputs changed"
 
 # bf_port
-.PHONY: synth-port floorplan-port pdn-port place-port report-port clean-port
+.PHONY: synth-port floorplan-port scan-port pdn-port place-port report-port clean-port
 synth-port: $(PORT)/1_synth.odb
 floorplan-port: $(PORT)/2_floorplan.odb
+scan-port: $(PORT)/2_scan.odb
 pdn-port: $(PORT)/3_pdn.odb
 place-port: $(PORT)/4_place.odb
 report-port: $(PORT)/reports/place.rpt
@@ -86,14 +90,20 @@ $(PORT)/keys/floorplan.key: $(PORT)/1_synth.odb FORCE
 $(PORT)/2_floorplan.odb: $(PORT)/keys/floorplan.key
 	$(call stage,bf_port,floorplan,$(PORT)/1_synth.odb)
 
-$(PORT)/keys/pdn.key: $(PORT)/2_floorplan.odb FORCE
+$(PORT)/keys/scan.key: $(PORT)/2_floorplan.odb FORCE
+	@flow/common/key.sh $@ $< flow/bf_port/scan.tcl flow/common/scan.tcl -- "$$(openroad -version)"
+
+$(PORT)/2_scan.odb: $(PORT)/keys/scan.key
+	$(call stage,bf_port,scan,$(PORT)/2_floorplan.odb)
+
+$(PORT)/keys/pdn.key: $(PORT)/2_scan.odb FORCE
 	@flow/common/key.sh $@ $< flow/bf_port/pdn.tcl -- "$$(openroad -version)"
 
 $(PORT)/3_pdn.odb: $(PORT)/keys/pdn.key
-	$(call stage,bf_port,pdn,$(PORT)/2_floorplan.odb)
+	$(call stage,bf_port,pdn,$(PORT)/2_scan.odb)
 
 $(PORT)/keys/place.key: $(PORT)/3_pdn.odb FORCE
-	@flow/common/key.sh $@ $< flow/bf_port/place.tcl flow/common/timing.tcl \
+	@flow/common/key.sh $@ $< flow/bf_port/place.tcl flow/common/timing.tcl flow/common/scan.tcl \
 	  constraints/bf_port.sdc flow/common/asap7.mk -- "$$(openroad -version)"
 
 $(PORT)/4_place.odb: $(PORT)/keys/place.key
@@ -193,10 +203,48 @@ floorplan-selftest: $(PORT)/4_place.odb
 	@grep -q "FLOORPLAN FAIL pin port_clk is on the north edge" build/selftest/floorplan.log
 	@echo "floorplan-selftest: the check fails on a pin moved to the wrong edge"
 
+# scan shift through every chain of each level's placed netlist
+SCAN := build/scan
+
+# placed netlists, without the taps
+$(SCAN)/%.v: build/flow/%/4_place.odb
+	@mkdir -p $(SCAN)
+	@INPUT=$< OUTPUT=$@.new openroad -exit -no_init scripts/scan_netlist.tcl > $(SCAN)/$*_netlist.log 2>&1 \
+	  || { tail -n 5 $(SCAN)/$*_netlist.log; exit 1; }
+	@mv $@.new $@
+
+.PHONY: scan-shift-port scan-shift-top scan-selftest
+scan-shift-port: $(SCAN)/bf_port.v
+	@PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/scan_shift.py --design bf_port --netlist $< \
+	  --chains $(PORT)/reports/scan_chains.txt --work $(SCAN)/bf_port --threads $(THREADS)
+
+scan-shift-top: $(SCAN)/bf_top.v $(SCAN)/bf_port.v
+	@PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/scan_shift.py --design bf_top --netlist $(SCAN)/bf_top.v --netlist $(SCAN)/bf_port.v \
+	  --macro $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef --chains $(TOP)/reports/scan_chains.txt \
+	  --partition-chains $(PORT)/reports/scan_chains.txt --work $(SCAN)/bf_top --threads $(THREADS)
+
+# the simulation must fail on the chain whose middle flop lost the driver of its SI pin
+scan-selftest: $(PORT)/4_place.odb
+	@mkdir -p build/selftest
+	@INPUT=$< OUTPUT=build/selftest/broken_chain.odb openroad -exit -no_init tests/cases/break_chain.tcl > build/selftest/break.log 2>&1
+	@INPUT=build/selftest/broken_chain.odb OUTPUT=build/selftest/broken_chain.v \
+	  openroad -exit -no_init scripts/scan_netlist.tcl > build/selftest/broken_netlist.log 2>&1
+	@if PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/scan_shift.py --design bf_port --netlist build/selftest/broken_chain.v \
+	  --chains $(PORT)/reports/scan_chains.txt --work build/selftest/scan --threads $(THREADS) > build/selftest/scan.log 2>&1; then \
+	  echo "scan-selftest: the simulation passed a broken chain"; exit 1; fi
+	@grep -q '^scan_core_in\[1\] .* FAIL' build/selftest/scan.log
+	@grep -q '^SCAN FAIL bf_port: 5 of 6 chains' build/selftest/scan.log
+	@echo "scan-selftest: the simulation fails on the chain with a broken link, and on no other"
+
 # continuous integration
 .PHONY: ci test-model bench-top bench-port early-port early-top
-ci: test-model bench-top bench-port gate-port gate-selftest check-floorplan-port floorplan-selftest early-port early-top \
-  check-xstate xstate-selftest check-latency latency-selftest
+# CI stops at the partition's placement, so the top's views of it come from there
+ci:
+	@$(MAKE) --no-print-directory PORT_VIEW_SOURCE=$(PORT)/4_place.odb ci-steps
+
+.PHONY: ci-steps
+ci-steps: test-model bench-top bench-port gate-port gate-selftest check-floorplan-port floorplan-selftest \
+  early-port early-top check-xstate xstate-selftest check-latency latency-selftest scan-shift-port scan-selftest
 
 test-model:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py

@@ -50,14 +50,18 @@ set_output_delay {*}$core_side -max $top_share $core_outputs
 set_output_delay {*}$core_side -min 0 $core_outputs
 
 # port side
-# while the chains shift, the adc pins count as any other port-domain input
+# the port chains start on the falling-edge capture flops, which sample half a
+# period after the rising edge, so their scan inputs get 200 ps in func mode
 set port_side [at_mean_arrival port_clk]
-set port_inputs [get_ports scan_port_in*]
+set scan_port_budget [expr {$mode eq "func" ? 200 : $top_share}]
+set_input_delay {*}$port_side -max $scan_port_budget [get_ports scan_port_in*]
+set_input_delay {*}$port_side -min 0 [get_ports scan_port_in*]
+
+# while the chains shift, the adc pins count as any other port-domain input
 if {$mode eq "shift"} {
-  set port_inputs [get_ports {adc_data* scan_port_in*}]
+  set_input_delay {*}$port_side -max $top_share [get_ports adc_data*]
+  set_input_delay {*}$port_side -min 0 [get_ports adc_data*]
 }
-set_input_delay {*}$port_side -max $top_share $port_inputs
-set_input_delay {*}$port_side -min 0 $port_inputs
 set_output_delay {*}$port_side -max $top_share [get_ports scan_port_out*]
 set_output_delay {*}$port_side -min 0 [get_ports scan_port_out*]
 

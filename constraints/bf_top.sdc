@@ -82,13 +82,16 @@ set_input_delay {*}$apb_side -max $tester [get_ports scan_apb_in]
 set_input_delay {*}$apb_side -min 0 [get_ports scan_apb_in]
 set_output_delay {*}$apb_side -max $tester [get_ports scan_apb_out]
 set_output_delay {*}$apb_side -min 0 [get_ports scan_apb_out]
+# the port chains start on falling-edge capture flops, so their scan inputs
+# leave more than half of the period to the falling edge
+set scan_port_budget [expr {$mode eq "func" ? 200 : 2000}]
 for {set n 0} {$n < 8} {incr n} {
   set port_side [at_mean_arrival port_clk_$n]
   set low [expr {2 * $n}]
   set high [expr {2 * $n + 1}]
   set scan_in [get_ports [list scan_port_in\[$low\] scan_port_in\[$high\]]]
   set scan_out [get_ports [list scan_port_out\[$low\] scan_port_out\[$high\]]]
-  set_input_delay {*}$port_side -max $tester $scan_in
+  set_input_delay {*}$port_side -max $scan_port_budget $scan_in
   set_input_delay {*}$port_side -min 0 $scan_in
   set_output_delay {*}$port_side -max $tester $scan_out
   set_output_delay {*}$port_side -min 0 $scan_out

@@ -5,7 +5,7 @@ set view $::env(VIEW)
 # the fast view would get the slow clock-to-output
 if {$view ne "lef"} {
   source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-  set tag [dict get {slow SS fast FF} $view]
+  set tag [dict get {slow SS typical TT fast FF} $view]
   set library_dir $::env(PLATFORM_DIR)/lib/NLDM
   foreach vt $::env(ASAP7_VT) {
     foreach file [list \
@@ -45,9 +45,23 @@ if {$view eq "lef"} {
   puts "abstract: [llength [regexp -all -inline {\n  PIN } $text]] pins, M1 to M6 blocked"
 } else {
   # timing view
+  # once the trees stand, the clock ports drive only their root buffers, and the
+  # clocks are propagated, so that the arcs carry the partition's own insertion
+  set clock_loads 0
+  foreach name {core_clk port_clk} {
+    set clock_loads [expr {max($clock_loads, [llength [[[$block findBTerm $name] getNet] getITerms]])}]
+  }
+  set ::clock_tree_built [expr {$clock_loads < 10}]
   read_sdc $::env(SDC_FILE)
   source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -placement
+  set_wire_rc -clock -layer M5
+  if {[[[$block findBTerm core_clk] getNet] getWire] ne "NULL"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  } else {
+    estimate_parasitics -placement
+  }
+  puts "abstract: clock tree built $::clock_tree_built"
   report_checks -path_delay max -group_path_count 1 -format end
   write_timing_model -library_name bf_port_$view -cell_name bf_port $::env(OUTPUT)
 }

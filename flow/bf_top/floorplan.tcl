@@ -36,7 +36,12 @@ foreach inst [$block getInsts] {
   } elseif {[$master isBlock]} {
     error "unexpected block [$inst getName]"
   } else {
-    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    # a plain flop counts at the size of the scan flop that will replace it
+    set width [$master getWidth]
+    if {[string match DFF*Q* [$master getName]]} {
+      set width [expr {max($width, [[[ord::get_db] findMaster SDFHx1_ASAP7_75t_L] getWidth])}]
+    }
+    set cell_area [expr {$cell_area + [um $width] * [um [$master getHeight]]}]
     incr cell_count
   }
 }

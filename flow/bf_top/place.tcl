@@ -27,9 +27,22 @@ set lowest [gpl::get_global_placement_uniform_density]
 set density [expr {$lowest + 0.2 * (1.0 - $lowest) + 0.01}]
 global_placement -timing_driven -routability_driven -density $density
 
+# scan chains
+# the top's own core flops on scan_core_in[39:32], and its APB flops on one chain
+source flow/common/scan.tcl
+set core_chains {}
+for {set bit 32} {$bit < 40} {incr bit} {
+  lappend core_chains "scan_core_in\[$bit\]" "scan_core_out\[$bit\]"
+}
+scan_stitch [list core_clk $core_chains apb_clk {scan_apb_in scan_apb_out}] $::env(REPORT_DIR)/scan_chains.txt
+
 # electrical repair
+# scan_en leaves its functional value here, so that its net to every SE pin gets buffers,
+# and takes it again for setup repair, which then times what the report and sign-off time
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 # setup repair

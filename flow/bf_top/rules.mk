@@ -2,11 +2,15 @@ TOP := build/flow/bf_top
 TOP_RESULTS := $(TOP)/orfs/results/asap7/bf_top/base
 VIEWS := $(PORT)/abstract
 
-# view NAME: writes one view of the placed partition by flow/bf_top/abstract.tcl
+# the partition's database that its views come from: after its clock tree, and
+# its routed database once that stands (PORT_VIEW_SOURCE=$(PORT)/6_final.odb)
+PORT_VIEW_SOURCE ?= $(PORT)/5_cts.odb
+
+# view NAME: writes one view of the partition by flow/bf_top/abstract.tcl
 define view
 @mkdir -p $(VIEWS)/logs
 @echo "bf_port $(1) view"
-@VIEW=$(1) INPUT=$(PORT)/4_place.odb OUTPUT=$@.new SDC_FILE=$(VIEWS)/bf_port.sdc \
+@VIEW=$(1) INPUT=$(PORT_VIEW_SOURCE) OUTPUT=$@.new SDC_FILE=$(VIEWS)/bf_port.sdc \
   PLATFORM_DIR=$(PLATFORM_DIR) ASAP7_VT='$(ASAP7_VT)' \
   /usr/bin/time -f %e -o $(VIEWS)/logs/$(1).seconds \
   openroad -exit -no_init -threads $(THREADS) flow/bf_top/abstract.tcl > $(VIEWS)/logs/$(1).log 2>&1 \
@@ -15,11 +19,12 @@ define view
 @echo "bf_port $(1) view: $$(cat $(VIEWS)/logs/$(1).seconds) s"
 endef
 
-.PHONY: abstract-port synth-top floorplan-top pdn-top place-top report-top clean-top
-abstract-port: $(VIEWS)/bf_port.lef $(VIEWS)/bf_port_slow.lib $(VIEWS)/bf_port_fast.lib
+.PHONY: abstract-port synth-top floorplan-top scan-top pdn-top place-top report-top clean-top
+abstract-port: $(VIEWS)/bf_port.lef $(VIEWS)/bf_port_slow.lib $(VIEWS)/bf_port_typical.lib $(VIEWS)/bf_port_fast.lib
 
 synth-top: $(TOP)/1_synth.odb
 floorplan-top: $(TOP)/2_floorplan.odb
+scan-top: $(TOP)/2_scan.odb
 pdn-top: $(TOP)/3_pdn.odb
 place-top: $(TOP)/4_place.odb
 report-top: $(TOP)/reports/place.rpt
@@ -33,25 +38,32 @@ $(VIEWS)/bf_port.sdc: constraints/bf_port.sdc
 	@grep -q -- '-no_clocks' $@.new || { echo "$<: no set_driving_cell on all_inputs to change"; exit 1; }
 	@mv $@.new $@
 
-$(VIEWS)/keys/lef.key: $(PORT)/4_place.odb FORCE
-	@flow/common/key.sh $@ $(PORT)/4_place.odb flow/bf_top/abstract.tcl -- "$$(openroad -version)"
+$(VIEWS)/keys/lef.key: $(PORT_VIEW_SOURCE) FORCE
+	@flow/common/key.sh $@ $(PORT_VIEW_SOURCE) flow/bf_top/abstract.tcl -- "$$(openroad -version)"
 
 $(VIEWS)/bf_port.lef: $(VIEWS)/keys/lef.key
 	$(call view,lef)
 
-$(VIEWS)/keys/slow.key: $(PORT)/4_place.odb $(VIEWS)/bf_port.sdc FORCE
-	@flow/common/key.sh $@ $(PORT)/4_place.odb $(VIEWS)/bf_port.sdc flow/bf_top/abstract.tcl \
+$(VIEWS)/keys/slow.key: $(PORT_VIEW_SOURCE) $(VIEWS)/bf_port.sdc FORCE
+	@flow/common/key.sh $@ $(PORT_VIEW_SOURCE) $(VIEWS)/bf_port.sdc flow/bf_top/abstract.tcl \
 	  -- '$(ASAP7_VT)' "$$(openroad -version)"
 
 $(VIEWS)/bf_port_slow.lib: $(VIEWS)/keys/slow.key
 	$(call view,slow)
 
-$(VIEWS)/keys/fast.key: $(PORT)/4_place.odb $(VIEWS)/bf_port.sdc FORCE
-	@flow/common/key.sh $@ $(PORT)/4_place.odb $(VIEWS)/bf_port.sdc flow/bf_top/abstract.tcl \
+$(VIEWS)/keys/fast.key: $(PORT_VIEW_SOURCE) $(VIEWS)/bf_port.sdc FORCE
+	@flow/common/key.sh $@ $(PORT_VIEW_SOURCE) $(VIEWS)/bf_port.sdc flow/bf_top/abstract.tcl \
 	  -- '$(ASAP7_VT)' "$$(openroad -version)"
 
 $(VIEWS)/bf_port_fast.lib: $(VIEWS)/keys/fast.key
 	$(call view,fast)
+
+$(VIEWS)/keys/typical.key: $(PORT_VIEW_SOURCE) $(VIEWS)/bf_port.sdc FORCE
+	@flow/common/key.sh $@ $(PORT_VIEW_SOURCE) $(VIEWS)/bf_port.sdc flow/bf_top/abstract.tcl \
+	  -- '$(ASAP7_VT)' "$$(openroad -version)"
+
+$(VIEWS)/bf_port_typical.lib: $(VIEWS)/keys/typical.key
+	$(call view,typical)
 
 # bf_top
 $(TOP)/bf_port_ports.v: $(VIEWS)/bf_port_slow.lib
@@ -85,17 +97,23 @@ $(TOP)/keys/floorplan.key: $(TOP)/1_synth.odb FORCE
 $(TOP)/2_floorplan.odb: $(TOP)/keys/floorplan.key
 	$(call stage,bf_top,floorplan,$(TOP)/1_synth.odb)
 
-$(TOP)/keys/pdn.key: $(TOP)/2_floorplan.odb FORCE
+$(TOP)/keys/scan.key: $(TOP)/2_floorplan.odb FORCE
+	@flow/common/key.sh $@ $< flow/bf_top/scan.tcl flow/common/scan.tcl -- "$$(openroad -version)"
+
+$(TOP)/2_scan.odb: $(TOP)/keys/scan.key
+	$(call stage,bf_top,scan,$(TOP)/2_floorplan.odb)
+
+$(TOP)/keys/pdn.key: $(TOP)/2_scan.odb FORCE
 	@flow/common/key.sh $@ $< flow/bf_top/pdn.tcl -- "$$(openroad -version)"
 
 $(TOP)/3_pdn.odb: $(TOP)/keys/pdn.key
-	$(call stage,bf_top,pdn,$(TOP)/2_floorplan.odb)
+	$(call stage,bf_top,pdn,$(TOP)/2_scan.odb)
 
 # the timing stages read both corners of the partition views
 TOP_TIMING := flow/bf_top/timing.tcl constraints/bf_top.sdc $(VIEWS)/bf_port_slow.lib $(VIEWS)/bf_port_fast.lib
 
 $(TOP)/keys/place.key: $(TOP)/3_pdn.odb $(VIEWS)/bf_port_fast.lib FORCE
-	@flow/common/key.sh $@ $< flow/bf_top/place.tcl $(TOP_TIMING) flow/common/asap7.mk \
+	@flow/common/key.sh $@ $< flow/bf_top/place.tcl $(TOP_TIMING) flow/common/scan.tcl flow/common/asap7.mk \
 	  -- "$$(openroad -version)"
 
 $(TOP)/4_place.odb: export PORT_VIEWS = $(VIEWS)
