@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began.
 Each case below was worked through the plan by hand and its budgets were
 recomputed, and nothing was run for the review. DR-18 to DR-21 come from the
 same review of later changes to the plan. Bench runs belong to ``bf_top_tb``.
-An entry marked planned has no test or script yet.
+An entry marked planned has no test or script yet, and an open one has not
+passed yet.
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +89,9 @@ An entry marked planned has no test or script yet.
      - medium
      - Two port chains a partition, with falling-edge flops at the head of
        their chain.
-     - scan shift simulation (not built yet), planned
+     - ``make scan-shift-port`` and ``make scan-shift-top`` (every chain of
+       both levels, with the falling-edge flops at the head), and
+       ``make scan-selftest``
    * - DR-8
      - The area estimate used plain flop area, so a partition would have
        been 62 to 68% full in its planned core and the top over its 52%.
