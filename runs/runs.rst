@@ -47,3 +47,12 @@ the core.
      - not routed
      - 36,526
      - 4,182 um2 of cells, 51.9%
+   * - `port trial 3 <port_trial_3.rst>`_
+     - placement, scan
+     - -28.6
+     - -1,826.9
+     - not read
+     - not routed
+     - not routed
+     - 18,104
+     - 2,776 um2, 54.4%
