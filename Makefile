@@ -43,6 +43,11 @@ help:
 	@echo "  pdn-port        power grid"
 	@echo "  place-port      placement with scan chains and timing repair"
 	@echo "  report-port     slack, cells, utilization and a layout picture of the placement"
+	@echo "  cts-port        clock trees, then setup and hold repair against the built trees"
+	@echo "  grt-port        global route, repair on the routed wires, antennas and a congestion map"
+	@echo "  route-port      fill and decap, then detailed route"
+	@echo "  final-port      final database with extracted slack and a layout picture"
+	@echo "  gds-port        GDS by the platform's KLayout merge"
 	@echo "  clean-port      removes $(PORT)"
 	@echo "top bf_top, in build/flow/bf_top"
 	@echo "  abstract-port   LEF and slow and fast Liberty views of the placed partition"
@@ -301,3 +306,156 @@ latency-selftest: $(TOP)/1_synth.odb
 	  echo "latency-selftest: the check passed a bypassed register"; exit 1; fi
 	@grep -q "^LATENCY FAIL fft_data\[100\] 3 registers after the SRAM, expected 4" build/selftest/latency/check.log
 	@echo "latency-selftest: the check fails on a bypassed register"
+
+# checks across the hierarchy
+# each level's final database gives its netlist and extracted parasitics; the
+# databases are only named here, never built, so a missing one fails the check
+HIER := build/hier
+HIER_PORT_DB ?= $(PORT)/6_final.odb
+HIER_TOP_DB ?= $(TOP)/6_final.odb
+# placement gives estimated parasitics on clock-tree databases, for work on the
+# trees before routing; flat timing and the reports refuse them
+HIER_PARASITICS ?= extracted
+HIER_THREADS := 4
+HIER_ENV := PLATFORM_DIR=$(PLATFORM_DIR) ASAP7_VT='$(ASAP7_VT)'
+HIER_STA := sta -no_init -no_splash -threads $(HIER_THREADS) -exit
+HIER_FLAT := $(HIER)/flat/slow/figures.txt $(HIER)/flat/fast/figures.txt
+HIER_PARTITION := $(HIER)/partition/slow/figures.txt $(HIER)/partition/fast/figures.txt
+
+# level_views LEVEL DATABASE
+# writes the level's netlist and parasitics, and names the database they come from
+define level_views
+@mkdir -p $(@D)
+@rm -f $(@D)/$(1).v $(@D)/$(1).spef $(@D)/$(1).source
+@echo "$(1) netlist and $(HIER_PARASITICS) parasitics from $(2)"
+@INPUT=$(2) NETLIST=$(@D)/$(1).v.new SPEF=$(@D)/$(1).spef PARASITICS=$(HIER_PARASITICS) $(HIER_ENV) \
+  openroad -exit -no_init -threads $(HIER_THREADS) scripts/level_views.tcl > $(@D)/$(1).log 2>&1 \
+  || { grep VIEWS $(@D)/$(1).log || tail -n 5 $(@D)/$(1).log; exit 1; }
+@echo "$(HIER_PARASITICS) $(2) $$(cat $<)" > $(@D)/$(1).source
+@mv $(@D)/$(1).v.new $(@D)/$(1).v
+endef
+
+$(HIER)/keys/bf_port.key: FORCE
+	@flow/common/key.sh $@ $(HIER_PORT_DB) scripts/level_views.tcl -- $(HIER_PORT_DB) $(HIER_PARASITICS) "$$(openroad -version)" \
+	  || { rm -f $(HIER)/views/bf_port.*; exit 1; }
+
+$(HIER)/views/bf_port.v: $(HIER)/keys/bf_port.key
+	$(call level_views,bf_port,$(HIER_PORT_DB))
+
+$(HIER)/keys/bf_top.key: FORCE
+	@flow/common/key.sh $@ $(HIER_TOP_DB) scripts/level_views.tcl -- $(HIER_TOP_DB) $(HIER_PARASITICS) "$$(openroad -version)" \
+	  || { rm -f $(HIER)/views/bf_top.*; exit 1; }
+
+$(HIER)/views/bf_top.v: $(HIER)/keys/bf_top.key | $(HIER)/views/bf_port.v
+	$(call level_views,bf_top,$(HIER_TOP_DB))
+
+# the top's parasitics with the partition's side of every net across the boundary
+$(HIER)/views/flat_top.spef: $(HIER)/views/bf_top.v $(HIER)/views/bf_port.v scripts/flat_spef.py
+	@python3 scripts/flat_spef.py --top $(HIER)/views/bf_top.spef --partition $(HIER)/views/bf_port.spef \
+	  --instances u_port_0,u_port_1,u_port_2,u_port_3,u_port_4,u_port_5,u_port_6,u_port_7 --output $@.new
+	@mv $@.new $@
+
+# flat sessions, one a corner, each timing both modes
+$(HIER)/flat/%/figures.txt: $(HIER)/views/flat_top.spef scripts/flat_session.tcl scripts/gray_bus.tcl constraints/bf_top.sdc
+	@mkdir -p $(@D)
+	@rm -f $@
+	@echo "flat session at the $* corner"
+	@CORNER=$* OUTPUT_DIR=$(@D) VIEWS=$(HIER)/views SDC_FILE=constraints/bf_top.sdc $(HIER_ENV) \
+	  /usr/bin/time -f %e -o $(@D)/seconds $(HIER_STA) scripts/flat_session.tcl > $(@D)/session.log 2>&1 \
+	  || { tail -n 5 $(@D)/session.log; exit 1; }
+	@echo "flat session at the $* corner: $$(cat $(@D)/seconds) s"
+
+# one session at a time keeps the thread count
+$(HIER)/flat/fast/figures.txt: | $(HIER)/flat/slow/figures.txt
+
+# the partition alone, for its Gray bus
+$(HIER)/partition/%/figures.txt: $(HIER)/views/bf_port.v scripts/partition_session.tcl scripts/gray_bus.tcl constraints/bf_port.sdc
+	@mkdir -p $(@D)
+	@rm -f $@
+	@CORNER=$* OUTPUT_DIR=$(@D) VIEWS=$(HIER)/views SDC_FILE=constraints/bf_port.sdc $(HIER_ENV) \
+	  $(HIER_STA) scripts/partition_session.tcl > $(@D)/session.log 2>&1 \
+	  || { tail -n 5 $(@D)/session.log; exit 1; }
+
+$(HIER)/partition/fast/figures.txt: | $(HIER)/partition/slow/figures.txt
+
+# each check judges whatever its sessions left, so that a session that could not
+# run, or a database that is missing, ends in a failed report and not in none
+HIER_JUDGE := HIER=$(HIER) DATABASES='bf_port $(HIER_PORT_DB) bf_top $(HIER_TOP_DB)'
+
+.PHONY: check-flat-timing check-clocks check-gray check-slvt
+check-flat-timing:
+	-@$(MAKE) --no-print-directory $(HIER_FLAT)
+	@$(HIER_JUDGE) FIGURES='$(HIER_FLAT)' REPORT=$(HIER)/flat_timing.rpt $(HIER_STA) scripts/check_flat_timing.tcl
+
+check-clocks:
+	-@$(MAKE) --no-print-directory $(HIER_FLAT)
+	@$(HIER_JUDGE) FIGURES='$(HIER_FLAT)' REPORT=$(HIER)/clocks.rpt $(HIER_STA) scripts/check_clocks.tcl
+
+# the bus lies inside the partition, and the flat sessions add its eight copies when they stand
+check-gray:
+	-@$(MAKE) --no-print-directory $(HIER_PARTITION)
+	@HIER=$(HIER) DATABASES='bf_port $(HIER_PORT_DB)' PARTITION_FIGURES='$(HIER_PARTITION)' FLAT_FIGURES='$(HIER_FLAT)' \
+	  REPORT=$(HIER)/gray_bus.rpt $(HIER_STA) scripts/check_gray.tcl
+
+check-slvt:
+	@LEVELS='bf_port $(HIER_PORT_DB) bf_top $(HIER_TOP_DB)' REPORT=$(HIER)/slvt.rpt \
+	  openroad -exit -no_init -no_splash scripts/check_slvt.tcl
+
+# failing cases
+# the views must refuse a placed database and the flat session a missing top SPEF,
+# the clock check a limit below the measured figure, the Gray check a pointer bit
+# with a long wire, and the SLVT check a partition with 40% SLVT cells
+.PHONY: flat-selftest clocks-selftest gray-selftest slvt-selftest
+flat-selftest: $(HIER)/views/flat_top.spef
+	@mkdir -p build/selftest/flat/views
+	@if INPUT=$(PORT)/4_place.odb NETLIST=build/selftest/flat/placed.v SPEF=build/selftest/flat/placed.spef \
+	  PARASITICS=extracted $(HIER_ENV) openroad -exit -no_init -threads $(HIER_THREADS) scripts/level_views.tcl \
+	  > build/selftest/flat/placed.log 2>&1; then \
+	  echo "flat-selftest: views were written from a placed database"; exit 1; fi
+	@grep -q "VIEWS FAIL .* is not routed" build/selftest/flat/placed.log
+	@rm -rf build/selftest/flat/views/* build/selftest/flat/slow
+	@mkdir -p build/selftest/flat/slow
+	@ln -s $(CURDIR)/$(HIER)/views/bf_port.v $(CURDIR)/$(HIER)/views/bf_port.spef $(CURDIR)/$(HIER)/views/bf_port.source \
+	  $(CURDIR)/$(HIER)/views/bf_top.v $(CURDIR)/$(HIER)/views/bf_top.source build/selftest/flat/views/
+	@if CORNER=slow OUTPUT_DIR=build/selftest/flat/slow VIEWS=build/selftest/flat/views SDC_FILE=constraints/bf_top.sdc \
+	  $(HIER_ENV) $(HIER_STA) scripts/flat_session.tcl > build/selftest/flat/slow/session.log 2>&1; then \
+	  echo "flat-selftest: the flat session ran without the top's parasitics"; exit 1; fi
+	@if $(HIER_JUDGE) FIGURES=build/selftest/flat/slow/figures.txt REPORT=build/selftest/flat/flat_timing.rpt \
+	  $(HIER_STA) scripts/check_flat_timing.tcl > /dev/null 2>&1; then \
+	  echo "flat-selftest: the check passed without a session"; exit 1; fi
+	@grep -q "^FLAT TIMING FAIL session.log: Error: cannot read file .*flat_top.spef" build/selftest/flat/flat_timing.rpt
+	@echo "flat-selftest: the views refuse a placed database, and flat timing fails without the top's parasitics"
+
+clocks-selftest: $(HIER_FLAT)
+	@mkdir -p build/selftest/clocks
+	@if $(HIER_JUDGE) FIGURES='$^' CLOCK_LIMITS='core_skew 1 port_insertion 1' REPORT=build/selftest/clocks/clocks.rpt \
+	  $(HIER_STA) scripts/check_clocks.tcl > /dev/null 2>&1; then \
+	  echo "clocks-selftest: the check passed limits of 1 ps"; exit 1; fi
+	@grep -q "^CLOCKS FAIL core_clk skew .* limit 1 ps" build/selftest/clocks/clocks.rpt
+	@grep -q "^CLOCKS FAIL port_clk_0 insertion .* limit 1 ps" build/selftest/clocks/clocks.rpt
+	@echo "clocks-selftest: the check fails on skew and insertion limits below the measured figures"
+
+gray-selftest: $(HIER)/views/bf_port.v $(HIER)/partition/fast/figures.txt
+	@mkdir -p build/selftest/gray/views
+	@rm -rf build/selftest/gray/views/* build/selftest/gray/slow
+	@ln -s $(CURDIR)/$(HIER)/views/bf_port.v $(CURDIR)/$(HIER)/views/bf_port.source build/selftest/gray/views/
+	@python3 tests/cases/long_gray_wire.py $(HIER)/views/bf_port.spef build/selftest/gray/views/bf_port.spef 2
+	@CORNER=slow OUTPUT_DIR=build/selftest/gray/slow VIEWS=build/selftest/gray/views SDC_FILE=constraints/bf_port.sdc \
+	  $(HIER_ENV) $(HIER_STA) scripts/partition_session.tcl > build/selftest/gray/session.log 2>&1 \
+	  || { tail -n 5 build/selftest/gray/session.log; exit 1; }
+	@if HIER=$(HIER) DATABASES='bf_port $(HIER_PORT_DB)' FLAT_FIGURES= \
+	  PARTITION_FIGURES='build/selftest/gray/slow/figures.txt $(HIER)/partition/fast/figures.txt' \
+	  REPORT=build/selftest/gray/gray_bus.rpt $(HIER_STA) scripts/check_gray.tcl > /dev/null 2>&1; then \
+	  echo "gray-selftest: the check passed a pointer bit with a long wire"; exit 1; fi
+	@grep -q "^GRAY FAIL bf_port slow: bit-to-bit skew" build/selftest/gray/gray_bus.rpt
+	@echo "gray-selftest: the check fails on a pointer bit whose wire is fifty times longer"
+
+slvt-selftest:
+	@mkdir -p build/selftest/slvt
+	@INPUT=$(HIER_PORT_DB) OUTPUT=build/selftest/slvt/bf_port.odb openroad -exit -no_init tests/cases/swap_slvt.tcl \
+	  > build/selftest/slvt/swap.log 2>&1 || { tail -n 5 build/selftest/slvt/swap.log; exit 1; }
+	@if LEVELS='bf_port build/selftest/slvt/bf_port.odb' REPORT=build/selftest/slvt/slvt.rpt \
+	  openroad -exit -no_init -no_splash scripts/check_slvt.tcl > /dev/null 2>&1; then \
+	  echo "slvt-selftest: the check passed a partition with 40% SLVT cells"; exit 1; fi
+	@grep -q "^SLVT FAIL bf_port: .* SLVT without taps" build/selftest/slvt/slvt.rpt
+	@echo "slvt-selftest: the check fails on a partition with 40% SLVT cells"

@@ -39,3 +39,25 @@ input_ns = [0.0, 0.540]
 output_ns = [0.0, 0.540]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# port to core crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_eb_write.wr_gray"]
+reason = "Gray write pointer of the elastic buffer, one bit changes a port cycle, through the two-flop bf_sync in the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_eb_write.port_up"]
+reason = "port reset state, a level that the core side samples through bf_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_eb_write.g_entry[*].data"]
+to = ["u_eb_read.eb_data"]
+reason = "elastic buffer words, read only after the synchronized write pointer shows them written, and held until the writer comes round 16 port cycles later"
+
+[[crossing]]
+scheme = "reset"
+from = ["port_rst_n"]
+reason = "port reset pin, asserted asynchronously and released through bf_rst_sync"

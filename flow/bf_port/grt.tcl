@@ -1,0 +1,32 @@
+set ::clock_tree_built 1
+source flow/common/timing.tcl
+source flow/bf_port/figures.tcl
+set_wire_rc -clock -layer M5
+
+# global route
+pin_access
+global_route -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose
+estimate_parasitics -global_routing
+timing_figures stdout
+
+# timing repair on the routed wires
+# cells that repair adds or moves are legalized and their nets routed again
+repair_design
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repair.rpt
+
+# antennas
+repair_antennas
+check_antennas
+check_placement
+
+estimate_parasitics -global_routing
+stage_figures grt
+
+# congestion map
+gui::show "source flow/bf_port/congestion.tcl" false
+
+write_db $::env(OUTPUT)
