@@ -2,8 +2,9 @@ Runs
 ====
 
 One row for each run that decided something. Slack is at SS in ``func``
-with 5% OCV and the clock uncertainty, before any clock tree (ideal
-clocks), from the flow's report stage. Utilization counts standard cells
+with 5% OCV and the clock uncertainty, from the flow's report stage, with
+ideal clocks before the clock tree and with extracted parasitics after
+routing. Utilization counts standard cells
 with taps, and at the top the partitions and SRAMs as hard blocks, over
 the core.
 
@@ -56,3 +57,12 @@ the core.
      - not routed
      - 18,104
      - 2,776 um2, 54.4%
+   * - `port route 1 <port_route_1.rst>`_
+     - GDS, sign-off
+     - +58.2
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0
+     - 21,536
+     - 3,191 um2, 63.2%

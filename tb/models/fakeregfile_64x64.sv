@@ -26,8 +26,18 @@ module fakeregfile_64x64 (
   end
 
   // read and write of one address at one edge
+  // the check starts once both ports have been idle for 16 edges in a row,
+  // because before the design's reset has acted its enables carry whatever
+  // the flops held
+  int idle_edges = 0;
+
   always @(posedge rclk) begin
-    if (ren_in && wen_in && raddr_in == waddr_in) begin
+    if (ren_in || wen_in) begin
+      idle_edges <= (idle_edges >= 16) ? idle_edges : 0;
+    end else if (idle_edges < 16) begin
+      idle_edges <= idle_edges + 1;
+    end
+    if (idle_edges >= 16 && ren_in && wen_in && raddr_in == waddr_in) begin
       $error("fakeregfile_64x64 %m: read and write of address %0d at one edge", raddr_in);
     end
   end
