@@ -18,45 +18,57 @@ the power grid drawn over it.
 
 ## Status
 
-The design is not signed off. The RTL, the reference model, the testbench
-and both levels through placement are built. Clock trees, routing, GDS and
-the full sign-off run are open. The figures below come from commit 7dc2cc7
-and the runs named with them.
+The design is not signed off. The partition `bf_port` is routed to GDS and
+passes every sign-off check but two (port route 1). The top `bf_top` is
+placed with scan and has its clock tree; its routing, GDS and full sign-off
+are open. The figures below come from commit 21e8a43 and the runs named
+with them; runs/runs.rst has the table of runs.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| block interval, sustained, port clocks wandering | 6 cycles | 6.000 | bench `+test=workload` (signoff bench) |
+| block interval, sustained, port clocks wandering | 6 cycles | 6.000 | bench `+test=workload` |
 | elastic-buffer slips in the sustained run | 0 | 0 | bench `+test=workload` |
 | sample errors in the sustained run | 0 | 0 of 165,120 checked | bench `+test=workload` |
-| setup slack at SS, bf_port, placed | within 5% of the period (-45 ps) | -12.8 ps, ideal clocks, ADC capture only | port trial 2 |
-| setup slack at SS, bf_top, placed | within 5% of the period (-45 ps) | -32.9 ps, ideal clocks, ADC paths only | top trial 1 |
-| utilization, partition | 58% | 55.0% placed, before scan and tree | port trial 2 |
-| utilization, top | 52% | 51.9% placed | top trial 1 |
+| setup slack, bf_port, extracted, func | 0 or more at SS | +58.2 ps (shift +382.3 ps) | port route 1 |
+| hold slack, bf_port, extracted | 0 or more at SS and FF | +4.4 ps at FF (func and shift) | port route 1 |
+| setup slack, bf_top | 0 or more at SS | -231.0 ps at global route (ADC paths), core -79.0 ps | top, not recorded yet |
+| core_clk insertion, both levels | at most 600 ps | 514.0 ps at the top's global route, estimated | top, not recorded yet |
+| core_clk skew, both levels | at most 100 ps | 81.1 ps at the top's global route, estimated | top, not recorded yet |
+| port_clk insertion and skew in the partition | 350 ps, 80 ps | 195.1 ps, 23.6 ps at SS | port route 1 |
+| ADC capture registers about their mean arrival | 30 ps | 12.4 ps | port route 1 (signoff clocks) |
+| Gray pointer skew and delay | 150 ps, 700 ps | 61.1 ps and 108.5 ps at SS, 29.0 and 54.7 ps at FF | port route 1 (`make check-gray`) |
+| static IR drop, partition | 0.5% | 0.36% | port route 1 |
+| DRC, LVS, routing, partition | clean | clean, 0 router violations | port route 1 |
+| utilization, partition | 58% | 63.2% final (54.4% placed) | port route 1, missed |
+| utilization, top | 52% | 52.1% after the clock tree | top, not recorded yet |
 | channels between partitions | at most 12 um | 4.02 um | top trial 1 |
-| SLVT share | at most 28% | 24.0% (bf_port), 20.8% (bf_top), placed | port trial 1, top trial 1 |
-| cells, bf_port | 21,000 planned | 17,667 placed at `DESKEW_DEPTH` 30 | port trial 1 |
-| cells, bf_top | 18,000 planned | 36,526 placed (6,882 taps) | top trial 1 |
-| setup and hold with parasitics, both modes and corners | no negative slack | not run | open |
-| clock insertion and skew, core and port | 600/100 ps, 350/80 ps | not built | open |
-| Gray pointer skew and delay | 150 ps, 700 ps | 19.7 ps and 92.8 ps placed, ideal clocks | port trial 2 |
-| read latency, SRAM address to output register | 5 cycles | 5 cycles in directed RTL simulation | not yet a committed check |
-| static IR drop | 0.5% partition, 1.5% top | not run | open |
-| DRC, LVS, antennas | clean | not run | open |
-| mutants | 26 of 30, 14 of 20 | 25 of 30, 15 of 20 | signoff mutants on bf_top |
-| coverage | 90% lines and branches | not run | open |
+| SLVT share | at most 28% | 19.0% bf_port final; bf_top not final | port route 1 (`make check-slvt`) |
+| read latency, SRAM address to output register | 5 cycles | 5 (6 through the kept word) | `make check-latency` |
+| control outputs known after reset (four-state) | none unknown | none unknown | `make check-xstate` |
+| scan shift through every chain | every chain | 6 of 6 (bf_port), 57 of 57 (bf_top) | port trial 3, `make scan-shift-top` |
+| mutants, over the top bench | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff mutants on bf_top, CI |
+| coverage, lines and branches | 90% | 99.7% and 99.6% | signoff coverage on bf_top, CI |
+| cells, bf_port | 21,000 planned | 18,104 placed, 21,536 final at `DESKEW_DEPTH` 30 | port trial 3, port route 1 |
+| cells, bf_top | 18,000 planned | 31,766 after the clock tree | top, not recorded yet |
 
 Closed: the specification (doc/spec.rst, doc/interface.rst, the review
 table doc/design_review.rst with DR-1 to DR-21), the reference model and its
 tests, the RTL of both levels, the testbench with all nine runs passing,
-constraints for `func` and `shift` at both levels, the flow through
-placement at both levels on a designed floorplan, and the flow gate and
-floorplan checks with their failing cases.
+constraints for `func` and `shift` at both levels, scan at both levels with
+its shift simulation, the partition through GDS with its sign-off run, the
+top through its clock tree, and the project's own checks with their failing
+cases.
 
-Open: scan insertion and the scan shift simulation, clock trees, routing,
-GDS and the full sign-off run at both levels, the hand-off views, the
-project's own timing, clock, Gray-bus, utilization, SLVT and four-state
-scripts, one mutant short of the bar, coverage, and the outline of the
-partition, which scan flops will take to about 61.6% against 58%.
+Open, each with its figure in signoff/pending: the partition's unbuffered
+scan inputs (`bf_port:electrical`), its final utilization (63.2% against
+58%, from 3,486 hold buffers on the scan links), the length of the top's own
+scan chains (813 flops against about 700), and everything that needs the
+routed top: the top's setup slack, routing, GDS and sign-off, flat timing,
+the clock insertion and skew across both levels on extracted parasitics, and
+the top's SLVT share. The hand-off views and the RTL freeze are open too.
+
+CI (`bash .ci/run`) passed in 16 min 48 s in a clean clone of ebe4444 on a
+loaded machine.
 
 ## Use
 
@@ -67,9 +79,10 @@ flow. The sign-off verdict is only that of `signoff`.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model tests, sign-off bench checks, partition flow to placement with its gate, floorplan checks, early sign-off of both levels |
+| `bash .ci/run` | the test command: model tests, the sign-off bench, coverage and mutant checks, the partition flow to placement with its gate, floorplan checks, early sign-off of both levels, the four-state, latency and scan shift checks with their selftests |
 | `make help` | every flow stage and check |
 | `make report-port`, `make report-top` | each level through placement, with its report and picture |
+| `make gds-port` | the partition through its clock tree and routing to GDS |
 | `signoff run signoff/bf_top.toml` | the sign-off of the top; `signoff/bf_port.toml` for the partition |
 
 Builds go to `build/`. A stage runs again only when the content of one of
