@@ -129,3 +129,55 @@ $(TOP)/reports/place.rpt: $(TOP)/keys/report.key
 
 clean-top:
 	rm -rf $(TOP) $(VIEWS)
+
+# bf_top from the placement to the layout
+.PHONY: cts-top grt-top route-top final-top gds-top
+cts-top: $(TOP)/5_cts.odb
+grt-top: $(TOP)/5_1_grt.odb
+route-top: $(TOP)/5_2_route.odb
+final-top: $(TOP)/6_final.odb
+gds-top: $(TOP)/6_final.gds
+
+$(TOP)/keys/cts.key: $(TOP)/4_place.odb FORCE
+	@flow/common/key.sh $@ $< flow/bf_top/cts.tcl flow/bf_top/figures.tcl $(TOP_TIMING) flow/common/asap7.mk \
+	  -- "$$(openroad -version)"
+
+$(TOP)/5_cts.odb: export PORT_VIEWS = $(VIEWS)
+$(TOP)/5_cts.odb: $(TOP)/keys/cts.key
+	$(call stage,bf_top,cts,$(TOP)/4_place.odb)
+
+$(TOP)/keys/grt.key: $(TOP)/5_cts.odb FORCE
+	@flow/common/key.sh $@ $< flow/bf_top/grt.tcl flow/bf_top/figures.tcl flow/bf_top/congestion.tcl $(TOP_TIMING) \
+	  flow/common/asap7.mk -- "$$(openroad -version)"
+
+$(TOP)/5_1_grt.odb: export PORT_VIEWS = $(VIEWS)
+$(TOP)/5_1_grt.odb: $(TOP)/keys/grt.key
+	$(call stage,bf_top,grt,$(TOP)/5_cts.odb)
+
+$(TOP)/keys/route.key: $(TOP)/5_1_grt.odb FORCE
+	@flow/common/key.sh $@ $< flow/bf_top/route.tcl $(TOP_TIMING) -- "$$(openroad -version)"
+
+$(TOP)/5_2_route.odb: export PORT_VIEWS = $(VIEWS)
+$(TOP)/5_2_route.odb: $(TOP)/keys/route.key
+	$(call stage,bf_top,route,$(TOP)/5_1_grt.odb)
+
+$(TOP)/keys/final.key: $(TOP)/5_2_route.odb FORCE
+	@flow/common/key.sh $@ $< flow/bf_top/final.tcl flow/bf_top/figures.tcl flow/bf_top/layout.tcl $(TOP_TIMING) \
+	  -- "$$(openroad -version)"
+
+$(TOP)/6_final.odb: export PORT_VIEWS = $(VIEWS)
+$(TOP)/6_final.odb: $(TOP)/keys/final.key
+	$(call stage,bf_top,final,$(TOP)/5_2_route.odb)
+
+# the partition's layout joins the merge once it stands, and the key notes
+# whether it does, so that the merge runs again when it appears
+PORT_GDS := $(PORT)/6_final.gds
+
+$(TOP)/keys/gds.key: $(TOP)/6_final.odb FORCE
+	@flow/common/key.sh $@ $< flow/bf_top/gds.tcl $(VIEWS)/bf_port.lef \
+	  -- "$$(openroad -version)" "$$(klayout -v)" "$$(sha256sum $(PORT_GDS) 2>/dev/null || echo missing)"
+
+$(TOP)/6_final.gds: export PORT_VIEWS = $(VIEWS)
+$(TOP)/6_final.gds: export PORT_GDS := $(PORT_GDS)
+$(TOP)/6_final.gds: $(TOP)/keys/gds.key
+	$(call stage,bf_top,gds,$(TOP)/6_final.odb)

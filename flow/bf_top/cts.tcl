@@ -1,0 +1,376 @@
+source flow/bf_top/timing.tcl
+source flow/bf_top/figures.tcl
+set block [ord::get_db_block]
+
+proc um {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+proc dbu {value} {
+  return [ord::microns_to_dbu $value]
+}
+
+# clock wires
+# the platform's clock estimate of 51 ohm/um is a thin layer, while the trees run on M5
+set_wire_rc -clock -layer M5
+
+# clock_buffer NAME CELL X Y NET
+# places a buffer driven by NET and returns the new net that it drives
+proc clock_buffer {name cell x y net} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# sinks of core_clk
+# the banks' clock pins leave the net until the register tree stands, and the
+# partition pins get a tree of their own
+set clock_net [[$block findBTerm core_clk] getNet]
+set partition_pins {}
+set bank_pins {}
+foreach iterm [$clock_net getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  if {[$master getName] eq "bf_port"} {
+    lappend partition_pins [list [um [[$iterm getBBox] xCenter]] $iterm]
+  } else {
+    lappend bank_pins $iterm
+  }
+}
+foreach entry $partition_pins {
+  [lindex $entry 1] disconnect
+}
+foreach iterm $bank_pins {
+  $iterm disconnect
+}
+puts "core_clk: [llength $partition_pins] partition pins and [llength $bank_pins] bank clock pins taken off"
+
+# trunk geometry
+# the spine runs along the pin's height to the die centre, and the branches run
+# just above the partition row, with repeaters at most 110 um apart
+set trunk_cell BUFx16f_ASAP7_75t_L
+set node_cell BUFx12f_ASAP7_75t_L
+set spacing 110.0
+set die [$block getDieArea]
+set centre_x [um [$die xCenter]]
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set spine_y [um [$pin_box yCenter]]
+set port_top 0.0
+foreach entry $partition_pins {
+  set port_top [expr {max($port_top, [um [[[[lindex $entry 1] getInst] getBBox] yMax]])}]
+}
+set branch_y [expr {$port_top + 1.5}]
+set core_left [um [[$block getCoreArea] xMin]]
+
+# reach NET FROM TO Y NAME
+# repeats NET along y from x FROM towards x TO and returns the net that arrives there
+proc reach {net from to y name} {
+  set count [expr {int(ceil(abs($to - $from) / $::spacing - 1e-9)) - 1}]
+  for {set i 1} {$i <= $count} {incr i} {
+    set x [expr {$from + ($to - $from) * $i / ($count + 1)}]
+    set net [clock_buffer ${name}_repeater_$i $::trunk_cell $x $y $net]
+  }
+  return $net
+}
+
+# branch NET FROM PINS NAME
+# a balanced tree along the branch: each node stands midway between its
+# outermost partition pins, and the last nodes drive two partition pins each
+proc branch {net from pins name} {
+  set x [expr {([lindex $pins 0 0] + [lindex $pins end 0]) / 2}]
+  set net [reach $net $from $x $::branch_y $name]
+  if {[llength $pins] == 1} {
+    [lindex $pins 0 1] connect $net
+    return
+  }
+  set cell [expr {[llength $pins] > 2 ? $::trunk_cell : $::node_cell}]
+  set net [clock_buffer $name $cell $x $::branch_y $net]
+  set half [expr {[llength $pins] / 2}]
+  branch $net $x [lrange $pins 0 [expr {$half - 1}]] ${name}_0
+  branch $net $x [lrange $pins $half end] ${name}_1
+}
+
+# spine
+set net [clock_buffer core_clock_spine $trunk_cell [expr {$core_left + 1.0}] $spine_y $clock_net]
+set net [reach $net [expr {$core_left + 1.0}] $centre_x $spine_y core_clock_spine]
+set centre_net [clock_buffer core_clock_centre $trunk_cell $centre_x $spine_y $net]
+
+# partition branches
+set west {}
+set east {}
+foreach entry [lsort -real -index 0 $partition_pins] {
+  if {[lindex $entry 0] < $centre_x} {
+    lappend west $entry
+  } else {
+    lappend east $entry
+  }
+}
+if {[llength $west] != [llength $east]} {
+  error "the partition pins stand [llength $west] west and [llength $east] east of the centre"
+}
+branch $centre_net $centre_x $west core_clock_west
+branch $centre_net $centre_x $east core_clock_east
+
+# register tree
+# its root stands at the centre too, and the tree builder takes it from there
+set register_net [clock_buffer core_clock_registers $node_cell $centre_x [expr {$spine_y + 2.0}] $centre_net]
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm getInst] ne [$block findInst core_clock_spine]} {
+    $iterm disconnect
+    $iterm connect $register_net
+  }
+}
+
+# port clocks
+# each reaches only its partition pin, through one buffer in the port buffer rows
+set port_cell BUFx4_ASAP7_75t_L
+set core_bottom [um [[$block getCoreArea] yMin]]
+foreach term [$block getBTerms] {
+  if {![string match port_clk_* [$term getName]]} {
+    continue
+  }
+  set net [$term getNet]
+  set loads [$net getITerms]
+  set box [[lindex [$term getBPins] 0] getBBox]
+  set output [clock_buffer [$term getName]_buffer $port_cell [um [$box xCenter]] [expr {$core_bottom + 1.0}] $net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+}
+global_connect
+
+# tree builder
+clock_tree_synthesis -clk_nets [list [$register_net getName] apb_clk] -root_buf BUFx12f_ASAP7_75t_L \
+  -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+# register_mean
+# the registers' mean arrival at the slow corner, in seconds
+proc register_mean {} {
+  set times [lmap entry [dict get [clock_sinks] "core_clk registers"] {dict get [lindex $entry 1] slow mid}]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# delay_pin ITERM NAME
+# puts a delay buffer in front of ITERM, beside its cell
+proc delay_pin {iterm name} {
+  set net [$iterm getNet]
+  set location [[$iterm getInst] getLocation]
+  $iterm disconnect
+  $iterm connect [clock_buffer $name $::delay_cell [um [lindex $location 0]] [um [lindex $location 1]] $net]
+}
+
+# partition pins against the registers
+# a partition pin is due ahead of the registers' mean at the slow corner by the
+# partition's own mean insertion from its view, and whichever side comes late
+# gets delay buffers at its root until the two stand within half a buffer
+set delay_cell BUFx2_ASAP7_75t_L
+set delay_step 18e-12
+set inside [partition_insertion slow core_clk]
+set inside_mean [expr {([lindex $inside 0] + [lindex $inside 1]) / 2 * 1e-12}]
+set branch_starts [lmap iterm [$centre_net getITerms] {
+  expr {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "core_clock_registers" ? $iterm : [continue]}
+}]
+set register_root [[$block findInst core_clock_registers] findITerm A]
+set balance_delays 0
+for {set pass 1} {$pass <= 8} {incr pass} {
+  estimate_parasitics -placement
+  set times [lmap entry [dict get [clock_sinks] "core_clk partition"] {dict get [lindex $entry 1] slow mid}]
+  set partition_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times] + $inside_mean}]
+  set error [expr {[register_mean] - $partition_mean}]
+  puts [format "partition registers %.1f ps, top registers %.1f ps at the slow corner" \
+    [expr {$partition_mean * 1e12}] [expr {($partition_mean + $error) * 1e12}]]
+  if {abs($error) <= $delay_step / 2} {
+    break
+  }
+  incr balance_delays
+  if {$error > 0} {
+    foreach iterm $branch_starts {
+      delay_pin $iterm core_clock_[expr {[um [[[$iterm getInst] getBBox] xMin]] < $centre_x ? "west" : "east"}]_delay_$balance_delays
+    }
+  } else {
+    delay_pin $register_root core_clock_registers_delay_$balance_delays
+  }
+}
+estimate_parasitics -placement
+
+# banks on the register tree
+# each bank's clock pins get a buffer beside them, fed from a branch of the
+# register tree nearby and, where that branch is too early, through delay
+# buffers, so that the pins stand the given time ahead of the registers' mean
+# at the slow corner; the bank's 50 ps hold would otherwise need delay cells
+# on most of its inputs
+set bank_cell BUFx6f_ASAP7_75t_L
+set tap_cell BUFx4f_ASAP7_75t_L
+set bank_early 40e-12
+set reach_radius 60.0
+set target [expr {[register_mean] - $bank_early}]
+
+# branches of the register tree: buffers that drive only other tree buffers
+set branches {}
+foreach inst [$block getInsts] {
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set net [$output getNet]
+  if {![string match *core_clock_registers [$net getName]]} {
+    continue
+  }
+  set inner 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set inner 0
+    }
+  }
+  if {$inner} {
+    set pin [get_pins [$inst getName]/[[$output getMTerm] getName]]
+    lappend branches [list $net [dict get [pin_arrivals $pin rise] core_clk slow mid] [$inst getLocation]]
+  }
+}
+
+# feed_bank NAME BRANCH COUNT
+# feeds the bank's clock buffer through a tap beside the branch's driver, so
+# that the long wire to the bank does not load the branch, and COUNT delay
+# buffers beside the bank
+proc feed_bank {name branch count} {
+  set block [ord::get_db_block]
+  set base [string map {/ _} $name]_clock
+  foreach inst [$block getInsts] {
+    if {[string match ${base}_tap [$inst getName]] || [string match ${base}_delay_* [$inst getName]]} {
+      set output [[$inst getFirstOutput] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
+  }
+  set driver [lindex [lmap iterm [$branch getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+  set location [$driver getLocation]
+  set net [clock_buffer ${base}_tap $::tap_cell [um [lindex $location 0]] [um [lindex $location 1]] $branch]
+  set bank_buffer [$block findInst $base]
+  set location [$bank_buffer getLocation]
+  for {set i 1} {$i <= $count} {incr i} {
+    set net [clock_buffer ${base}_delay_$i $::delay_cell [um [lindex $location 0]] [um [lindex $location 1]] $net]
+  }
+  set input [$bank_buffer findITerm A]
+  $input disconnect
+  $input connect $net
+}
+
+set banks {}
+foreach iterm $bank_pins {
+  dict lappend banks [[$iterm getInst] getName] $iterm
+}
+dict for {name pins} $banks {
+  set bank_box [[$block findInst $name] getBBox]
+  set box [[lindex $pins 0] getBBox]
+  set pin_x [um [$box xCenter]]
+  set pin_y [um [$box yCenter]]
+  if {$pin_x - [um [$bank_box xMin]] < [um [$bank_box xMax]] - $pin_x} {
+    set x [expr {[um [$bank_box xMin]] - 2.0}]
+  } else {
+    set x [expr {[um [$bank_box xMax]] + 1.2}]
+  }
+  set net [clock_buffer [string map {/ _} $name]_clock $bank_cell $x $pin_y $clock_net]
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  set offsets($name) 55e-12
+}
+
+# choose_feeds
+# each bank keeps its branch while that still reaches its pins by the target,
+# or else takes the latest branch nearby that does, and delay buffers for the
+# rest; the search widens where no branch nearby is early enough
+proc choose_feeds {} {
+  dict for {name pins} $::banks {
+    set box [[$::block findInst [string map {/ _} $name]_clock] getBBox]
+    set latest [expr {$::target - $::offsets($name) + $::delay_step / 2}]
+    set best {}
+    for {set radius $::reach_radius} {![llength $best]} {set radius [expr {1.5 * $radius}]} {
+      foreach entry $::branches {
+        lassign $entry branch arrival location
+        set distance [expr {abs([um [lindex $location 0]] - [um [$box xMin]]) + abs([um [lindex $location 1]] - [um [$box yMin]])}]
+        if {$distance > $radius || $arrival > $latest} {
+          continue
+        }
+        if {[info exists ::feeds($name)] && $branch eq $::feeds($name)} {
+          set best $entry
+          break
+        }
+        if {![llength $best] || $arrival > [lindex $best 1]} {
+          set best $entry
+        }
+      }
+      if {$radius > 1000.0} {
+        error "no branch of the register tree is early enough for $name"
+      }
+    }
+    set ::feeds($name) [lindex $best 0]
+    set ::arrivals($name) [lindex $best 1]
+    set ::delays($name) [expr {max(0, round(($::target - [lindex $best 1] - $::offsets($name)) / $::delay_step))}]
+    feed_bank $name [lindex $best 0] $::delays($name)
+  }
+}
+
+# the measured arrivals correct each bank's offset, since its own buffers and
+# wires depend on the branch that it takes, until every bank stands within
+# half a delay buffer of the target
+choose_feeds
+for {set pass 1} {$pass <= 6} {incr pass} {
+  estimate_parasitics -placement
+  set target [expr {[register_mean] - $bank_early}]
+  set worst 0.0
+  dict for {name pins} $banks {
+    set pin [get_pins $name/[[[lindex $pins 0] getMTerm] getName]]
+    set arrival [dict get [pin_arrivals $pin rise] core_clk slow mid]
+    set offsets($name) [expr {$arrival - $arrivals($name) - $delays($name) * $delay_step}]
+    set worst [expr {max($worst, abs($arrival - $target))}]
+  }
+  puts [format "bank clock pins, pass %d: at most %.1f ps from the target of %.1f ps" $pass [expr {$worst * 1e12}] [expr {$target * 1e12}]]
+  if {$worst <= $delay_step / 2 || $pass == 6} {
+    break
+  }
+  choose_feeds
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+stage_figures cts_tree
+
+# timing repair
+# the margins cover the step from placement estimates to the global routes,
+# where the next stage repairs again
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+
+# hold repair in each mode
+# scan_en takes each of its values in turn, so that the shift paths between
+# neighbouring flops of a chain get their hold repair too
+foreach value {0 1} {
+  set_case_analysis $value [get_ports scan_en]
+  repair_timing -hold -hold_margin 10 -verbose
+}
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+optimize_mirroring
+check_placement
+
+estimate_parasitics -placement
+stage_figures cts
+report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} -digits 1 \
+  > $::env(REPORT_DIR)/cts_paths.rpt
+report_checks -path_delay min -scenes fast -group_path_count 3 -fields {slew cap fanout} -digits 1 \
+  >> $::env(REPORT_DIR)/cts_paths.rpt
+
+write_db $::env(OUTPUT)

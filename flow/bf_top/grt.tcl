@@ -1,0 +1,62 @@
+set ::clock_tree_built 1
+source flow/bf_top/timing.tcl
+source flow/bf_top/figures.tcl
+set_wire_rc -clock -layer M5
+
+# global route
+pin_access
+global_route -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose
+estimate_parasitics -global_routing
+stage_figures grt_routed
+
+# timing repair on the routed wires
+# scan_en leaves its value for the electrical repair, so that its net to every
+# SE pin is repaired too; slews keep a fifth of their limit in hand, because
+# rerouting the repaired nets lands them a few percent above the estimate
+proc electrical_repair {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 20
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# reroute
+# cells that repair added or moved are legalized and their nets routed again
+proc reroute {name} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_$name.rpt
+  estimate_parasitics -global_routing
+}
+
+electrical_repair
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+reroute setup
+
+# hold repair in each mode
+# scan_en takes each of its values in turn, so that the shift paths get their
+# hold repair too, and the slews are repaired again for the load that the hold
+# buffers add
+foreach value {0 1} {
+  set_case_analysis $value [get_ports scan_en]
+  repair_timing -hold -hold_margin 10 -verbose
+}
+set_case_analysis 0 [get_ports scan_en]
+electrical_repair
+reroute hold
+
+# antennas
+repair_antennas
+check_antennas
+check_placement
+
+estimate_parasitics -global_routing
+stage_figures grt
+report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} -digits 1 \
+  > $::env(REPORT_DIR)/grt_paths.rpt
+report_checks -path_delay min -scenes fast -group_path_count 3 -fields {slew cap fanout} -digits 1 \
+  >> $::env(REPORT_DIR)/grt_paths.rpt
+
+# congestion map
+gui::show "source flow/bf_top/congestion.tcl" false
+
+write_db $::env(OUTPUT)
