@@ -72,7 +72,9 @@ Sign-off
      - error
      - no recorded run yet; recorded by the run that followed
 
-Figures of that run: setup +58.2 ps (SS), hold +4.4 ps (FF) in func,
+The recorded run that followed (``--record``) passed 25 checks and failed
+only ``electrical``, which signoff/pending lists, so that the partition
+reads SIGNOFF OPEN. Figures of the first run: setup +58.2 ps (SS), hold +4.4 ps (FF) in func,
 +382.3 and +4.4 ps in shift; core clock latency 188.2 ps and skew 23.6 ps;
 port register spread 12.4 ps; clock slew 21.3 ps at TT; static IR drop
 0.36% against 0.5%; DRC and LVS clean; 8.77 mW on the workload; mutants

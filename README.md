@@ -19,9 +19,11 @@ the power grid drawn over it.
 ## Status
 
 The design is not signed off. The partition `bf_port` is routed to GDS and
-passes every sign-off check but two (port route 1). The top `bf_top` is
+its recorded sign-off run passes 25 checks and fails one, `electrical`, on
+two unbuffered scan inputs, which signoff/pending lists, so the partition
+reads SIGNOFF OPEN (port route 1). The top `bf_top` is
 placed with scan and has its clock tree; its routing, GDS and full sign-off
-are open. The figures below come from commit 21e8a43 and the runs named
+are open. The figures below come from commit ce353bf and the runs named
 with them; runs/runs.rst has the table of runs.
 
 | target | limit | measured | run |
