@@ -74,7 +74,13 @@ Sign-off
 
 The recorded run that followed (``--record``) passed 25 checks and failed
 only ``electrical``, which signoff/pending lists, so that the partition
-reads SIGNOFF OPEN. Figures of the first run: setup +58.2 ps (SS), hold +4.4 ps (FF) in func,
+reads SIGNOFF OPEN. Port route 2 then buffered the scan inputs that reach no buffer in the
+clock-tree stage, and used the HB1xp67 delay cell for hold repair (hold cell
+area from 254 to about 199 um2). Its sign-off run read SIGNOFF PASS with 27
+checks passed: setup +68.2 ps at SS, hold +2.9 ps at FF, port clock
+insertion 193.5 ps with 22.6 ps of skew, core skew 24.7 ps, IR drop 0.34%,
+8.72 mW, DRC and LVS clean, utilization 62.2%. The worst hold paths are scan
+links between flops behind different clock gates. Figures of the first run: setup +58.2 ps (SS), hold +4.4 ps (FF) in func,
 +382.3 and +4.4 ps in shift; core clock latency 188.2 ps and skew 23.6 ps;
 port register spread 12.4 ps; clock slew 21.3 ps at TT; static IR drop
 0.36% against 0.5%; DRC and LVS clean; 8.77 mW on the workload; mutants

@@ -10,7 +10,8 @@ foreach port [all_inputs -no_clocks] {
     [[$load getInst] getMaster] getName
   }]
   if {![llength [lsearch -all -glob $masters BUF*]]} {
-    insert_buffer -net [get_name $port] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name [get_name $port]_buffer
+    insert_buffer -net [get_name $port] -buffer_cell BUFx2_ASAP7_75t_L \
+      -buffer_name [string map {[ _ ] {}} [get_name $port]]_buffer
   }
 }
 
@@ -38,6 +39,10 @@ timing_figures stdout
 # the margins cover the step from placement estimates to extracted wires, and the
 # few picoseconds of hold that the partition loses in flat timing at the top
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+
+# most hold repairs are scan links between flops of different clock gates, which one
+# small delay cell mends, so the platform's bar on the smallest delay cell is lifted
+unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 optimize_mirroring

@@ -10,13 +10,18 @@ estimate_parasitics -global_routing
 timing_figures stdout
 
 # timing repair on the routed wires
-# cells that repair adds or moves are legalized and their nets routed again
+# cells that repair adds or moves are legalized and their nets routed again, which moves
+# clock leaves too, so hold is repaired a second time on the new routes
+unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_*]
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repair.rpt
+foreach round {1 2} {
+  repair_timing -hold -hold_margin 10 -verbose
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repair.rpt
+  estimate_parasitics -global_routing
+}
 
 # antennas
 repair_antennas

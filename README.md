@@ -19,9 +19,9 @@ the power grid drawn over it.
 ## Status
 
 The design is not signed off. The partition `bf_port` is routed to GDS and
-its recorded sign-off run passes 25 checks and fails one, `electrical`, on
-two unbuffered scan inputs, which signoff/pending lists, so the partition
-reads SIGNOFF OPEN (port route 1). The top `bf_top` is
+its last sign-off run reads SIGNOFF PASS with 27 checks passed (port route
+2), with hold at FF only +2.9 ps and utilization 62.2% against 58%, which
+the project's own floorplan check fails. The top `bf_top` is
 placed with scan and has its clock tree; its routing, GDS and full sign-off
 are open. The figures below come from commit ce353bf and the runs named
 with them; runs/runs.rst has the table of runs.
