@@ -94,10 +94,10 @@ Top-level pins
      - in, out
      - west
      - port-domain chains, bits 2N+1 and 2N for partition N
-   * - ``scan_core_in[39:0]``, ``scan_core_out[39:0]``
+   * - ``scan_core_in[41:0]``, ``scan_core_out[41:0]``
      - in, out
      - west
-     - core-domain chains, bits 4N+3 to 4N for partition N, bits 39 to 32
+     - core-domain chains, bits 4N+3 to 4N for partition N, bits 41 to 32
        for the top
    * - ``scan_apb_in``, ``scan_apb_out``
      - in, out

@@ -589,9 +589,9 @@ with the outputs tied low until insertion.
      - about 700
    * - ``bf_top``
      - core
-     - 8
-     - ``scan_core_in[39:32]``, ``scan_core_out[39:32]``
-     - about 750
+     - 10
+     - ``scan_core_in[41:32]``, ``scan_core_out[41:32]``
+     - about 650
    * - ``bf_top``
      - apb
      - 1

@@ -43,8 +43,8 @@ module bf_top (
   input  logic          scan_en,
   input  logic [15:0]   scan_port_in,
   output logic [15:0]   scan_port_out,
-  input  logic [39:0]   scan_core_in,
-  output logic [39:0]   scan_core_out,
+  input  logic [41:0]   scan_core_in,
+  output logic [41:0]   scan_core_out,
   input  logic          scan_apb_in,
   output logic          scan_apb_out
 );
@@ -616,9 +616,9 @@ module bf_top (
   );
 
   // top chains, held low until insertion
-  assign scan_core_out[39:32] = 8'd0;
+  assign scan_core_out[41:32] = 10'd0;
   assign scan_apb_out         = 1'b0;
 
-  assign unused_inputs = ^{apb_paddr[1:0], scan_core_in[39:32], scan_apb_in};
+  assign unused_inputs = ^{apb_paddr[1:0], scan_core_in[41:32], scan_apb_in};
 
 endmodule

@@ -126,7 +126,7 @@ if {$level eq "bf_port"} {
   }
   check_pins {adc_data_* south port_clk_* south port_rst_n_* south fft_* north * west}
   check_chains scan_port 16
-  check_chains scan_core 40
+  check_chains scan_core 42
   check_chains scan_apb 1
   check_layers flow/bf_top/timing.tcl M7
 

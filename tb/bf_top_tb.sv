@@ -80,8 +80,8 @@ module bf_top_tb;
   logic scan_en = 1'b0;
   logic [15:0] scan_port_in = '0;
   logic [15:0] scan_port_out;
-  logic [39:0] scan_core_in = '0;
-  logic [39:0] scan_core_out;
+  logic [41:0] scan_core_in = '0;
+  logic [41:0] scan_core_out;
   logic scan_apb_in = 1'b0;
   logic scan_apb_out;
 
