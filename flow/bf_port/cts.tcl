@@ -43,7 +43,7 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 # most hold repairs are scan links between flops of different clock gates, which one
 # small delay cell mends, so the platform's bar on the smallest delay cell is lifted
 unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin 15 -max_buffer_percent 40 -verbose
 detailed_placement
 optimize_mirroring
 check_placement

@@ -2,12 +2,12 @@ read_db $::env(INPUT)
 set block [ord::get_db_block]
 
 # outline
-# 930 sites by 376 rows make the 50.2 x 101.5 um core, which holds about 2,900 um2
-# of cells after scan, the clock tree and hold repair at 58%; a margin of two rows and
-# ten sites keeps the edge pins clear of the power straps
+# 1,010 sites by 376 rows make the 54.5 x 101.5 um core; the routed partition at
+# 930 sites held 3,171 um2 of cells (taps included), which is 57.3% of this core.
+# A margin of two rows and ten sites keeps the edge pins clear of the power straps
 set site_width 0.054
 set row_height 0.27
-set core_width [expr {930 * $site_width}]
+set core_width [expr {1010 * $site_width}]
 set core_height [expr {376 * $row_height}]
 set margin_x [expr {10 * $site_width}]
 set margin_y [expr {2 * $row_height}]

@@ -16,7 +16,7 @@ unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_*]
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 foreach round {1 2} {
-  repair_timing -hold -hold_margin 10 -verbose
+  repair_timing -hold -hold_margin 15 -max_buffer_percent 40 -verbose
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repair.rpt

@@ -183,6 +183,44 @@ proc scan_bands {cells far high} {
   return $order
 }
 
+# orders flops clock gate by clock gate, each gate's flops in bands and each next
+# gate the one nearest to the last flop, so that almost every link joins two flops
+# of one gate; a link between gates sees their skew, which at the fast corner
+# needs a delay cell on nearly every link of a chain ordered by location alone
+proc scan_by_gate {cells} {
+  set groups [dict create]
+  foreach cell $cells {
+    dict lappend groups [[[lindex $cell 0] findITerm CLK] getNet] $cell
+  }
+
+  set order {}
+  set u 0
+  set v [expr {[tcl::mathfunc::min {*}[lmap cell $cells {lindex $cell 2}]]}]
+  while {[dict size $groups]} {
+    set nearest ""
+    set best 0
+    dict for {net members} $groups {
+      foreach cell $members {
+        set distance [expr {abs([lindex $cell 1] - $u) + abs([lindex $cell 2] - $v)}]
+        if {$nearest eq "" || $distance < $best} {
+          set nearest $net
+          set best $distance
+        }
+      }
+    }
+    set members [scan_bands [dict get $groups $nearest] 0 0]
+    set first [lindex $members 0]
+    set last [lindex $members end]
+    if {abs([lindex $last 1] - $u) + abs([lindex $last 2] - $v) < abs([lindex $first 1] - $u) + abs([lindex $first 2] - $v)} {
+      set members [lreverse $members]
+    }
+    lappend order {*}$members
+    lassign [lrange [lindex $members end] 1 2] u v
+    dict unset groups $nearest
+  }
+  return $order
+}
+
 # hangs every size pins in turn on a buffer of their own, placed at their centre,
 # and returns the buffers' inputs, which stay on the net
 proc scan_fanout {net pins size master} {
@@ -213,10 +251,10 @@ proc scan_fanout {net pins size master} {
   return $inputs
 }
 
-# stitches the scan flops of each clock domain into its chains by location;
-# chains is a list of clock port and pairs of chain ports. Every chain of a domain
-# gets an equal share of its flops in a stripe of its own, falling-edge flops
-# first, and ends next to the edge of its ports
+# stitches the scan flops of each clock domain into its chains; chains is a list
+# of clock port and pairs of chain ports. Every chain of a domain gets an equal
+# share of its flops, falling-edge flops first along the edge of its ports, then
+# the rising ones in gate order
 proc scan_stitch {chains record} {
   set block [ord::get_db_block]
   set scan_en [$block findNet scan_en]
@@ -277,22 +315,20 @@ proc scan_stitch {chains record} {
       lappend bodies [expr {$length - $head}]
     }
     set heads [scan_cut $falling $heads]
-    set bodies [scan_cut $rising $bodies]
+    set rising [scan_by_gate $rising]
+    set pieces {}
+    set first 0
+    foreach size $bodies {
+      lappend pieces [lrange $rising $first [expr {$first + $size - 1}]]
+      incr first $size
+    }
+    set bodies $pieces
 
     set chain 0
     foreach {in out} $ports {
-      # the falling flops run along v, and the rising ones start on their side
+      # the falling flops run along v, and the rising ones follow the gate order
       set head [lsort -integer -index 2 [lindex $heads $chain]]
       set body [lindex $bodies $chain]
-      set far 0
-      set high 0
-      if {[llength $head] && [llength $body]} {
-        set us [lmap cell $body {lindex $cell 1}]
-        set vs [lmap cell $body {lindex $cell 2}]
-        set far [expr {2 * [lindex $head end 1] > [tcl::mathfunc::min {*}$us] + [tcl::mathfunc::max {*}$us]}]
-        set high [expr {2 * [lindex $head end 2] > [tcl::mathfunc::min {*}$vs] + [tcl::mathfunc::max {*}$vs]}]
-      }
-      set body [scan_bands $body $far $high]
 
       # chain
       set net [[$block findBTerm $in] getNet]
