@@ -74,17 +74,22 @@ set_output_delay {*}$apb_side -max 5000 $apb_outputs
 set_output_delay {*}$apb_side -min 0 $apb_outputs
 
 # scan
-set_input_delay {*}$core_side -max $tester [get_ports {scan_en scan_core_in*}]
-set_input_delay {*}$core_side -min 0 [get_ports {scan_en scan_core_in*}]
-set_output_delay {*}$core_side -max $tester [get_ports scan_core_out*]
+# in functional mode the scan inputs are held and the scan outputs are not observed,
+# so they get the whole cycle instead of a tester's half
+set scan_budget [expr {$mode eq "func" ? 0 : $tester}]
+set_input_delay {*}$core_side -max $tester [get_ports scan_en]
+set_input_delay {*}$core_side -min 0 [get_ports scan_en]
+set_input_delay {*}$core_side -max $scan_budget [get_ports scan_core_in*]
+set_input_delay {*}$core_side -min 0 [get_ports scan_core_in*]
+set_output_delay {*}$core_side -max $scan_budget [get_ports scan_core_out*]
 set_output_delay {*}$core_side -min 0 [get_ports scan_core_out*]
-set_input_delay {*}$apb_side -max $tester [get_ports scan_apb_in]
+set_input_delay {*}$apb_side -max $scan_budget [get_ports scan_apb_in]
 set_input_delay {*}$apb_side -min 0 [get_ports scan_apb_in]
-set_output_delay {*}$apb_side -max $tester [get_ports scan_apb_out]
+set_output_delay {*}$apb_side -max $scan_budget [get_ports scan_apb_out]
 set_output_delay {*}$apb_side -min 0 [get_ports scan_apb_out]
-# the port chains start on falling-edge capture flops, so their scan inputs
-# leave more than half of the period to the falling edge
-set scan_port_budget [expr {$mode eq "func" ? 200 : 2000}]
+# the port chains start on falling-edge capture flops, so in shift their scan
+# inputs leave more than half of the period to the falling edge
+set scan_port_budget [expr {$mode eq "func" ? 0 : 2000}]
 for {set n 0} {$n < 8} {incr n} {
   set port_side [at_mean_arrival port_clk_$n]
   set low [expr {2 * $n}]
@@ -93,7 +98,7 @@ for {set n 0} {$n < 8} {incr n} {
   set scan_out [get_ports [list scan_port_out\[$low\] scan_port_out\[$high\]]]
   set_input_delay {*}$port_side -max $scan_port_budget $scan_in
   set_input_delay {*}$port_side -min 0 $scan_in
-  set_output_delay {*}$port_side -max $tester $scan_out
+  set_output_delay {*}$port_side -max $scan_budget $scan_out
   set_output_delay {*}$port_side -min 0 $scan_out
 }
 
