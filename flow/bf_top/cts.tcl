@@ -15,13 +15,15 @@ proc dbu {value} {
 set_wire_rc -clock -layer M5
 
 # clock_buffer NAME CELL X Y NET
-# places a buffer driven by NET and returns the new net that it drives
+# places a buffer driven by NET and returns the new net that it drives; the net
+# must not take the buffer's name, or a SPEF reader takes its inner nodes for
+# pins of the buffer and drops their parasitics
 proc clock_buffer {name cell x y net} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
   $inst setLocation [dbu $x] [dbu $y]
   $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_output]
   $output setSigType CLOCK
   [$inst findITerm A] connect $net
   [$inst findITerm Y] connect $output
@@ -226,7 +228,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set net [$output getNet]
-  if {![string match *core_clock_registers [$net getName]]} {
+  if {![string match *[$register_net getName] [$net getName]]} {
     continue
   }
   set inner 1
@@ -359,7 +361,7 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 # neighbouring flops of a chain get their hold repair too
 foreach value {0 1} {
   set_case_analysis $value [get_ports scan_en]
-  repair_timing -hold -hold_margin 10 -verbose
+  repair_timing -hold -hold_margin 15 -verbose
 }
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement

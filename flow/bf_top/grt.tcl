@@ -11,11 +11,11 @@ stage_figures grt_routed
 
 # timing repair on the routed wires
 # scan_en leaves its value for the electrical repair, so that its net to every
-# SE pin is repaired too; slews keep a fifth of their limit in hand, because
+# SE pin is repaired too; slews keep 30% of their limit in hand, because
 # rerouting the repaired nets lands them a few percent above the estimate
 proc electrical_repair {} {
   unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin 20
+  repair_design -slew_margin 30
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -38,7 +38,7 @@ reroute setup
 # buffers add
 foreach value {0 1} {
   set_case_analysis $value [get_ports scan_en]
-  repair_timing -hold -hold_margin 10 -verbose
+  repair_timing -hold -hold_margin 15 -verbose
 }
 set_case_analysis 0 [get_ports scan_en]
 electrical_repair
