@@ -146,7 +146,7 @@ Scan
 ----
 
 ``scan_en`` is 0 in functional mode. Each partition has two port-domain and
-four core-domain chains, and the top adds eight core-domain chains and one
+four core-domain chains, and the top adds ten core-domain chains and one
 APB-domain chain, on the pins listed in Interface. Every chain stays inside
 one clock domain and shifts on its own clock. Scan outputs are held low
 until the chains are inserted.
@@ -154,28 +154,94 @@ until the chains are inserted.
 Hand-off
 --------
 
-The Makefile builds the views below from the flow's final databases. None
-of them has been built yet.
+``make handoff`` writes the views below into ``build/handoff/bf_port`` and
+``build/handoff/bf_top``. They come from each level's routed database
+(``6_final.odb``) and layout (``6_final.gds``), and from the partition views
+that ``make abstract-port`` writes for the top. A view is written again only
+when the content of one of its inputs changes. The make variables
+``HANDOFF_PORT_ODB``, ``HANDOFF_PORT_GDS``, ``HANDOFF_PORT_VIEWS``,
+``HANDOFF_TOP_ODB`` and ``HANDOFF_TOP_GDS`` name other sources, for
+example copies taken while the flow rebuilds.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 26 10 14 50
 
-   * - view
-     - content, for ``bf_port`` and ``bf_top``
-   * - GDS
-     - layout
-   * - LEF
-     - abstract with pins and obstructions, in which the reserved M7
-       tracks stay open
-   * - Liberty
-     - timing view at SS and at FF, one file a corner
-   * - netlist
-     - final Verilog netlist with scan inserted
-   * - SPEF
-     - extracted parasitics at each corner
-   * - SDC
-     - constraints for ``func`` and for ``shift``
+   * - file
+     - level
+     - mode or corner
+     - how it is made
+   * - ``bf_port.gds``
+     - ``bf_port``
+     - none
+     - copy of the partition's layout
+   * - ``bf_top.gds``
+     - ``bf_top``
+     - none
+     - copy of the top's layout, into which the partition's layout is merged
+   * - ``bf_port.lef``
+     - ``bf_port``
+     - none
+     - ``write_abstract_lef`` by ``make abstract-port``, with M1 to M6
+       blocked over the whole outline
+   * - ``bf_top.lef``
+     - ``bf_top``
+     - none
+     - ``write_abstract_lef`` on the top's database, with M1 to M6 blocked
+       over the whole outline and M7 blocked except in the reserved bands,
+       which stay open. M8 and M9 are as drawn, and the supply pins are the
+       M9 straps.
+   * - ``bf_port_slow.lib``, ``bf_port_typical.lib``, ``bf_port_fast.lib``
+     - ``bf_port``
+     - ``func`` at SS, TT and FF
+     - ``write_timing_model`` by ``make abstract-port``
+   * - ``bf_top_slow.lib``, ``bf_top_typical.lib``, ``bf_top_fast.lib``
+     - ``bf_top``
+     - ``func`` at SS, TT and FF
+     - ``write_timing_model`` on the top's database and SPEF, with the
+       partition's view of the same corner and the SRAM's typical view
+   * - ``bf_port.v``, ``bf_top.v``
+     - each
+     - none
+     - ``write_verilog`` of the routed database with scan inserted, without
+       supply pins, taps, fill or decap
+   * - ``bf_port.spef``, ``bf_top.spef``
+     - each
+     - SS, TT and FF
+     - ``extract_parasitics`` with the kit's extraction rules
+   * - ``bf_port_func.sdc``, ``bf_port_shift.sdc``, ``bf_top_func.sdc``,
+       ``bf_top_shift.sdc``
+     - each
+     - ``func``, ``shift``
+     - ``write_sdc`` after the level's constraints are read in that mode on
+       the routed database and its SPEF
+
+Every timing view is written in an OpenROAD session of its own corner,
+because with several corners loaded the fast view takes the slow
+clock-to-output. The timing views are written from the functional
+constraints without the driving cell on the clock ports, which
+``write_timing_model`` would otherwise count into every arc. The kit has one
+set of extraction rules, so one SPEF serves all three corners. The SDC files
+are self-contained. Their clocks are propagated, and each port delay refers
+(``-reference_pin``) to the register nearest the mean clock arrival at SS
+and FF, as the level's constraints do once its clock trees are built.
+
+``make signoff`` builds ``bf_port`` to GDS, then its views, then ``bf_top``
+to GDS. It then runs ``signoff run`` on ``signoff/bf_port.toml`` and on
+``signoff/bf_top.toml``, the project's own checks and ``make handoff``. A
+failed step does not stop the later ones, but a step that reads a level
+that did not build is not run and counts as failed. The run ends with a
+list of the steps, each PASS or FAIL, also kept in
+``build/signoff_steps/summary.txt``, and fails if any step failed. A
+sign-off run counts as passed only with the verdict SIGNOFF PASS.
+
+``make handoff`` has been run once, on copies of earlier routed databases
+and layouts of both levels and of the partition's LEF and Liberty views, and
+wrote every file in the table. In that run the partition's LEF and Liberty
+came from an earlier route of the partition than its layout, netlist, SPEF
+and SDC, and neither level had passed sign-off, so those files show only
+that the views can be made and are not for integration. ``make signoff``
+has not been run.
 
 The Gray-bus skew report is also handed over. For every elastic buffer
 write pointer it gives the bit-to-bit skew (limit 150 ps) and the delay from

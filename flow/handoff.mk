@@ -1,0 +1,215 @@
+HANDOFF := build/handoff
+PORT_HANDOFF := $(HANDOFF)/bf_port
+TOP_HANDOFF := $(HANDOFF)/bf_top
+
+# sources of the views, which may name copies, so that views can be written
+# while the flow rebuilds
+HANDOFF_PORT_ODB ?= $(PORT)/6_final.odb
+HANDOFF_PORT_GDS ?= $(PORT)/6_final.gds
+HANDOFF_PORT_VIEWS ?= $(VIEWS)
+HANDOFF_TOP_ODB ?= $(TOP)/6_final.odb
+HANDOFF_TOP_GDS ?= $(TOP)/6_final.gds
+
+HANDOFF_THREADS := 4
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+HANDOFF_ENV := PLATFORM_DIR=$(PLATFORM_DIR) ASAP7_VT='$(ASAP7_VT)'
+OPENROAD_VERSION = "$$(openroad -version)"
+
+HANDOFF_VIEWS := \
+  $(foreach level,bf_port bf_top, \
+    $(HANDOFF)/$(level)/$(level).gds \
+    $(HANDOFF)/$(level)/$(level).lef \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).lib) \
+    $(HANDOFF)/$(level)/$(level).v \
+    $(HANDOFF)/$(level)/$(level).spef \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)/$(level)_$(mode).sdc))
+
+.PHONY: handoff help-handoff
+handoff: $(HANDOFF_VIEWS)
+	@cd $(HANDOFF) && ls -l bf_port bf_top | grep -v '^total'
+
+help: help-handoff
+help-handoff:
+	@echo "hand-off and sign-off"
+	@echo "  handoff         GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, in $(HANDOFF)"
+	@echo "  signoff         both levels to GDS, the sign-off command on each, every check and the hand-off views"
+
+# copy SOURCE
+define copy
+@mkdir -p $(@D)
+@cp $(1) $@.new
+@mv $@.new $@
+@echo "hand-off $(@F) from $(1)"
+endef
+
+# session NAME SCRIPT SETTINGS
+# runs SCRIPT with OUTPUT set to the target, and keeps the result only when the script ends cleanly
+define session
+@mkdir -p $(@D) $(HANDOFF)/logs
+@echo "hand-off $(1)"
+@OUTPUT=$@.new $(HANDOFF_ENV) $(3) /usr/bin/time -f %e -o $(HANDOFF)/logs/$(1).seconds \
+  openroad -exit -no_init -threads $(HANDOFF_THREADS) $(2) > $(HANDOFF)/logs/$(1).log 2>&1 \
+  || { tail -n 20 $(HANDOFF)/logs/$(1).log; exit 1; }
+@mv $@.new $@
+@echo "hand-off $(1): $$(cat $(HANDOFF)/logs/$(1).seconds) s"
+endef
+
+# netlist_spef LEVEL DATABASE
+# the netlist has no supply pins and leaves out taps, fill and decap, which have
+# no timing view, and one SPEF serves every corner, as the kit has one set of extraction rules
+define netlist_spef
+@mkdir -p $(@D) $(HANDOFF)/logs
+@echo "hand-off $(1) netlist and SPEF"
+@INPUT=$(2) NETLIST=$(HANDOFF)/$(1)/$(1).v.new SPEF=$(HANDOFF)/$(1)/$(1).spef.new PARASITICS=extracted $(HANDOFF_ENV) \
+  /usr/bin/time -f %e -o $(HANDOFF)/logs/$(1)_netlist.seconds \
+  openroad -exit -no_init -threads $(HANDOFF_THREADS) scripts/level_views.tcl > $(HANDOFF)/logs/$(1)_netlist.log 2>&1 \
+  || { grep VIEWS $(HANDOFF)/logs/$(1)_netlist.log || tail -n 20 $(HANDOFF)/logs/$(1)_netlist.log; exit 1; }
+@mv $(HANDOFF)/$(1)/$(1).spef.new $(HANDOFF)/$(1)/$(1).spef
+@mv $(HANDOFF)/$(1)/$(1).v.new $(HANDOFF)/$(1)/$(1).v
+@echo "hand-off $(1) netlist and SPEF: $$(cat $(HANDOFF)/logs/$(1)_netlist.seconds) s"
+endef
+
+# bf_port
+# layout, abstract and timing views are the partition's own, as the top reads them
+$(HANDOFF)/keys/bf_port/gds.key: $(HANDOFF_PORT_GDS) FORCE
+	@flow/common/key.sh $@ $(HANDOFF_PORT_GDS)
+
+$(PORT_HANDOFF)/bf_port.gds: $(HANDOFF)/keys/bf_port/gds.key
+	$(call copy,$(HANDOFF_PORT_GDS))
+
+$(HANDOFF)/keys/bf_port/lef.key: $(HANDOFF_PORT_VIEWS)/bf_port.lef FORCE
+	@flow/common/key.sh $@ $(HANDOFF_PORT_VIEWS)/bf_port.lef
+
+$(PORT_HANDOFF)/bf_port.lef: $(HANDOFF)/keys/bf_port/lef.key
+	$(call copy,$(HANDOFF_PORT_VIEWS)/bf_port.lef)
+
+$(HANDOFF)/keys/bf_port/%.lib.key: $(HANDOFF_PORT_VIEWS)/bf_port_%.lib FORCE
+	@flow/common/key.sh $@ $(HANDOFF_PORT_VIEWS)/bf_port_$*.lib
+
+$(PORT_HANDOFF)/bf_port_%.lib: $(HANDOFF)/keys/bf_port/%.lib.key
+	$(call copy,$(HANDOFF_PORT_VIEWS)/bf_port_$*.lib)
+
+$(HANDOFF)/keys/bf_port/netlist.key: $(HANDOFF_PORT_ODB) FORCE
+	@flow/common/key.sh $@ $(HANDOFF_PORT_ODB) scripts/level_views.tcl -- $(OPENROAD_VERSION)
+
+$(PORT_HANDOFF)/bf_port.v $(PORT_HANDOFF)/bf_port.spef &: $(HANDOFF)/keys/bf_port/netlist.key
+	$(call netlist_spef,bf_port,$(HANDOFF_PORT_ODB))
+
+$(HANDOFF)/keys/bf_port/%.sdc.key: $(HANDOFF_PORT_ODB) $(PORT_HANDOFF)/bf_port.spef FORCE
+	@flow/common/key.sh $@ $(HANDOFF_PORT_ODB) $(PORT_HANDOFF)/bf_port.spef constraints/bf_port.sdc \
+	  flow/handoff/sdc.tcl flow/handoff/libraries.tcl -- '$(ASAP7_VT)' $(OPENROAD_VERSION)
+
+$(PORT_HANDOFF)/bf_port_%.sdc: $(HANDOFF)/keys/bf_port/%.sdc.key
+	$(call session,bf_port_$*_sdc,flow/handoff/sdc.tcl,LEVEL=bf_port SIGNOFF_MODE=$* \
+	  INPUT=$(HANDOFF_PORT_ODB) SPEF=$(PORT_HANDOFF)/bf_port.spef SDC_FILE=constraints/bf_port.sdc)
+
+# bf_top
+$(HANDOFF)/keys/bf_top/gds.key: $(HANDOFF_TOP_GDS) FORCE
+	@flow/common/key.sh $@ $(HANDOFF_TOP_GDS)
+
+$(TOP_HANDOFF)/bf_top.gds: $(HANDOFF)/keys/bf_top/gds.key
+	$(call copy,$(HANDOFF_TOP_GDS))
+
+$(HANDOFF)/keys/bf_top/lef.key: $(HANDOFF_TOP_ODB) FORCE
+	@flow/common/key.sh $@ $(HANDOFF_TOP_ODB) flow/handoff/lef.tcl -- $(OPENROAD_VERSION)
+
+$(TOP_HANDOFF)/bf_top.lef: $(HANDOFF)/keys/bf_top/lef.key
+	$(call session,bf_top_lef,flow/handoff/lef.tcl,INPUT=$(HANDOFF_TOP_ODB))
+
+$(HANDOFF)/keys/bf_top/netlist.key: $(HANDOFF_TOP_ODB) FORCE
+	@flow/common/key.sh $@ $(HANDOFF_TOP_ODB) scripts/level_views.tcl -- $(OPENROAD_VERSION)
+
+$(TOP_HANDOFF)/bf_top.v $(TOP_HANDOFF)/bf_top.spef &: $(HANDOFF)/keys/bf_top/netlist.key
+	$(call netlist_spef,bf_top,$(HANDOFF_TOP_ODB))
+
+# the timing views take the constraints without a driving cell on the clock
+# ports, as the partition's do
+$(HANDOFF)/work/bf_top.sdc: constraints/bf_top.sdc
+	@mkdir -p $(@D)
+	@sed 's/^\(set_driving_cell .*\) \[all_inputs\]$$/\1 [all_inputs -no_clocks]/' $< > $@.new
+	@grep -q -- '-no_clocks' $@.new || { echo "$<: no set_driving_cell on all_inputs to change"; exit 1; }
+	@mv $@.new $@
+
+$(HANDOFF)/keys/bf_top/%.lib.key: $(HANDOFF_TOP_ODB) $(TOP_HANDOFF)/bf_top.spef $(HANDOFF)/work/bf_top.sdc \
+  $(PORT_HANDOFF)/bf_port_%.lib FORCE
+	@flow/common/key.sh $@ $(HANDOFF_TOP_ODB) $(TOP_HANDOFF)/bf_top.spef $(HANDOFF)/work/bf_top.sdc \
+	  $(PORT_HANDOFF)/bf_port_$*.lib flow/handoff/liberty.tcl flow/handoff/libraries.tcl \
+	  -- '$(ASAP7_VT)' $(OPENROAD_VERSION)
+
+$(TOP_HANDOFF)/bf_top_%.lib: $(HANDOFF)/keys/bf_top/%.lib.key
+	$(call session,bf_top_$*_lib,flow/handoff/liberty.tcl,LEVEL=bf_top CORNER=$* PORT_VIEWS=$(PORT_HANDOFF) \
+	  INPUT=$(HANDOFF_TOP_ODB) SPEF=$(TOP_HANDOFF)/bf_top.spef SDC_FILE=$(HANDOFF)/work/bf_top.sdc)
+
+$(HANDOFF)/keys/bf_top/%.sdc.key: $(HANDOFF_TOP_ODB) $(TOP_HANDOFF)/bf_top.spef \
+  $(PORT_HANDOFF)/bf_port_slow.lib $(PORT_HANDOFF)/bf_port_fast.lib FORCE
+	@flow/common/key.sh $@ $(HANDOFF_TOP_ODB) $(TOP_HANDOFF)/bf_top.spef constraints/bf_top.sdc \
+	  $(PORT_HANDOFF)/bf_port_slow.lib $(PORT_HANDOFF)/bf_port_fast.lib \
+	  flow/handoff/sdc.tcl flow/handoff/libraries.tcl -- '$(ASAP7_VT)' $(OPENROAD_VERSION)
+
+$(TOP_HANDOFF)/bf_top_%.sdc: $(HANDOFF)/keys/bf_top/%.sdc.key
+	$(call session,bf_top_$*_sdc,flow/handoff/sdc.tcl,LEVEL=bf_top SIGNOFF_MODE=$* PORT_VIEWS=$(PORT_HANDOFF) \
+	  INPUT=$(HANDOFF_TOP_ODB) SPEF=$(TOP_HANDOFF)/bf_top.spef SDC_FILE=constraints/bf_top.sdc)
+
+# one session at a time keeps the thread count, and the keys that pattern rules
+# make stay to compare the next run with
+.NOTPARALLEL: handoff
+.SECONDARY: \
+  $(foreach level,bf_port bf_top, \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/keys/$(level)/$(corner).lib.key) \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/keys/$(level)/$(mode).sdc.key))
+
+# sign-off
+# every level is built to GDS in order, then judged by the sign-off command and
+# the project's own checks, and its views are written. A failed step does not
+# stop the later ones, but a step is not run on a level that did not build.
+SIGNOFF_BUILDS := gds-port abstract-port gds-top
+SIGNOFF_STEPS := signoff-port signoff-top check-flat-timing check-clocks check-gray check-slvt \
+  check-floorplan-port check-floorplan-top check-latency check-xstate scan-shift-port scan-shift-top handoff
+# steps that need no level built, and steps that need the partition alone, while the rest need both levels
+SIGNOFF_UNBUILT_STEPS := gds-port check-xstate
+SIGNOFF_PORT_STEPS := abstract-port signoff-port check-gray check-floorplan-port scan-shift-port
+
+# a dry run (make -n) lists the steps and keeps its summary out of the build folder
+DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
+SIGNOFF_LOGS = $(if $(DRY_RUN),$$(mktemp -d),build/signoff_steps)
+
+.PHONY: signoff signoff-port signoff-top
+signoff-port:
+	signoff run signoff/bf_port.toml
+
+signoff-top:
+	signoff run signoff/bf_top.toml
+
+signoff:
+	@logs=$(SIGNOFF_LOGS); mkdir -p $$logs; rm -f $$logs/*.log $$logs/summary.txt; \
+	port=yes; top=yes; \
+	for step in $(SIGNOFF_BUILDS) $(SIGNOFF_STEPS); do \
+	  echo "make signoff: $$step"; \
+	  if [[ " $(SIGNOFF_UNBUILT_STEPS) " == *" $$step "* ]]; then \
+	    ready=yes; \
+	  elif [[ " $(SIGNOFF_PORT_STEPS) " == *" $$step "* ]]; then \
+	    ready=$$port; \
+	  else \
+	    ready=$$top; \
+	  fi; \
+	  if [ $$ready = no ]; then \
+	    echo "FAIL  $$step  (not run, a level did not build)" >> $$logs/summary.txt; \
+	    continue; \
+	  fi; \
+	  $(MAKE) --no-print-directory $$step 2>&1 | tee $$logs/$$step.log; \
+	  status=$$?; \
+	  verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $$logs/$$step.log | tail -n 1 | cut -d ' ' -f 1-2); \
+	  if [ $$status = 0 ] && [[ $$step != signoff-* || $$verdict == "SIGNOFF PASS" || -n "$(DRY_RUN)" ]]; then \
+	    echo "$(if $(DRY_RUN),LISTED,PASS)  $$step" >> $$logs/summary.txt; \
+	  else \
+	    echo "FAIL  $$step$${verdict:+  ($$verdict)}" >> $$logs/summary.txt; \
+	    case $$step in \
+	      gds-port) port=no; top=no ;; \
+	      abstract-port | gds-top) top=no ;; \
+	    esac; \
+	  fi; \
+	done; \
+	echo "make signoff$(if $(DRY_RUN), (dry run, nothing was judged)), logs in $$logs"; \
+	cat $$logs/summary.txt; \
+	! grep -q '^FAIL' $$logs/summary.txt
