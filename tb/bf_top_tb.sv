@@ -199,11 +199,17 @@ module bf_top_tb;
   longint echo_to = NEVER;
   int echo_port = 0;
   int echo_offset = 0;
+  int steady_port = -1;
+  longint steady_from = NEVER;
+  longint steady_to = NEVER;
+  logic [7:0] steady_value = '0;
 
   function automatic logic [63:0] lane_word(input longint index, input int p);
     for (int w = 0; w < 2; w++)
       if (index >= level_from[w] && index < level_to[w])
         return {8{level_value[w][p]}};
+    if (p == steady_port && index >= steady_from && index < steady_to)
+      return {8{steady_value}};
     if (p == echo_port && index >= echo_from && index < echo_to && index % pattern_period == echo_offset)
       return pattern[p];
     return port_word(index, p, pattern_period, pattern[p], biased, bias[p]);
@@ -1286,7 +1292,70 @@ module bf_top_tb;
     $display("FIGURE steady_to_ns %0.1f", to_ns);
   endtask
 
+  // reads OFFSET four times at different distances in core cycles, so that an estimate that moves while the
+  // buffer is stopped shows
+  task automatic read_offset_held(input int p, input string what, output int estimate);
+    logic [31:0] first;
+    logic [31:0] value;
+    read_ok(part_address(p, OFFSET), first);
+    for (int i = 1; i <= 3; i++) begin
+      cycles(i);
+      read_ok(part_address(p, OFFSET), value);
+      if (value[23:0] !== first[23:0])
+        fail($sformatf("OFFSET of partition %0d reads %h and then %h %s", p, first[23:0], value[23:0], what));
+    end
+    estimate = int'($signed(first[23:0]));
+  endtask
+
+  // the buffer output is valid from 8 cycles after the core side sees the port reset end (the fifth port edge
+  // and a two-flop synchronizer) until it sees the next reset (two or three port cycles and the synchronizer),
+  // so a release of the given width gives width - 12 to width - 8 valid cycles, taken here with one cycle to
+  // spare. The port carries one sample value over the run, so the estimate must lie on that value's
+  // trajectory at one of those steps.
+  task automatic offset_over_run(input int p, input int width, input logic [7:0] sample, output int steps);
+    int first_estimate;
+    int last_estimate;
+    int estimate;
+    loss_begin(LOSS_WINDOW);
+    port_rst_n[p] = 1'b0;
+    wait_idle(100);
+    cycles(10);
+    expect_read(part_address(p, STATUS), 32'hf, 32'h8, $sformatf("STATUS of partition %0d while its port is in reset", p));
+    read_offset_held(p, "while its port is in reset", first_estimate);
+
+    steady_port = p;
+    steady_value = sample;
+    steady_from = TIME_ORIGIN + port_slot[p];
+    steady_to = NEVER;
+    cache_clear();
+    port_rst_n[p] = 1'b1;
+    cycles(width);
+    port_rst_n[p] = 1'b0;
+    cycles(20);
+    read_offset_held(p, "after one run of its buffer", last_estimate);
+
+    estimate = first_estimate;
+    steps = -1;
+    for (int n = 0; n <= width && steps < 0; n++) begin
+      if (estimate == last_estimate)
+        steps = n;
+      estimate = estimate + 8 * int'($signed(sample)) - (estimate >>> 8);
+    end
+    if (steps < 0)
+      fail($sformatf("OFFSET of partition %0d went from %0d to %0d, which no number of words of %0d gives", p,
+                     first_estimate, last_estimate, int'($signed(sample))));
+    else if (steps < width - 13 || steps > width - 8)
+      fail($sformatf("OFFSET of partition %0d took %0d steps in a run of %0d cycles, expected %0d to %0d", p, steps,
+                     width, width - 13, width - 8));
+
+    steady_to = TIME_ORIGIN + port_slot[p];
+    cache_clear();
+    port_rst_n[p] = 1'b1;
+    cycles(40);
+  endtask
+
   task automatic run_port_reset();
+    int steps;
     logic [31:0] value;
     logic [31:0] offset_value;
     logic [31:0] train_value;
@@ -1352,6 +1421,13 @@ module bf_top_tb;
       expect_read(part_address(p, SLIPS), 32'hffff, 32'h0, "SLIPS after port resets");
     expect_read(LANES, 32'hff, 32'hff, "LANES at the end");
     group_end("fault kept, training armed again once the port ran");
+
+    group_begin("offset estimate over one run of the buffer, partition 5");
+    offset_over_run(5, 60, 8'd100, steps);
+    train_ok();
+    wait_blocks(20);
+    expect_read(LANES, 32'hff, 32'hff, "LANES after the run");
+    group_end($sformatf("estimate held while stopped, %0d steps in a release of 60 cycles", steps));
   endtask
 
   // core reset against one APB access
@@ -1743,6 +1819,10 @@ module bf_top_tb;
   endtask
 
   task automatic run_training();
+    bit entry_done [DEPTH + 1];
+    int covered;
+    int good_phase;
+    int residue;
     bit trained;
     int spread;
     int trained_count;
@@ -1871,6 +1951,39 @@ module bf_top_tb;
       fail("arming at eight phases did not give both outcomes");
     group_end($sformatf("lanes %0d apart, %0d of 8 phases armed, %0d trained, %0d paired with two pattern copies",
                         latency_spread(), arms, trained_count, error_count));
+
+    // a lane with a delay takes its verifying mark from the deskew entry that the mark was written to, which
+    // the core cycle of its arrival selects. Ring cycle 0 follows the verifying mark by a fixed number of
+    // cycles, so training until ring cycle 0 has held every time index modulo the number of entries takes a
+    // verifying mark through every entry of every lane with a delay.
+    group_begin("verifying marks through every deskew entry");
+    for (int e = 0; e <= DEPTH; e++)
+      entry_done[e] = 1'b0;
+    covered = 0;
+    arms = 0;
+    good_phase = -1;
+    while (covered <= DEPTH && arms < 2 * (DEPTH + 1) && errors == group_errors) begin
+      if (good_phase >= 0)
+        wait_arm_phase(good_phase, 3);
+      train_ok();
+      arms++;
+      if (good_phase < 0)
+        good_phase = int'(arm_edge % pattern_period);
+      residue = int'(ring_origin % (DEPTH + 1));
+      note($sformatf("training %0d: arm at pattern phase %0d, ring cycle 0 at time index %0d, residue %0d", arms,
+                     arm_edge % pattern_period, ring_origin, residue));
+      if (entry_done[residue]) begin
+        cycles(pattern_period);
+      end else begin
+        entry_done[residue] = 1'b1;
+        covered++;
+      end
+    end
+    if (covered <= DEPTH && errors == group_errors)
+      fail($sformatf("verifying marks passed only %0d of %0d deskew entries in %0d trainings", covered, DEPTH + 1, arms));
+    wait_blocks(4);
+    group_end($sformatf("%0d of %0d entries in %0d trainings, lanes %0d apart", covered, DEPTH + 1, arms,
+                        latency_spread()));
   endtask
 
   // waits until a port's phase is within 3% of a period of one end of its wander
