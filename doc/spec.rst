@@ -561,8 +561,10 @@ Test
 ----
 
 Scan is muxed-D with the kit's scan flops, inserted by the project's own odb
-script after synthesis, with chains stitched by location inside one clock
-domain. The platform marks the scan flops and clock gates as do-not-use, and
+script after synthesis, with chains stitched inside one clock domain, clock
+gate by clock gate and by location within each gate. A link between two
+gates sees their skew, and at FF that needed a delay cell on nearly every
+link while the chains followed location alone. The platform marks the scan flops and clock gates as do-not-use, and
 the flow lifts that. Clock gates take ``scan_en`` as their test enable.
 Falling-edge flops stand at the head of their chain, so that no bit passes
 two flops in one shift cycle. The partition's scan ports stand in its RTL
@@ -600,6 +602,46 @@ with the outputs tied low until insertion.
 
 The estimates come from the flop counts under Area and outline. A scan shift
 simulation through every chain at both levels checks the stitching.
+
+Mutation survivors
+~~~~~~~~~~~~~~~~~~
+
+The sign-off mutation check runs the top's testbench against mutants of
+both levels. The survivors of the last runs below change nothing that the
+testbench can see at the top's pins. Each has its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - level, mutant
+     - change
+     - reason it is not seen
+   * - ``bf_top`` 19
+     - write clock of one bank inverted
+     - Each write lands half a cycle before the rising edge, with the same
+       enable, address and data. A read could differ only on the address
+       written at that edge, and the lag window keeps the ring from ever
+       reading it there.
+   * - ``bf_top`` 106
+     - the write pointer is held but never cleared in a port reset
+     - The binary and Gray pointers keep one count, and the reader works
+       only from the synchronized pointer, so no word, fill or counter
+       changes.
+   * - ``bf_top`` 25, 92; ``bf_port`` 11, 14, 20, 104
+     - ``lane_valid`` high when it should be low: one deskew entry stores
+       valid, the flush ignores the core reset, or flushed words count as
+       valid after a port reset
+     - A mark is stored and passed only with valid, and the top reads
+       ``lane_valid`` only together with ``lane_mark``. A change of
+       ``lane_valid`` alone reaches no top pin. Only a testbench at the
+       partition's pins could see it, and there is none.
+   * - ``bf_port`` 95
+     - one bit of the write index toggles in the first cycles of a port
+       reset
+     - The first write after the release loads the Gray pointer from the
+       index, and the reader restarts from the synchronized Gray pointer,
+       so it reads the same words at the same fill.
 
 Sizes and margins
 -----------------

@@ -5,16 +5,16 @@ bf_port,bench_eb_slips,0
 bf_port,bench_sample_errors,0
 bf_port,bench_steady_from_ns,2684.2
 bf_port,bench_steady_to_ns,5351.2
-bf_port,cell_area_um2,3191.26
-bf_port,core_area_um2,5098.33
-bf_port,die_area_um2,5263.38
+bf_port,cell_area_um2,3053.88
+bf_port,core_area_um2,5536.9
+bf_port,die_area_um2,5706.61
 bf_port,excepted_endpoints,288
 bf_port,exceptions,5
-bf_port,hold_slack_ns,0.004449
+bf_port,hold_slack_ns,0.01252
 bf_port,max_delays_ns,0.7
 bf_port,period_ns,0.8889
-bf_port,power_mw,8.77313
-bf_port,setup_slack_ns,0.058248
+bf_port,power_mw,8.93309
+bf_port,setup_slack_ns,0.037934
 bf_port,synth_cells,17334
 bf_port,timed_endpoints,16426
-bf_port,wire_length_um,99869.5
+bf_port,wire_length_um,123256
