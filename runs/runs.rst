@@ -66,3 +66,21 @@ the core.
      - 0
      - 21,536
      - 3,191 um2, 63.2%
+   * - `top route 1 <top_route_1.rst>`_
+     - GDS, sign-off
+     - -141.1
+     - -896.8
+     - +0.9 (FF)
+     - 0
+     - 0
+     - 32,923
+     - 52.3%
+   * - `port route 2 <port_route_2.rst>`_
+     - GDS, sign-off
+     - +37.9
+     - 0
+     - +12.5 (FF)
+     - 0
+     - 0
+     - 20,039
+     - 3,054 um2, 55.8%
