@@ -200,6 +200,14 @@ check-floorplan-port: $(PORT)/4_place.odb
 check-floorplan-top: build/flow/bf_top/4_place.odb
 	@LEVEL=bf_top INPUT=$< openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | grep FLOORPLAN
 
+# the same targets on each level's final database, where the plan measures utilization
+.PHONY: check-final-port check-final-top
+check-final-port:
+	@LEVEL=bf_port INPUT=$(PORT)/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | grep -E 'FLOORPLAN|utilization'
+
+check-final-top:
+	@LEVEL=bf_top INPUT=build/flow/bf_top/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | grep -E 'FLOORPLAN|utilization'
+
 # the check must fail on a partition whose port_clk pin stands on the north edge
 floorplan-selftest: $(PORT)/4_place.odb
 	@mkdir -p build/selftest

@@ -165,10 +165,10 @@ $(TOP_HANDOFF)/bf_top_%.sdc: $(HANDOFF)/keys/bf_top/%.sdc.key
 # stop the later ones, but a step is not run on a level that did not build.
 SIGNOFF_BUILDS := gds-port abstract-port gds-top
 SIGNOFF_STEPS := signoff-port signoff-top check-flat-timing check-clocks check-gray check-slvt \
-  check-floorplan-port check-floorplan-top check-latency check-xstate scan-shift-port scan-shift-top handoff
+  check-floorplan-port check-floorplan-top check-final-port check-final-top check-latency check-xstate scan-shift-port scan-shift-top handoff
 # steps that need no level built, and steps that need the partition alone, while the rest need both levels
 SIGNOFF_UNBUILT_STEPS := gds-port check-xstate
-SIGNOFF_PORT_STEPS := abstract-port signoff-port check-gray check-floorplan-port scan-shift-port
+SIGNOFF_PORT_STEPS := abstract-port signoff-port check-gray check-floorplan-port check-final-port scan-shift-port
 
 # a dry run (make -n) lists the steps and keeps its summary out of the build folder
 DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))

@@ -7,4 +7,4 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Shape Types/*" visible true
 gui::fit
-save_image -resolution 0.3 $::env(REPORT_DIR)/final.png
+save_image -resolution 0.6 $::env(REPORT_DIR)/final.png
