@@ -75,8 +75,8 @@ set_output_delay {*}$apb_side -min 0 $apb_outputs
 
 # scan
 # in functional mode the scan inputs are held and the scan outputs are not observed,
-# so they get the whole cycle instead of a tester's half
-set scan_budget [expr {$mode eq "func" ? 0 : $tester}]
+# so they get 100 ps for the chip's wiring instead of a tester's half period
+set scan_budget [expr {$mode eq "func" ? 100 : $tester}]
 set_input_delay {*}$core_side -max $tester [get_ports scan_en]
 set_input_delay {*}$core_side -min 0 [get_ports scan_en]
 set_input_delay {*}$core_side -max $scan_budget [get_ports scan_core_in*]
@@ -89,7 +89,7 @@ set_output_delay {*}$apb_side -max $scan_budget [get_ports scan_apb_out]
 set_output_delay {*}$apb_side -min 0 [get_ports scan_apb_out]
 # the port chains start on falling-edge capture flops, so in shift their scan
 # inputs leave more than half of the period to the falling edge
-set scan_port_budget [expr {$mode eq "func" ? 0 : 2000}]
+set scan_port_budget [expr {$mode eq "func" ? 100 : 2000}]
 for {set n 0} {$n < 8} {incr n} {
   set port_side [at_mean_arrival port_clk_$n]
   set low [expr {2 * $n}]

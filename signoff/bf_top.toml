@@ -26,18 +26,18 @@ stage = "layout"
 reason = "scan chains are stitched after placement; the ports stand in the RTL with outputs tied low"
 
 # in functional mode the scan inputs are held and the scan outputs are not
-# observed, so they get the whole cycle
+# observed, so they get 100 ps for the chip's wiring
 [[timing.port]]
 name = "scan_*_in*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "scan_*_out*"
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.1]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
