@@ -132,10 +132,11 @@ clean-top:
 	rm -rf $(TOP) $(VIEWS)
 
 # bf_top from the placement to the layout
-.PHONY: cts-top grt-top route-top final-top gds-top
+.PHONY: cts-top grt-top route-top eco-top final-top gds-top
 cts-top: $(TOP)/5_cts.odb
 grt-top: $(TOP)/5_1_grt.odb
 route-top: $(TOP)/5_2_route.odb
+eco-top: $(TOP)/5_3_eco.odb
 final-top: $(TOP)/6_final.odb
 gds-top: $(TOP)/6_final.gds
 
@@ -162,13 +163,22 @@ $(TOP)/5_2_route.odb: export PORT_VIEWS = $(VIEWS)
 $(TOP)/5_2_route.odb: $(TOP)/keys/route.key
 	$(call stage,bf_top,route,$(TOP)/5_1_grt.odb)
 
-$(TOP)/keys/final.key: $(TOP)/5_2_route.odb FORCE
+# setup repair on the extracted wires of the routed database, by flavour only
+$(TOP)/keys/eco.key: $(TOP)/5_2_route.odb FORCE
+	@flow/common/key.sh $@ $< flow/bf_top/eco.tcl flow/bf_top/figures.tcl $(TOP_TIMING) \
+	  -- "$$(openroad -version)"
+
+$(TOP)/5_3_eco.odb: export PORT_VIEWS = $(VIEWS)
+$(TOP)/5_3_eco.odb: $(TOP)/keys/eco.key
+	$(call stage,bf_top,eco,$(TOP)/5_2_route.odb)
+
+$(TOP)/keys/final.key: $(TOP)/5_3_eco.odb FORCE
 	@flow/common/key.sh $@ $< flow/bf_top/final.tcl flow/bf_top/figures.tcl flow/bf_top/layout.tcl $(TOP_TIMING) \
 	  -- "$$(openroad -version)"
 
 $(TOP)/6_final.odb: export PORT_VIEWS = $(VIEWS)
 $(TOP)/6_final.odb: $(TOP)/keys/final.key
-	$(call stage,bf_top,final,$(TOP)/5_2_route.odb)
+	$(call stage,bf_top,final,$(TOP)/5_3_eco.odb)
 
 # the partition's layout joins the merge once it stands, and the key notes
 # whether it does, so that the merge runs again when it appears

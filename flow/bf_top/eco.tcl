@@ -1,0 +1,70 @@
+set ::clock_tree_built 1
+source flow/bf_top/timing.tcl
+source flow/bf_top/figures.tcl
+set block [ord::get_db_block]
+
+# parasitics of the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef [file rootname $::env(OUTPUT)].spef
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+stage_figures eco_start
+
+# setup repair by flavour
+# the logic cells on every failing path swap to the SLVT cell of the same name,
+# which has the same outline and pins, so the routed wires stay as they are;
+# flops keep their flavour, so that hold on their other paths stays unchanged
+proc slvt_twin {master} {
+  if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} twin]} {
+    return ""
+  }
+  return $twin
+}
+
+set swapped 0
+for {set round 1} {$round <= 5} {incr round} {
+  set paths [find_timing_paths -path_delay max -scenes slow -slack_max 0.0 -group_path_count 200 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    break
+  }
+  set changed 0
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set inst [get_cells -of_objects $pin]
+      if {$inst eq ""} {
+        continue
+      }
+      set master [get_property [get_lib_cells -of_objects $inst] name]
+      if {[regexp {^(SDF|DFF|ICG|DLL|DHL)} $master]} {
+        continue
+      }
+      set twin [slvt_twin $master]
+      if {$twin eq ""} {
+        continue
+      }
+      set cell [lindex [get_lib_cells */$twin] 0]
+      if {$cell eq ""} {
+        continue
+      }
+      replace_cell $inst $cell
+      incr changed
+    }
+  }
+  puts "eco: round $round, [llength $paths] failing endpoints, $changed cells to SLVT"
+  incr swapped $changed
+  if {!$changed} {
+    break
+  }
+}
+puts "eco: $swapped cells swapped to SLVT"
+
+# the layouts of the flavours differ only in their implant, so the placement
+# and routing stay legal
+check_placement
+stage_figures eco
+
+write_db $::env(OUTPUT)
