@@ -4,10 +4,11 @@ source flow/bf_top/figures.tcl
 set block [ord::get_db_block]
 
 # parasitics of the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# extraction drops the router's patches from the database that it reads, so it
+# runs in a session of its own, and this one only reads its SPEF
 set spef [file rootname $::env(OUTPUT)].spef
-write_spef $spef
+set ::env(SPEF) $spef
+exec openroad -exit -no_init -threads [ord::thread_count] flow/bf_top/extract.tcl >@ stdout 2>@ stderr
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }

@@ -165,7 +165,7 @@ $(TOP)/5_2_route.odb: $(TOP)/keys/route.key
 
 # setup repair on the extracted wires of the routed database, by flavour only
 $(TOP)/keys/eco.key: $(TOP)/5_2_route.odb FORCE
-	@flow/common/key.sh $@ $< flow/bf_top/eco.tcl flow/bf_top/figures.tcl $(TOP_TIMING) \
+	@flow/common/key.sh $@ $< flow/bf_top/eco.tcl flow/bf_top/extract.tcl flow/bf_top/figures.tcl $(TOP_TIMING) \
 	  -- "$$(openroad -version)"
 
 $(TOP)/5_3_eco.odb: export PORT_VIEWS = $(VIEWS)

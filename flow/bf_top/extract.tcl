@@ -1,0 +1,4 @@
+read_db $::env(INPUT)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(SPEF)
