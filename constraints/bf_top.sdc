@@ -51,9 +51,11 @@ for {set n 0} {$n < 8} {incr n} {
     set_input_delay -clock port_clk_$n -min 50 $adc
     set_input_delay -clock port_clk_$n -max 400 $adc
   } else {
+    # the capture flops take the falling edge, so in shift the samples leave
+    # more than half of the period to it, as the port chains' scan inputs do
     set port_side [at_mean_arrival port_clk_$n]
     set_input_delay {*}$port_side -min 0 $adc
-    set_input_delay {*}$port_side -max $tester $adc
+    set_input_delay {*}$port_side -max 2000 $adc
   }
 }
 

@@ -41,7 +41,15 @@ output_ns = [0.0, 0.1]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# the port chains start on falling-edge flops, half a period after the rising edge
+# the port chains and the capture registers take the falling edge, half a
+# period after the rising edge
+[[timing.port]]
+name = "adc_data_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[timing.port]]
 name = "scan_port_in*"
 modes = ["shift"]
