@@ -942,6 +942,37 @@ placement of ``bf_port`` (runs/) corrects the partition figures, the trial
 placement of ``bf_top`` (runs/) corrects the top and the die, and the outline
 is fixed at RTL freeze.
 
+The routed layouts of port route 2 and top route 2 (runs/) give the outline
+below. The partition holds 3,086.8 um2 of cells, taps included, and the top
+5,332.7 um2 of its own cells beside the 16 banks (3,745.3 um2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - as built
+     - at the targets
+   * - partition core
+     - 1,010 sites x 376 rows, 54.54 x 101.52 um, 55.8%
+     - 3,086.8 / 0.58 = 5,322 um2, so 972 sites, 52.49 x 101.52 um, 57.9%
+   * - partition outline
+     - 55.62 x 102.60 um
+     - 53.57 x 102.60 um
+   * - partition row
+     - 8 x 55.62 + 7 x 4.04 = 473.27 um
+     - 8 x 53.57 + 7 x 4.03 = 456.77 um
+   * - top core
+     - 481.41 x 219.24 um, 51.9%
+     - (8 x 5,496.3 + 3,745.3 + 5,332.7) / 0.52 = 102,015 um2, so
+       464.89 x 219.51 um
+   * - die
+     - 482.49 x 220.32 um, 106,302 um2
+     - 465.97 x 220.59 um, 102,788 um2, aspect 2.11
+
+The die at the targets keeps 113.4 um of top region above the partitions,
+more than the 80 um that the read path needs.
+
 Other limits
 ------------
 
@@ -955,3 +986,13 @@ utilization as defined above, clock insertion and skew across both levels,
 flat timing across the hierarchy, Gray-bus skew and delay, SLVT share, scan
 shift through every chain, a four-state reset simulation of the control
 outputs, and the floorplan and scan targets.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit 8aaa61e, the last change to rtl/,
+which widened the top's scan ports for ten top chains. The routed layouts of
+port route 2 and top route 2 and their sign-off runs come from this RTL.
+From here an RTL change needs a reason from a report, a review finding or a
+failing test, and its commit names it.
+

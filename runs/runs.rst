@@ -84,3 +84,12 @@ the core.
      - 0
      - 20,039
      - 3,054 um2, 55.8%
+   * - `top route 2 <top_route_2.rst>`_
+     - GDS, ECO, sign-off
+     - +15.4
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0 (router)
+     - 36,526
+     - 5,333 um2 of cells, 51.9%

@@ -11,66 +11,80 @@ cycles, each repeating the last 64 samples of the one before. Timing-recovery
 commands move a block's start by one sample. The partition `bf_port` is
 hardened once and placed eight times under the top `bf_top`.
 
-![bf_top after placement: the eight partitions along the south edge, the SRAM cluster above them](doc/images/bf_top_place.png)
+![bf_top after routing: the eight partitions along the south edge as their abstracts, the SRAM cluster and the rotator wiring above them](doc/images/bf_top_final.png)
 
-The picture is the placed top of top trial 1 (runs/top_trial_1.rst), with
-the power grid drawn over it.
+The picture is the routed top of top route 2 (runs/top_route_2.rst), with
+the partitions drawn as their abstracts and the power grid left out.
 
 ## Status
 
-The design is not signed off. The partition `bf_port` is routed to GDS and
-its last sign-off run reads SIGNOFF PASS with 27 checks passed (port route
-2), with hold at FF only +2.9 ps and utilization 62.2% against 58%, which
-the project's own floorplan check fails. The top `bf_top` is
-placed with scan and has its clock tree; its routing, GDS and full sign-off
-are open. The figures below come from commit ce353bf and the runs named
-with them; runs/runs.rst has the table of runs.
+The design is not signed off. The partition `bf_port` signs off: its run
+on the layout of port route 2 reads SIGNOFF PASS with 26 checks passed. The
+top `bf_top` is routed to GDS with an ECO stage, and its run reads SIGNOFF
+FAIL with 28 checks passed and one failed, the clock slew at TT (111.3 ps
+against 60 ps on the 17 register clock pins of one leaf). The project's own
+flat timing and cross-level clock checks fail too. The top's tree fed the
+partitions about 60 ps late, because the partition views' clock-tree arcs
+understate the partition's own insertion, so core_clk skew across both
+levels is 141.2 ps against 100 ps and flat timing misses by up to 176.2 ps
+(runs/top_route_2.rst).
+
+The figures below come from commit 717a0be and the runs named with them;
+runs/runs.rst has the table of runs.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | block interval, sustained, port clocks wandering | 6 cycles | 6.000 | bench `+test=workload` |
 | elastic-buffer slips in the sustained run | 0 | 0 | bench `+test=workload` |
 | sample errors in the sustained run | 0 | 0 of 165,120 checked | bench `+test=workload` |
-| setup slack, bf_port, extracted, func | 0 or more at SS | +58.2 ps (shift +382.3 ps) | port route 1 |
-| hold slack, bf_port, extracted | 0 or more at SS and FF | +4.4 ps at FF (func and shift) | port route 1 |
-| setup slack, bf_top | 0 or more at SS | -231.0 ps at global route (ADC paths), core -79.0 ps | top, not recorded yet |
-| core_clk insertion, both levels | at most 600 ps | 514.0 ps at the top's global route, estimated | top, not recorded yet |
-| core_clk skew, both levels | at most 100 ps | 81.1 ps at the top's global route, estimated | top, not recorded yet |
-| port_clk insertion and skew in the partition | 350 ps, 80 ps | 195.1 ps, 23.6 ps at SS | port route 1 |
-| ADC capture registers about their mean arrival | 30 ps | 12.4 ps | port route 1 (signoff clocks) |
-| Gray pointer skew and delay | 150 ps, 700 ps | 61.1 ps and 108.5 ps at SS, 29.0 and 54.7 ps at FF | port route 1 (`make check-gray`) |
-| static IR drop, partition | 0.5% | 0.36% | port route 1 |
-| DRC, LVS, routing, partition | clean | clean, 0 router violations | port route 1 |
-| utilization, partition | 58% | 63.2% final (54.4% placed) | port route 1, missed |
-| utilization, top | 52% | 52.1% after the clock tree | top, not recorded yet |
-| channels between partitions | at most 12 um | 4.02 um | top trial 1 |
-| SLVT share | at most 28% | 19.0% bf_port final; bf_top not final | port route 1 (`make check-slvt`) |
+| setup slack, bf_port, extracted | 0 or more at SS | +37.9 ps func, +353.4 ps shift | port route 2, signoff |
+| hold slack, bf_port, extracted | 0 or more at SS and FF | +12.5 ps at FF | port route 2, signoff |
+| setup slack, bf_top, extracted, partition views | 0 or more at SS | +15.4 ps func, +390.0 ps shift | top route 2, signoff |
+| hold slack, bf_top, extracted, partition views | 0 or more at SS and FF | +2.2 ps at FF | top route 2, signoff |
+| flat timing across both levels | 0 or more | -176.2 ps setup at SS (scan inputs in func), -42.3 ps on a status path, -5.1 ps hold at FF, missed | top route 2, `make check-flat-timing` |
+| core_clk insertion, both levels | at most 600 ps | 596.0 ps at SS | top route 2, `make check-clocks` |
+| core_clk skew, both levels | at most 100 ps | 141.2 ps at SS, 107.1 ps at FF, missed | top route 2, `make check-clocks` |
+| port_clk insertion and skew | 350 ps, 80 ps | 190.5 ps and 25.9 ps at SS | top route 2, `make check-clocks` |
+| ADC capture registers about their mean arrival | 30 ps | 18.4 ps | port route 2, signoff clocks |
+| clock slew at the registers | 60 ps | partition within; top 111.3 ps at TT on 17 pins, missed | top route 2, signoff clocks |
+| Gray pointer skew and delay | 150 ps, 700 ps | 71.0 ps and 107.2 ps at SS, 34.9 and 54.0 ps at FF | port route 2, `make check-gray` |
+| static IR drop | 0.5% partition, 1.5% top | 0.35% partition, 0.91% top | port route 2, top route 2, signoff |
+| DRC, LVS, routing | clean | partition clean; top clean, on the 226 of 1,127 DRC windows that the command draws | signoff |
+| utilization | 58% partition, 52% top | 55.8% partition, 51.9% top | `make check-final-port`, `make check-final-top` |
+| channels between partitions | at most 12 um | 4.04 um | top route 2 |
+| SLVT share | at most 28% | 21.6% bf_port, 20.6% bf_top, counted without taps | `make check-slvt` |
 | read latency, SRAM address to output register | 5 cycles | 5 (6 through the kept word) | `make check-latency` |
 | control outputs known after reset (four-state) | none unknown | none unknown | `make check-xstate` |
-| scan shift through every chain | every chain | 6 of 6 (bf_port), 57 of 57 (bf_top) | port trial 3, `make scan-shift-top` |
-| mutants, over the top bench | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff mutants on bf_top, CI |
-| coverage, lines and branches | 90% | 99.7% and 99.6% | signoff coverage on bf_top, CI |
-| cells, bf_port | 21,000 planned | 18,104 placed, 21,536 final at `DESKEW_DEPTH` 30 | port trial 3, port route 1 |
-| cells, bf_top | 18,000 planned | 31,766 after the clock tree | top, not recorded yet |
+| scan shift through every chain | every chain | 6 of 6 (bf_port), 59 of 59 (bf_top with partitions) | `make scan-shift-port`, `make scan-shift-top` |
+| scan chain length | about 700 flops | 585 and 714 (bf_port), 650 (bf_top) | scan stitch |
+| mutants, over the top bench | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (bf_top); 27 of 30, 18 of 20 (bf_port) | signoff mutants |
+| coverage, lines and branches | 90% | 99.7% and 99.6% (bf_top); 100% and 100% (bf_port) | signoff coverage |
+| cells, bf_port | 21,000 planned | 17,334 synthesized, 20,039 final at `DESKEW_DEPTH` 30 | port route 2 |
+| cells, bf_top | 18,000 planned | 27,428 synthesized, 36,526 final with 6,892 taps | top route 2 |
 
 Closed: the specification (doc/spec.rst, doc/interface.rst, the review
 table doc/design_review.rst with DR-1 to DR-21), the reference model and its
-tests, the RTL of both levels, the testbench with all nine runs passing,
-constraints for `func` and `shift` at both levels, scan at both levels with
-its shift simulation, the partition through GDS with its sign-off run, the
-top through its clock tree, and the project's own checks with their failing
-cases.
+tests, the RTL of both levels, frozen, the testbench with all nine runs
+passing, constraints for `func` and `shift` at both levels, scan at both
+levels with its shift simulation, both levels through routing and GDS, the
+partition's sign-off, the top's IR drop, DRC, LVS, slack and electrical
+checks, the Gray-bus report, utilization and SLVT share on the final
+databases, the hand-off views (`make handoff`), and the project's own checks
+with their failing cases.
 
-Open, each with its figure in signoff/pending: the partition's unbuffered
-scan inputs (`bf_port:electrical`), its final utilization (63.2% against
-58%, from 3,486 hold buffers on the scan links), the length of the top's own
-scan chains (813 flops against about 700), and everything that needs the
-routed top: the top's setup slack, routing, GDS and sign-off, flat timing,
-the clock insertion and skew across both levels on extracted parasitics, and
-the top's SLVT share. The hand-off views and the RTL freeze are open too.
+Open, each with its figure in signoff/pending: the top's clock slew at one
+leaf (`bf_top:clocks`), flat timing across both levels (`flat_timing`), and
+the core_clk skew across both levels (`clock_insertion_skew`). The four
+partition mutants that only a testbench at the partition's pins could see
+are explained in doc/spec.rst under Mutation survivors. `make signoff` has
+been dry-run only; its steps were run one by one for the figures above.
 
-CI (`bash .ci/run`) passed in 16 min 48 s in a clean clone of ebe4444 on a
+CI (`bash .ci/run`) passed in 20 min 49 s in a clean clone of 717a0be on a
 loaded machine.
+
+The RTL is frozen at commit 8aaa61e (doc/spec.rst, RTL freeze). The
+outline that the routed layouts give at 58% and 52% is derived in
+doc/spec.rst under Area and outline.
 
 ## Use
 
@@ -83,9 +97,10 @@ flow. The sign-off verdict is only that of `signoff`.
 |---|---|
 | `bash .ci/run` | the test command: model tests, the sign-off bench, coverage and mutant checks, the partition flow to placement with its gate, floorplan checks, early sign-off of both levels, the four-state, latency and scan shift checks with their selftests |
 | `make help` | every flow stage and check |
-| `make report-port`, `make report-top` | each level through placement, with its report and picture |
-| `make gds-port` | the partition through its clock tree and routing to GDS |
-| `signoff run signoff/bf_top.toml` | the sign-off of the top; `signoff/bf_port.toml` for the partition |
+| `make gds-port`, `make gds-top` | each level to GDS; the top takes the partition's views from its routed database |
+| `make handoff` | GDS, LEF, Liberty (one corner a session), netlist, SPEF and SDC (one a mode) of both levels, in build/handoff |
+| `make signoff` | both levels to GDS, `signoff run` on each, the project's own checks and the hand-off views; it takes hours |
+| `signoff run signoff/bf_top.toml` | the sign-off of the top; `signoff/bf_port.toml` for the partition, which must pass first |
 
 Builds go to `build/`. A stage runs again only when the content of one of
 its inputs changed.
