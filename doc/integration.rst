@@ -235,13 +235,12 @@ list of the steps, each PASS or FAIL, also kept in
 ``build/signoff_steps/summary.txt``, and fails if any step failed. A
 sign-off run counts as passed only with the verdict SIGNOFF PASS.
 
-``make handoff`` has been run once, on copies of earlier routed databases
-and layouts of both levels and of the partition's LEF and Liberty views, and
-wrote every file in the table. In that run the partition's LEF and Liberty
-came from an earlier route of the partition than its layout, netlist, SPEF
-and SDC, and neither level had passed sign-off, so those files show only
-that the views can be made and are not for integration. ``make signoff``
-has not been run.
+``make handoff`` was last run on copies of the routed databases and layouts
+of port route 2 and top route 2 and on the partition views written from
+port route 2, and wrote every file in the table. The partition passes
+sign-off and the top does not (runs/top_route_2.rst), so the top's views are
+not yet for integration. ``make signoff`` has only been dry-run; its steps
+were run one at a time for the figures in runs/.
 
 The Gray-bus skew report is also handed over. For every elastic buffer
 write pointer it gives the bit-to-bit skew (limit 150 ps) and the delay from
