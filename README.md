@@ -60,7 +60,7 @@ runs/runs.rst has the table of runs.
 | mutants, over the top bench | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (bf_top); 27 of 30, 18 of 20 (bf_port) | signoff mutants |
 | coverage, lines and branches | 90% | 99.7% and 99.6% (bf_top); 100% and 100% (bf_port) | signoff coverage |
 | cells, bf_port | 21,000 planned | 17,334 synthesized, 20,039 final at `DESKEW_DEPTH` 30 | port route 2 |
-| cells, bf_top | 18,000 planned | 27,428 synthesized, 36,526 final with 6,892 taps | top route 2 |
+| cells, bf_top | 18,000 planned | 27,430 synthesized, 36,526 final with 7,698 taps | top route 2 |
 
 Closed: the specification (doc/spec.rst, doc/interface.rst, the review
 table doc/design_review.rst with DR-1 to DR-21), the reference model and its
