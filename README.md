@@ -20,9 +20,10 @@ the partitions drawn as their abstracts and the power grid left out.
 
 The design is not signed off. The partition `bf_port` signs off: its run
 on the layout of port route 2 reads SIGNOFF PASS with 26 checks passed. The
-top `bf_top` is routed to GDS with an ECO stage, and its run reads SIGNOFF
+top `bf_top` is routed to GDS with an ECO stage, and its run read SIGNOFF
 FAIL with 28 checks passed and one failed, the clock slew at TT (111.3 ps
-against 60 ps on the 17 register clock pins of one leaf). The project's own
+against 60 ps on the 17 register clock pins of one leaf). That miss now
+stands in signoff/pending, so the check reads OPEN (`--only clocks`). The project's own
 flat timing and cross-level clock checks fail too. The top's tree fed the
 partitions about 60 ps late, because the partition views' clock-tree arcs
 understate the partition's own insertion, so core_clk skew across both
