@@ -80,8 +80,8 @@ partition mutants that only a testbench at the partition's pins could see
 are explained in doc/spec.rst under Mutation survivors. `make signoff` has
 been dry-run only; its steps were run one by one for the figures above.
 
-CI (`bash .ci/run`) passed in 20 min 49 s in a clean clone of 717a0be on a
-loaded machine.
+CI (`bash .ci/run`) passed in 12 min 51 s in a clean clone of 8a0dea1 on an
+otherwise idle machine.
 
 The RTL is frozen at commit 8aaa61e (doc/spec.rst, RTL freeze). The
 outline that the routed layouts give at 58% and 52% is derived in
