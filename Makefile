@@ -169,6 +169,7 @@ $(PORT)/6_final.gds: $(PORT)/keys/gds.key
 # bf_top
 include flow/bf_top/rules.mk
 include flow/handoff.mk
+-include tb/bench.mk
 
 # flow gate: no constraint that matches nothing, no unconstrained endpoint,
 # legal cells and macros, and a connected supply on every pin

@@ -50,12 +50,15 @@ set_output_delay {*}$core_side -max $top_share $core_outputs
 set_output_delay {*}$core_side -min 0 $core_outputs
 
 # port side
-# the port chains start on the falling-edge capture flops, which sample half a
-# period after the rising edge, so their scan inputs get 200 ps in func mode
 set port_side [at_mean_arrival port_clk]
-set scan_port_budget [expr {$mode eq "func" ? 200 : $top_share}]
-set_input_delay {*}$port_side -max $scan_port_budget [get_ports scan_port_in*]
+set_input_delay {*}$port_side -max $top_share [get_ports scan_port_in*]
 set_input_delay {*}$port_side -min 0 [get_ports scan_port_in*]
+# the port chains start on the falling-edge capture flops, half a period after the
+# rising edge. In func the case analysis holds scan_en, and so every SE pin, at 0,
+# so those flops take D and never SI, and the scan inputs' setup is not timed there
+if {$mode eq "func"} {
+  set_false_path -setup -from [get_ports {scan_port_in[0] scan_port_in[1]}]
+}
 
 # while the chains shift, the adc pins count as any other port-domain input
 if {$mode eq "shift"} {

@@ -103,6 +103,12 @@ for {set n 0} {$n < 8} {incr n} {
   set_output_delay {*}$port_side -max $scan_budget $scan_out
   set_output_delay {*}$port_side -min 0 $scan_out
 }
+# in func the case analysis holds scan_en, and so every SE pin, at 0, so the
+# partitions' falling-edge chain heads take D and never SI, and the port chains'
+# scan inputs are not timed for setup there, as in the partition's constraints
+if {$mode eq "func"} {
+  set_false_path -setup -from [get_ports {scan_port_in[*]}]
+}
 
 # pin resets
 # the resets are asynchronous at the pins and enter only reset synchronizers,

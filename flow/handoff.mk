@@ -175,11 +175,12 @@ DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
 SIGNOFF_LOGS = $(if $(DRY_RUN),$$(mktemp -d),build/signoff_steps)
 
 .PHONY: signoff signoff-port signoff-top
+# each level's figures replace its rows in runs/signoff.csv
 signoff-port:
-	signoff run signoff/bf_port.toml
+	signoff run signoff/bf_port.toml --record
 
 signoff-top:
-	signoff run signoff/bf_top.toml
+	signoff run signoff/bf_top.toml --record
 
 signoff:
 	@logs=$(SIGNOFF_LOGS); mkdir -p $$logs; rm -f $$logs/*.log $$logs/summary.txt; \

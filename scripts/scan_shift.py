@@ -34,12 +34,13 @@ endmodule
 
 
 class Chain:
-    def __init__(self, scan_in, scan_out, clock, length, falling):
+    def __init__(self, scan_in, scan_out, clock, length, falling, links=0):
         self.scan_in = scan_in
         self.scan_out = scan_out
         self.clock = clock
         self.length = int(length)
         self.falling = int(falling)
+        self.links = float(links)
 
 
 def read_chains(path):

@@ -36,3 +36,7 @@ input_ns = [0.050, 0.400]
 against = "pin"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 5500

@@ -24,14 +24,6 @@ ports = ["scan_port_in*", "scan_port_out*", "scan_core_in*", "scan_core_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the ports stand in the RTL with outputs tied low"
 
-# the port chains start on falling-edge flops, half a period after the rising edge
-[[timing.port]]
-name = "scan_port_in*"
-modes = ["func"]
-input_ns = [0.0, 0.200]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5.0
-
 # core-side pins are registered on both sides; the top takes 540 ps of the period
 [[timing.port]]
 name = "*"

@@ -85,3 +85,7 @@ max = 0
 [[goal]]
 figure = "bench_sample_errors"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 103000

@@ -56,8 +56,14 @@ if {$view eq "lef"} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer M5
   if {[[[$block findBTerm core_clk] getNet] getWire] ne "NULL"} {
+    # the session times the extracted wires only once they are read back from a
+    # SPEF file, as sign-off reads them; straight after extract_parasitics the
+    # partition's clock tree read 45 ps short at SS
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $::env(OUTPUT).spef
+    read_spef $::env(OUTPUT).spef
+    file delete $::env(OUTPUT).spef
   } else {
     estimate_parasitics -placement
   }

@@ -57,9 +57,11 @@ puts "core_clk: [llength $partition_pins] partition pins and [llength $bank_pins
 
 # trunk geometry
 # the spine runs along the pin's height to the die centre, and the branches run
-# just above the partition row, with repeaters at most 110 um apart
-set trunk_cell BUFx16f_ASAP7_75t_L
-set node_cell BUFx12f_ASAP7_75t_L
+# just above the partition row, with repeaters at most 110 um apart. The trunk
+# is SLVT, because the partitions' own trees take about 190 ps at SS, and a
+# partition pin must see the edge that much ahead of the top's registers
+set trunk_cell BUFx16f_ASAP7_75t_SL
+set node_cell BUFx12f_ASAP7_75t_SL
 set spacing 110.0
 set die [$block getDieArea]
 set centre_x [um [$die xCenter]]
@@ -151,8 +153,11 @@ foreach term [$block getBTerms] {
 global_connect
 
 # tree builder
+# leaves of at most 12 registers within 30 um keep every register clock pin
+# under the 60 ps slew limit at TT; leaves of 20 over 50 um reached 111 ps
+# where a row of registers above the bank cluster routed round the banks
 clock_tree_synthesis -clk_nets [list [$register_net getName] apb_clk] -root_buf BUFx12f_ASAP7_75t_L \
-  -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
+  -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 set ::clock_tree_built 1
@@ -176,8 +181,9 @@ proc delay_pin {iterm name} {
 
 # partition pins against the registers
 # a partition pin is due ahead of the registers' mean at the slow corner by the
-# partition's own mean insertion from its view, and whichever side comes late
-# gets delay buffers at its root until the two stand within half a buffer
+# partition's own mean insertion from its view, and the side that comes early
+# gets delay buffers at its root until the two stand within half a buffer or
+# it passes the other; a buffer then on the other side would only add insertion
 set delay_cell BUFx2_ASAP7_75t_L
 set delay_step 18e-12
 set inside [partition_insertion slow core_clk]
@@ -194,8 +200,11 @@ for {set pass 1} {$pass <= 8} {incr pass} {
   set error [expr {[register_mean] - $partition_mean}]
   puts [format "partition registers %.1f ps, top registers %.1f ps at the slow corner" \
     [expr {$partition_mean * 1e12}] [expr {($partition_mean + $error) * 1e12}]]
-  if {abs($error) <= $delay_step / 2} {
+  if {abs($error) <= $delay_step / 2 || ($pass > 1 && $error * $first_error < 0)} {
     break
+  }
+  if {$pass == 1} {
+    set first_error $error
   }
   incr balance_delays
   if {$error > 0} {
@@ -213,10 +222,11 @@ estimate_parasitics -placement
 # register tree nearby and, where that branch is too early, through delay
 # buffers, so that the pins stand the given time ahead of the registers' mean
 # at the slow corner; the bank's 50 ps hold would otherwise need delay cells
-# on most of its inputs
+# on most of its inputs. 20 ps keeps the banks inside the partitions' own spread
+# of about 50 ps, where 40 ps set the cross-level skew
 set bank_cell BUFx6f_ASAP7_75t_L
 set tap_cell BUFx4f_ASAP7_75t_L
-set bank_early 40e-12
+set bank_early 20e-12
 set reach_radius 60.0
 set target [expr {[register_mean] - $bank_early}]
 
@@ -370,6 +380,8 @@ check_placement
 
 estimate_parasitics -placement
 stage_figures cts
+source flow/common/hold.tcl
+hold_buffer_classes $::env(REPORT_DIR)/cts_hold.rpt
 report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} -digits 1 \
   > $::env(REPORT_DIR)/cts_paths.rpt
 report_checks -path_delay min -scenes fast -group_path_count 3 -fields {slew cap fanout} -digits 1 \

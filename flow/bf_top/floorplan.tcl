@@ -76,11 +76,11 @@ puts [format "partition row: 8 x %.2f + 7 x %.2f = %.2f um, first slot at x %.2f
 puts [format "core width: %.2f + 2 x %.2f = %.2f um" $row_width $channel $core_width]
 
 # core height from the utilization target
-# the top's own cells grew 17% from synthesis to the first routed top, with repair,
-# the clock tree and the hold cells at the SRAM inputs; 25% leaves room for a
-# larger hold margin
+# the top's own cells grew 17% and 23% from synthesis to the first two routed
+# tops, mostly with hold buffers; 20% gives the outline that the specification
+# derives for 52%
 set utilization 0.52
-set growth 1.25
+set growth 1.20
 set planned_area [expr {$hard_area + $growth * $cell_area}]
 set core_area [expr {$planned_area / $utilization}]
 set core_height [ceil_to [expr {$core_area / $core_width}] $row_height]

@@ -51,6 +51,8 @@ check_placement
 
 estimate_parasitics -global_routing
 stage_figures grt
+source flow/common/hold.tcl
+hold_buffer_classes $::env(REPORT_DIR)/grt_hold.rpt
 report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} -digits 1 \
   > $::env(REPORT_DIR)/grt_paths.rpt
 report_checks -path_delay min -scenes fast -group_path_count 3 -fields {slew cap fanout} -digits 1 \

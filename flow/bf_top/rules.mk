@@ -138,10 +138,10 @@ grt-top: $(TOP)/5_1_grt.odb
 route-top: $(TOP)/5_2_route.odb
 eco-top: $(TOP)/5_3_eco.odb
 final-top: $(TOP)/6_final.odb
-gds-top: $(TOP)/6_final.gds
+gds-top: $(TOP)/6_final.gds $(TOP)/reports/clock_slew.rpt
 
 $(TOP)/keys/cts.key: $(TOP)/4_place.odb FORCE
-	@flow/common/key.sh $@ $< flow/bf_top/cts.tcl flow/bf_top/figures.tcl $(TOP_TIMING) flow/common/asap7.mk \
+	@flow/common/key.sh $@ $< flow/bf_top/cts.tcl flow/common/hold.tcl flow/bf_top/figures.tcl $(TOP_TIMING) flow/common/asap7.mk \
 	  -- "$$(openroad -version)"
 
 $(TOP)/5_cts.odb: export PORT_VIEWS = $(VIEWS)
@@ -149,7 +149,7 @@ $(TOP)/5_cts.odb: $(TOP)/keys/cts.key
 	$(call stage,bf_top,cts,$(TOP)/4_place.odb)
 
 $(TOP)/keys/grt.key: $(TOP)/5_cts.odb FORCE
-	@flow/common/key.sh $@ $< flow/bf_top/grt.tcl flow/bf_top/figures.tcl flow/bf_top/congestion.tcl $(TOP_TIMING) \
+	@flow/common/key.sh $@ $< flow/bf_top/grt.tcl flow/common/hold.tcl flow/bf_top/figures.tcl flow/bf_top/congestion.tcl $(TOP_TIMING) \
 	  flow/common/asap7.mk -- "$$(openroad -version)"
 
 $(TOP)/5_1_grt.odb: export PORT_VIEWS = $(VIEWS)
@@ -179,6 +179,15 @@ $(TOP)/keys/final.key: $(TOP)/5_3_eco.odb FORCE
 $(TOP)/6_final.odb: export PORT_VIEWS = $(VIEWS)
 $(TOP)/6_final.odb: $(TOP)/keys/final.key
 	$(call stage,bf_top,final,$(TOP)/5_3_eco.odb)
+
+# worst register clock pin slew of every leaf at TT
+$(TOP)/reports/clock_slew.rpt: $(TOP)/6_final.odb flow/bf_top/clock_slew.tcl
+	@INPUT=$< SPEF=$(TOP)/reports/final.spef OUTPUT=$@.new SDC_FILE=constraints/bf_top.sdc PORT_VIEWS=$(VIEWS) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) ASAP7_VT='$(ASAP7_VT)' \
+	  openroad -exit -no_init -threads $(THREADS) flow/bf_top/clock_slew.tcl > $(TOP)/logs/clock_slew.log 2>&1 \
+	  || { tail -n 30 $(TOP)/logs/clock_slew.log; exit 1; }
+	@mv $@.new $@
+	@head -n 1 $@
 
 # the partition's layout joins the merge once it stands, and the key notes
 # whether it does, so that the merge runs again when it appears

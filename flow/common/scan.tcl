@@ -147,46 +147,65 @@ proc scan_cut {cells sizes} {
   return $pieces
 }
 
-# orders cells in bands along u, away from the pin edge and back in turn, so that
-# the order ends at the pin edge; it starts there too, or at the far side with far set.
-# The band width that keeps the wire shortest for cells spread evenly is
-# sqrt(3 x area / cells), and the bands run from high v down with high set
-proc scan_bands {cells far high} {
+# orders cells as a path that starts at the cell nearest to (u, v): each next cell
+# is the nearest one left, and segments are then reversed while that shortens the
+# path, looking up to 60 cells ahead
+proc scan_path {cells u v} {
   set count [llength $cells]
-  if {!$count} {
-    return {}
+  set left $cells
+  set path {}
+  while {[llength $left]} {
+    set best 0
+    set nearest -1
+    set index 0
+    foreach cell $left {
+      set distance [expr {abs([lindex $cell 1] - $u) + abs([lindex $cell 2] - $v)}]
+      if {$nearest < 0 || $distance < $best} {
+        set nearest $index
+        set best $distance
+      }
+      incr index
+    }
+    set cell [lindex $left $nearest]
+    lappend path $cell
+    set left [lreplace $left $nearest $nearest]
+    lassign [lrange $cell 1 2] u v
   }
-  set us [lmap cell $cells {lindex $cell 1}]
-  set vs [lmap cell $cells {lindex $cell 2}]
-  set length [expr {[tcl::mathfunc::max {*}$us] - [tcl::mathfunc::min {*}$us] + 1}]
-  set width [expr {[tcl::mathfunc::max {*}$vs] - [tcl::mathfunc::min {*}$vs] + 1}]
-  set bands [expr {max(1, round($width / sqrt(3.0 * $length * $width / $count)))}]
-  if {$bands % 2 != $far} {
-    incr bands
+
+  # the path's first point is the entry, which stays in place
+  set us [list [lindex $path 0 1] {*}[lmap cell $path {lindex $cell 1}]]
+  set vs [list [lindex $path 0 2] {*}[lmap cell $path {lindex $cell 2}]]
+  set improved 1
+  while {$improved} {
+    set improved 0
+    for {set i 1} {$i < $count} {incr i} {
+      set before [expr {$i - 1}]
+      set last [expr {min($count, $i + 60)}]
+      for {set j [expr {$i + 1}]} {$j <= $last} {incr j} {
+        set old [expr {abs([lindex $us $before] - [lindex $us $i]) + abs([lindex $vs $before] - [lindex $vs $i])}]
+        set new [expr {abs([lindex $us $before] - [lindex $us $j]) + abs([lindex $vs $before] - [lindex $vs $j])}]
+        if {$j < $count} {
+          set after [expr {$j + 1}]
+          incr old [expr {abs([lindex $us $j] - [lindex $us $after]) + abs([lindex $vs $j] - [lindex $vs $after])}]
+          incr new [expr {abs([lindex $us $i] - [lindex $us $after]) + abs([lindex $vs $i] - [lindex $vs $after])}]
+        }
+        if {$new < $old} {
+          set us [lreplace $us $i $j {*}[lreverse [lrange $us $i $j]]]
+          set vs [lreplace $vs $i $j {*}[lreverse [lrange $vs $i $j]]]
+          set path [lreplace $path [expr {$i - 1}] [expr {$j - 1}] {*}[lreverse [lrange $path [expr {$i - 1}] [expr {$j - 1}]]]]
+          set improved 1
+        }
+      }
+    }
   }
-  set bands [expr {min($bands, $count)}]
-  set sizes {}
-  for {set band 0} {$band < $bands} {incr band} {
-    lappend sizes [expr {$count / $bands + ($band < $count % $bands)}]
-  }
-  set pieces [scan_cut $cells $sizes]
-  if {$high} {
-    set pieces [lreverse $pieces]
-  }
-  set order {}
-  set band 0
-  foreach piece $pieces {
-    set outward [expr {($band + $far) % 2 == 0}]
-    lappend order {*}[lsort -integer -index 1 [expr {$outward ? "-increasing" : "-decreasing"}] $piece]
-    incr band
-  }
-  return $order
+  return $path
 }
 
-# orders flops clock gate by clock gate, each gate's flops in bands and each next
-# gate the one nearest to the last flop, so that almost every link joins two flops
-# of one gate; a link between gates sees their skew, which at the fast corner
-# needs a delay cell on nearly every link of a chain ordered by location alone
+# orders flops clock gate by clock gate, each gate's flops as a short path from the
+# last flop of the gate before, and each next gate the one nearest to that flop, so
+# that almost every link joins two flops of one gate; a link between gates sees
+# their skew, which at the fast corner needs a delay cell on nearly every link of
+# a chain ordered by location alone
 proc scan_by_gate {cells} {
   set groups [dict create]
   foreach cell $cells {
@@ -208,12 +227,7 @@ proc scan_by_gate {cells} {
         }
       }
     }
-    set members [scan_bands [dict get $groups $nearest] 0 0]
-    set first [lindex $members 0]
-    set last [lindex $members end]
-    if {abs([lindex $last 1] - $u) + abs([lindex $last 2] - $v) < abs([lindex $first 1] - $u) + abs([lindex $first 2] - $v)} {
-      set members [lreverse $members]
-    }
+    set members [scan_path [dict get $groups $nearest] $u $v]
     lappend order {*}$members
     lassign [lrange [lindex $members end] 1 2] u v
     dict unset groups $nearest
@@ -332,7 +346,13 @@ proc scan_stitch {chains record} {
 
       # chain
       set net [[$block findBTerm $in] getNet]
+      set links 0
+      set previous ""
       foreach cell [concat $head $body] {
+        if {$previous ne ""} {
+          incr links [expr {abs([lindex $cell 1] - [lindex $previous 1]) + abs([lindex $cell 2] - [lindex $previous 2])}]
+        }
+        set previous $cell
         set inst [lindex $cell 0]
         lappend stitched $inst
         set si [$inst findITerm SI]
@@ -361,9 +381,10 @@ proc scan_stitch {chains record} {
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $port_net
 
-      puts $file [format "%s %s %s %d %d" $in $out $root [expr {[llength $head] + [llength $body]}] [llength $head]]
-      puts [format "scan chain %-18s %-18s %-9s %5d flops, %3d falling" $in $out $root \
-        [expr {[llength $head] + [llength $body]}] [llength $head]]
+      set links [ord::dbu_to_microns $links]
+      puts $file [format "%s %s %s %d %d %.0f" $in $out $root [expr {[llength $head] + [llength $body]}] [llength $head] $links]
+      puts [format "scan chain %-18s %-18s %-9s %5d flops, %3d falling, links %.0f um" $in $out $root \
+        [expr {[llength $head] + [llength $body]}] [llength $head] $links]
       incr chain
     }
   }
