@@ -323,6 +323,15 @@ grethpkg.
 
 Scan chains never end on the first stage of a synchronizer.
 
+One timing exception is not a crossing. In ``func`` the constraints hold
+``scan_en`` at 0 by case analysis, and it reaches every SE pin through
+buffers only, so every scan flop takes D and never SI. The port chains start
+on the falling-edge capture flops, half a period after the rising edge, so
+the setup of the ``scan_port_in`` pins to those flops is not timed in
+``func``, at both levels and in the flat check. Their hold stays timed, and
+in ``shift`` they are timed in full. The flat timing check shows the case
+analysis on the SE pins of the flops that these pins reach.
+
 Special cases
 -------------
 
@@ -519,11 +528,15 @@ can set apart stays short. From the centre it branches east and west just
 above the partition row, with taps down to each partition's ``core_clk``
 pin and up into the SRAM cluster and the register bands. A partition pin is
 reached early by the partition's own insertion, so that partition and top
-registers line up. The SRAM clock pins are balanced with the register tree,
-not built as a separate macro tree. They may be tapped up to 40 ps early,
+registers line up. The spine and branches are SLVT buffers, so that the
+partition pins can be reached that early without delaying the top's
+registers. The SRAM clock pins are balanced with the register tree, not
+built as a separate macro tree. They may be tapped up to 40 ps early,
 inside the skew budget, because the SRAM's 50 ps hold at every corner would
 otherwise need delay cells on about 1,250 input pins (16 banks of 78
-address, enable and data pins).
+address, enable and data pins). They are tapped 20 ps early, which keeps
+them inside the spread of the partitions' own registers (about 50 ps at
+SS).
 
 Each port tree is built inside its partition from the south pin, and the top
 adds only a short segment through its port buffer rows. The capture flops
@@ -561,11 +574,14 @@ Test
 ----
 
 Scan is muxed-D with the kit's scan flops, inserted by the project's own odb
-script after synthesis, with chains stitched inside one clock domain, clock
-gate by clock gate and by location within each gate. A link between two
-gates sees their skew, and at FF that needed a delay cell on nearly every
-link while the chains followed location alone. The platform marks the scan flops and clock gates as do-not-use, and
-the flow lifts that. Clock gates take ``scan_en`` as their test enable.
+script after synthesis, with chains stitched inside one clock domain after
+global placement, clock gate by clock gate. A link between two gates sees
+their skew, and at FF that needed a delay cell on nearly every link while
+the chains followed location alone. Each gate's flops form a short path
+from the flop nearest the end of the gate before, each next flop the
+nearest one left, with segments then reversed while that shortens the path.
+The platform marks the scan flops and clock gates as do-not-use, and the
+flow lifts that. Clock gates take ``scan_en`` as their test enable.
 Falling-edge flops stand at the head of their chain, so that no bit passes
 two flops in one shift cycle. The partition's scan ports stand in its RTL
 with the outputs tied low until insertion.
@@ -977,7 +993,8 @@ Other limits
 ------------
 
 SLVT cells are at most 28% of the cells at each level, and LVT is the first
-flavour, for flops and clock buffers. Channels between partitions are at
+flavour, for flops and clock buffers, except the top's clock spine and
+branches. Channels between partitions are at
 most 12 um. The throughput of one block every 6 cycles at any offset holds
 with every port clock wandering by up to one period.
 
