@@ -196,6 +196,65 @@ have the same latency from the elastic buffer in every partition, so a word
 that leaves the eight buffers in one cycle with equal deskew delays leaves
 the eight partitions in one cycle.
 
+Lane outputs
+~~~~~~~~~~~~
+
+The word on the lane pins at edge e left the elastic buffer at edge
+e - 4 - D, where D is the ``cfg_delay`` sampled at edge e - 4. While
+``lane_valid`` is high, consecutive edges carry consecutive words of the
+port, trimmed, so that a change of ``cfg_delay`` by n repeats n words (a
+longer delay) or skips them (a shorter one). ``lane_valid`` stays high
+through such a change as long as the buffer has run for more cycles than the
+new delay. ``lane_mark`` is high only with ``lane_valid``, for a word that
+equals the pattern in effect when the word left the buffer. A ``TRIM_j``
+write sampled at edge k applies its offset to words on the pins from edge
+k+2 and its gain from edge k+4. ``lane_data`` is undefined while
+``lane_valid`` is low.
+
+The buffer starts 8 cycles after the core side sees both the core reset and
+the port reset released, and 8 cycles after it stops on a slip. A start at
+edge S (the first edge with the buffer running) puts its first word on the
+pins at edge S + 5 + D. Every stop flushes the deskew line and the trim
+stages, so that no word read before it reaches the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - event
+     - ``lane_valid``, ``lane_mark``, ``lane_up``
+   * - ``core_rst_n`` sampled low at edge k
+     - all three low from edge k+1, whatever the delay, for as long as
+       ``core_rst_n`` is sampled low. ``sts_rdata`` is 0 from edge k+1 until
+       the first read after the release.
+   * - ``core_rst_n`` sampled high again from edge P, the port running
+     - the buffer starts at edge P+8 and ``lane_valid`` rises at edge
+       P + 13 + D. ``lane_up`` stays low until an arm, because the core
+       reset sets the lane fault.
+   * - slip found in the cycle after edge s
+     - all three low from edge s+1. The buffer starts again at edge s+9, so
+       ``lane_valid`` rises 13 + D edges after it fell if the port runs.
+   * - ``port_rst_n`` falls
+     - all three low from the third or fourth ``core_clk`` edge after the
+       third ``port_clk`` edge of the reset
+   * - ``port_rst_n`` rises
+     - the port side writes from its fifth ``port_clk`` edge, which the core
+       side sees at the second or third ``core_clk`` edge after it (edge R).
+       The buffer starts at edge R+8 and ``lane_valid`` rises at edge
+       R + 13 + D.
+   * - ``cfg_arm`` sampled at edge a
+     - the lane fault is cleared if the core side sees both resets released
+       and no slip in cycle a. ``lane_up`` then rises at edge a+1 if the
+       buffer runs, and otherwise at its start S, 5 + D edges before
+       ``lane_valid``.
+
+``lane_valid`` and ``lane_up`` fall on these events only, except that a
+new delay longer than the buffer's run so far takes ``lane_valid`` low until
+the line holds words of the run again. A stopped port clock drains the
+buffer into a slip, and then into one slip after each start, each before the
+start's first word reaches the pins, so ``lane_valid`` stays low until the
+clock runs again.
+
 Sample and ring numbering
 -------------------------
 
@@ -354,8 +413,9 @@ follows another access directly, because a new request waits for the
 previous acknowledge to be seen low. An access while the core is in reset
 ends with ``apb_pslverr`` and no wait state. ``apb_pslverr`` is high with ``apb_pready`` for
 an unmapped address, a read of the broadcast window, or a core domain that is
-in reset, or enters reset, while the access is in flight. A read with an
-error returns 0. Writes to read-only registers are ignored without an error.
+in reset, or enters reset, while the access is in flight. ``apb_prdata`` is
+0 when an access ends with ``apb_pslverr``, read or write, and when a write
+ends. Writes to read-only registers are ignored without an error.
 A new request is not started until the previous acknowledge has been seen
 low, so back-to-back accesses are served in order.
 
@@ -454,7 +514,8 @@ Partition registers
    * - 12
      - ``OFFSET``
      - RO
-     - [23:0] running offset estimate, two's complement, sign-extended
+     - [23:0] running offset estimate, 19 bits in two's complement,
+       sign-extended to bit 23; [31:24] read 0. A write changes nothing.
 
 Trim
 ~~~~

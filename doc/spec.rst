@@ -624,7 +624,7 @@ Mutation survivors
 
 The sign-off mutation check runs the top's testbench against mutants of
 both levels. The survivors of the last runs below change nothing that the
-testbench can see at the top's pins. Each has its reason.
+top's testbench can see at the top's pins. Each has its reason.
 
 .. list-table::
    :header-rows: 1
@@ -646,12 +646,17 @@ testbench can see at the top's pins. Each has its reason.
        changes.
    * - ``bf_top`` 25, 92; ``bf_port`` 11, 14, 20, 104
      - ``lane_valid`` high when it should be low: one deskew entry stores
-       valid, the flush ignores the core reset, or flushed words count as
-       valid after a port reset
+       valid in every write (25) or always reads as valid (11), the deskew
+       read's valid is stuck high (14, 20), or the flush ignores the core
+       reset (92, 104)
      - A mark is stored and passed only with valid, and the top reads
-       ``lane_valid`` only together with ``lane_mark``. A change of
-       ``lane_valid`` alone reaches no top pin. Only a testbench at the
-       partition's pins could see it, and there is none.
+       ``lane_valid`` only together with ``lane_mark``, so a change of
+       ``lane_valid`` alone reaches no top pin. The partition's pin bench
+       ``tb/bf_port_tb.sv`` checks ``lane_valid`` against Interface, Lane
+       outputs, and catches ``bf_port`` 11, 14, 20 and 104 when it runs as
+       an extra bench of the partition's mutation check. The sign-off counts
+       an extra bench outside a release only, and the top's check cannot
+       run a bench of the partition.
    * - ``bf_port`` 95
      - one bit of the write index toggles in the first cycles of a port
        reset

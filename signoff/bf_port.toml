@@ -14,6 +14,12 @@ sdc = ["constraints/bf_port.sdc"]
 name = "shift"
 sdc = ["constraints/bf_port.sdc"]
 
+# the partition's own pins, which the top's bench cannot see, checked against the interface
+[[extra_bench]]
+top = "bf_port_tb"
+files = ["tb/bf_tb_pkg.sv", "tb/bf_port_tb.sv"]
+plusargs = ["+test=lanes", "+test=faults"]
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]

@@ -236,6 +236,14 @@ module bf_top_tb;
   real wander_widest [PORTS];
   int wander_errors = 0;
 
+  // peak-to-peak wander in periods, from power-up and in the sustained traffic, which a run beyond the
+  // buffer's tolerance widens
+  real wander_periods = 1.0;
+  real wander_traffic = 1.0;
+  real wander_start [PORTS];
+  real wander_travel [PORTS];
+  longint wander_slots [PORTS];
+
   function automatic void bench_defaults();
     for (int p = 0; p < PORTS; p++) begin
       port_clk[p] = 1'b0;
@@ -257,6 +265,9 @@ module bf_top_tb;
       wander_low[p] = 0.0;
       wander_high[p] = 0.0;
       wander_widest[p] = 0.0;
+      wander_start[p] = 0.0;
+      wander_travel[p] = 0.0;
+      wander_slots[p] = 0;
       for (int j = 0; j < 8; j++) begin
         trim_gain[p][j] = 9'h100;
         trim_offset[p][j] = 8'h00;
@@ -274,6 +285,8 @@ module bf_top_tb;
     real next;
     if (wander[p] == 0)
       return;
+    wander_travel[p] += (phase_rate[p] < 0.0) ? -phase_rate[p] : phase_rate[p];
+    wander_slots[p]++;
     next = phase[p] + phase_rate[p];
     if (next > phase_high[p] || next < phase_low[p]) begin
       if (wander[p] == 2)
@@ -349,9 +362,9 @@ module bf_top_tb;
             wander_high[p] = offset;
           if (wander_high[p] - wander_low[p] > wander_widest[p])
             wander_widest[p] = wander_high[p] - wander_low[p];
-          if (wander_high[p] - wander_low[p] > period + 1.0e-6) begin
-            fail($sformatf("port_clk_%0d phase offset spans %0.4f ns, more than one period", p,
-                           wander_high[p] - wander_low[p]));
+          if (wander_high[p] - wander_low[p] > period * wander_limit() + 1.0e-6) begin
+            fail($sformatf("port_clk_%0d phase offset spans %0.4f ns, more than %0.2f periods", p,
+                           wander_high[p] - wander_low[p], wander_limit()));
             wander_errors++;
             started = 1'b0;
           end
@@ -361,15 +374,30 @@ module bf_top_tb;
 
   end
 
+  function automatic real wander_limit();
+    return (wander_traffic > wander_periods) ? wander_traffic : wander_periods;
+  endfunction
+
+  // each port's phase runs at its own rate between its own bounds, one period apart, from its own start.
+  // Even ports keep their rate, odd ports draw a new one at each turn.
   function automatic void ports_wander();
     for (int p = 0; p < PORTS; p++) begin
       wander[p] = (p % 2 == 0) ? 1 : 2;
       phase_low[p] = period * 0.03 * real'(p);
-      phase_high[p] = phase_low[p] + period * 0.985;
-      phase[p] = phase_low[p] + period * 0.985 * real'(random_below(1001)) / 1000.0;
+      phase_high[p] = phase_low[p] + period * wander_periods;
+      phase[p] = phase_low[p] + period * wander_periods * real'(random_below(1001)) / 1000.0;
       phase_rate[p] = period * (0.0018 + 0.0004 * real'(p)) * ((random_next() & 1) != 0 ? 1.0 : -1.0);
+      wander_start[p] = phase[p];
     end
     latency = skews(SPREAD_LIMIT * 2 / 3, 0);
+  endfunction
+
+  // widens every port's bounds about its present phase
+  function automatic void ports_wander_widen(input real periods);
+    for (int p = 0; p < PORTS; p++) begin
+      phase_low[p] = phase[p] - period * periods / 2.0;
+      phase_high[p] = phase[p] + period * periods / 2.0;
+    end
   endfunction
 
   // lane skews spread over 0 to the given spread, shifted by a whole number of cycles
@@ -455,6 +483,10 @@ module bf_top_tb;
   longint last_sob_edge = -1;
   longint interval_total = 0;
   longint interval_count = 0;
+  longint align_blocks = 0;
+  longint align_misaligned = 0;
+  bit align_block_off = 1'b0;
+  bit port_off [PORTS];
   longint cache_index [2] = '{-1, -1};
   logic [63:0] cache_words [2][PORTS];
   int cache_next = 0;
@@ -578,6 +610,8 @@ module bf_top_tb;
     int wrong;
     wrong = 0;
     first = block_start[block_slot(n)] + 64 * beat;
+    for (int p = 0; p < PORTS; p++)
+      port_off[p] = 1'b0;
     for (int i = 0; i < beat_samples; i++) begin
       sample = first + i;
       index = ring_origin + sample / 32;
@@ -588,6 +622,10 @@ module bf_top_tb;
       expected = expected_sample(index, int'(sample % 32));
       actual = fft_data[16*i +: 16];
       samples_done++;
+      if (actual[15:8] !== expected[15:8])
+        port_off[(sample % 32) / 8] = 1'b1;
+      if (actual[7:0] !== expected[7:0])
+        port_off[4 + (sample % 32) / 8] = 1'b1;
       if (actual !== expected) begin
         wrong++;
         sample_errors++;
@@ -600,6 +638,48 @@ module bf_top_tb;
       fail($sformatf("block %0d beat %0d has %0d wrong samples", n, beat, wrong));
     if (wrong == beat_samples && beat == 0)
       report_shift(n);
+    for (int p = 0; p < PORTS; p++)
+      if (port_off[p]) begin
+        align_block_off = 1'b1;
+        report_port_shift(n, beat, p, first);
+      end
+    if (beat == 3) begin
+      align_blocks++;
+      if (align_block_off)
+        align_misaligned++;
+      align_block_off = 1'b0;
+    end
+  endfunction
+
+  // names the sample instant that one port's samples in a beat come from, relative to the other ports
+  function automatic void report_port_shift(input longint n, input int beat, input int p, input longint first);
+    longint sample;
+    longint index;
+    int position;
+    logic [7:0] actual;
+    logic [7:0] expected;
+    bit match;
+    for (int shift = -48; shift <= 48; shift++) begin
+      match = 1'b1;
+      for (int i = 0; i < beat_samples && match; i++) begin
+        sample = first + i;
+        position = int'(sample % 32);
+        if (position / 8 != p % 4)
+          continue;
+        index = ring_origin + sample / 32 + shift;
+        actual = (p < 4) ? fft_data[16*i + 8 +: 8] : fft_data[16*i +: 8];
+        expected = trim(lane_word(index, p)[8*(position % 8) +: 8], trim_gain[p][position % 8],
+                        trim_offset[p][position % 8]);
+        if (actual !== expected)
+          match = 1'b0;
+      end
+      if (match) begin
+        fail($sformatf("block %0d beat %0d: partition %0d is %0d cycles off the other partitions", n, beat, p, shift));
+        return;
+      end
+    end
+    fail($sformatf("block %0d beat %0d: samples of partition %0d match no sample instant within 48 cycles", n, beat,
+                   p));
   endfunction
 
   // names the start that the first beat of a wrong block does match, if one lies near the prediction
@@ -889,8 +969,9 @@ module bf_top_tb;
           reply_data = apb_prdata;
           reply_error = apb_pslverr;
           apb_done_at = $realtime + 1.0;
-          if (!request_write && apb_pslverr === 1'b1 && apb_prdata !== '0)
-            fail($sformatf("read of %h ended with PSLVERR and returned %h", request_address, apb_prdata));
+          if ((request_write || apb_pslverr === 1'b1) && apb_prdata !== '0)
+            fail($sformatf("%s of %h ended %s with apb_prdata %h", access_name(request_write), request_address,
+                           (apb_pslverr === 1'b1) ? "with PSLVERR" : "OKAY", apb_prdata));
           apb_waits = waits;
           if (apb_timing && waits != (follows ? 4 : 3))
             fail($sformatf("APB %s of %h took %0d wait states, expected %0d", access_name(request_write),
@@ -1250,11 +1331,56 @@ module bf_top_tb;
 
   // runs
 
+  // STATUS of each partition in turn while the traffic runs, for the range of its synchronized fill
+  bit fill_polling = 1'b0;
+  bit fill_polled = 1'b1;
+  int fill_low [PORTS];
+  int fill_high [PORTS];
+  int fill_reads [PORTS];
+  int fill_down [PORTS];
+
+  task automatic poll_fill();
+    logic [31:0] value;
+    int p;
+    for (int q = 0; q < PORTS; q++) begin
+      fill_low[q] = 15;
+      fill_high[q] = 0;
+      fill_reads[q] = 0;
+      fill_down[q] = 0;
+    end
+    p = 0;
+    fill_polled = 1'b0;
+    while (fill_polling) begin
+      read_ok(part_address(p, STATUS), value);
+      if (value[1:0] !== 2'b11) begin
+        if (fill_down[p] == 0)
+          fail($sformatf("STATUS of partition %0d reads %h in the sustained run, lane down", p, value));
+        fill_down[p]++;
+      end else begin
+        fill_reads[p]++;
+        if (int'(value[7:4]) < fill_low[p])
+          fill_low[p] = int'(value[7:4]);
+        if (int'(value[7:4]) > fill_high[p])
+          fill_high[p] = int'(value[7:4]);
+      end
+      p = (p + 1) % PORTS;
+    end
+    fill_polled = 1'b1;
+  endtask
+
   task automatic run_workload();
     logic [31:0] value;
     int slips;
+    int port_slips [PORTS];
     real from_ns;
     real to_ns;
+    longint from_edge;
+    longint from_samples;
+    longint window_cycles;
+    longint window_samples;
+    longint window_blocks;
+    longint window_misaligned;
+    string detail;
     ports_wander();
     power_up();
 
@@ -1264,32 +1390,87 @@ module bf_top_tb;
     train_ok();
     group_end($sformatf("lane skews of %0d cycles", latency_spread()));
 
+    // a run beyond the buffer's tolerance widens the wander once the lanes are trained
+    if (wander_traffic != wander_periods)
+      ports_wander_widen(wander_traffic);
+
     group_begin("workload traffic");
     from_ns = $realtime;
+    from_edge = core_edge;
+    from_samples = samples_done;
+    align_blocks = 0;
+    align_misaligned = 0;
+    fill_polling = 1'b1;
+    fork
+      poll_fill();
+    join_none
     wait_blocks(500);
     to_ns = $realtime;
-    group_end($sformatf("%0d blocks, mean interval %0.3f cycles", blocks_done, mean_interval()));
+    window_cycles = core_edge - from_edge;
+    window_samples = samples_done - from_samples;
+    window_blocks = align_blocks;
+    window_misaligned = align_misaligned;
+    fill_polling = 1'b0;
+    wait (fill_polled);
+    group_end($sformatf("%0d blocks in %0d cycles, mean interval %0.3f cycles", window_blocks, window_cycles,
+                        mean_interval()));
+
+    group_begin("elastic buffers and alignment");
+    slips = 0;
+    detail = "";
+    for (int p = 0; p < PORTS; p++) begin
+      read_ok(part_address(p, SLIPS), value);
+      port_slips[p] = int'(value[15:0]);
+      slips += port_slips[p];
+      if (port_slips[p] != 0)
+        fail($sformatf("%0d slips of the elastic buffer of partition %0d in the sustained run", port_slips[p], p));
+      if (fill_reads[p] == 0)
+        fail($sformatf("no STATUS read of partition %0d in the sustained run", p));
+      else if (fill_low[p] < 4 || fill_high[p] > 8)
+        fail($sformatf("synchronized fill of partition %0d read %0d to %0d, outside 4 to 8", p, fill_low[p],
+                       fill_high[p]));
+      if (p > 0)
+        detail = {detail, ", "};
+      if (fill_reads[p] > 0)
+        detail = {detail, $sformatf("%0d to %0d", fill_low[p], fill_high[p])};
+      else
+        detail = {detail, "down"};
+    end
+    if (window_misaligned != 0)
+      fail($sformatf("%0d of %0d blocks with a partition off the others' sample instant", window_misaligned,
+                     window_blocks));
+    group_end($sformatf("%0d slips, %0d of %0d blocks misaligned, fill by partition %s", slips, window_misaligned,
+                        window_blocks, detail));
 
     group_begin("workload registers");
     expect_read(TRAIN, 32'he, 32'ha, "TRAIN trained and running");
     expect_read(LANES, 32'hff, 32'hff, "LANES");
     expect_read(LAG, 32'h1fff, RESTART_LAG, "LAG");
     expect_read(INTERVALS, 32'hffff_ffff, 32'h0, "INTERVALS");
-    slips = 0;
-    for (int p = 0; p < PORTS; p++) begin
-      read_ok(part_address(p, SLIPS), value);
-      slips += int'(value[15:0]);
-    end
-    if (slips != 0)
-      fail($sformatf("%0d elastic buffer slips in the sustained run", slips));
     wait_blocks(4);
-    group_end($sformatf("%0d slips", slips));
+    group_end("trained, every lane up, lag and intervals unchanged");
 
     $display("FIGURE block_interval_cycles %0.3f", mean_interval());
     $display("FIGURE eb_slips %0d", slips);
     $display("FIGURE sample_errors %0d", sample_errors);
     $display("FIGURE steady_from_ns %0.1f", from_ns);
     $display("FIGURE steady_to_ns %0.1f", to_ns);
+    $display("FIGURE sustained_cycles %0d", window_cycles);
+    $display("FIGURE samples_checked %0d", window_samples);
+    $display("FIGURE blocks_checked %0d", window_blocks);
+    $display("FIGURE misaligned_blocks %0d", window_misaligned);
+    for (int p = 0; p < PORTS; p++) begin
+      $display("FIGURE wander_amplitude_ps_%0d %0.1f", p, 1000.0 * (phase_high[p] - phase_low[p]));
+      $display("FIGURE wander_rate_ppm_%0d %0.0f", p, 1.0e6 * wander_travel[p] / (period * real'(wander_slots[p])));
+      $display("FIGURE wander_start_ps_%0d %0.1f", p, 1000.0 * wander_start[p]);
+      $display("FIGURE wander_reached_ps_%0d %0.1f", p, 1000.0 * wander_widest[p]);
+      $display("FIGURE eb_slips_%0d %0d", p, port_slips[p]);
+    end
+    for (int p = 0; p < PORTS; p++)
+      if (fill_reads[p] > 0) begin
+        $display("FIGURE eb_fill_low_%0d %0d", p, fill_low[p]);
+        $display("FIGURE eb_fill_high_%0d %0d", p, fill_high[p]);
+      end
   endtask
 
   // reads OFFSET four times at different distances in core cycles, so that an estimate that moves while the
@@ -1403,11 +1584,15 @@ module bf_top_tb;
     wait_idle(100);
     cycles(10);
     read_ok(part_address(0, OFFSET), offset_value);
+    if (offset_value[31:24] !== 8'h00)
+      fail($sformatf("OFFSET of partition 0 reads %h, bits 31:24 set", offset_value));
+    write_ok(part_address(0, OFFSET), ~offset_value);
     lock_allowed = 1'b0;
     write_ok(TRAIN, 32'h1);
     cycles(200);
     expect_read(TRAIN, 32'h6, 32'h4, "TRAIN after an arm with a lane in reset");
-    expect_read(part_address(0, OFFSET), 32'h00ff_ffff, offset_value, "OFFSET of partition 0 while its buffer is stopped");
+    expect_read(part_address(0, OFFSET), 32'hffff_ffff, offset_value,
+                "OFFSET of partition 0 while its buffer is stopped, after a write to it");
     port_rst_n[0] = 1'b1;
     cycles(100);
     read_ok(TRAIN, train_value);
@@ -2246,8 +2431,9 @@ module bf_top_tb;
       expected = int'(2048.0 * mean) + 128;
       read_ok(part_address(p, OFFSET), value);
       estimate = int'($signed(value[23:0]));
-      if (value[23:18] !== {6{value[18]}})
-        fail($sformatf("OFFSET of partition %0d reads %h, not sign-extended", p, value));
+      if (value[23:18] !== {6{value[18]}} || value[31:24] !== 8'h00)
+        fail($sformatf("OFFSET of partition %0d reads %h, not sign-extended to bit 23 with bits 31:24 clear", p,
+                       value));
       if (estimate > expected + 1500 || estimate < expected - 1500)
         fail($sformatf("OFFSET of partition %0d reads %0d, expected about %0d", p, estimate, expected));
     end
@@ -2318,6 +2504,7 @@ module bf_top_tb;
     if ($value$plusargs("seed=%d", random_state))
       random_state = random_state | 32'h1;
     void'($value$plusargs("period_ns=%f", period));
+    void'($value$plusargs("wander_periods=%f", wander_traffic));
 
     case (test)
       "workload":   run_workload();      // DR-5 DR-13
