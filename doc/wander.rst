@@ -64,7 +64,7 @@ Results
 
 The figures below are the FIGURE lines of the sustained run made by
 ``signoff run signoff/bf_top.toml -j 2 --only design,bench`` on commit
-83893d8 (RTL frozen at 8aaa61e) with this testbench. The same run passes in
+016bc57 (RTL frozen at 8aaa61e) with this testbench. The same run passes in
 the partition's configuration (``signoff/bf_port.toml``), which tests the
 eight copies of ``bf_port`` where they stand in the top.
 
