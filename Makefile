@@ -319,18 +319,24 @@ latency-selftest: $(TOP)/1_synth.odb
 
 # checks across the hierarchy
 # each level's final database gives its netlist and extracted parasitics; the
-# databases are only named here, never built, so a missing one fails the check
+# databases and the partition views are only named here, never built, so a
+# missing one fails the check
 HIER := build/hier
 HIER_PORT_DB ?= $(PORT)/6_final.odb
 HIER_TOP_DB ?= $(TOP)/6_final.odb
+# the partition views that the top was built with, or those of the hand-off
+HIER_PORT_VIEWS ?= $(VIEWS)
 # placement gives estimated parasitics on clock-tree databases, for work on the
 # trees before routing; flat timing and the reports refuse them
 HIER_PARASITICS ?= extracted
+# the run that made the databases, named in the Gray-bus report
+HIER_RUN ?=
 HIER_THREADS := 4
 HIER_ENV := PLATFORM_DIR=$(PLATFORM_DIR) ASAP7_VT='$(ASAP7_VT)'
 HIER_STA := sta -no_init -no_splash -threads $(HIER_THREADS) -exit
 HIER_FLAT := $(HIER)/flat/slow/figures.txt $(HIER)/flat/fast/figures.txt
 HIER_PARTITION := $(HIER)/partition/slow/figures.txt $(HIER)/partition/fast/figures.txt
+HIER_PARTITION_TYPICAL := $(HIER)/partition/typical/figures.txt
 
 # level_views LEVEL DATABASE
 # writes the level's netlist and parasitics, and names the database they come from
@@ -366,7 +372,8 @@ $(HIER)/views/flat_top.spef: $(HIER)/views/bf_top.v $(HIER)/views/bf_port.v scri
 	@mv $@.new $@
 
 # flat sessions, one a corner, each timing both modes
-$(HIER)/flat/%/figures.txt: $(HIER)/views/flat_top.spef scripts/flat_session.tcl scripts/gray_bus.tcl constraints/bf_top.sdc
+$(HIER)/flat/%/figures.txt: $(HIER)/views/flat_top.spef scripts/flat_session.tcl scripts/gray_bus.tcl \
+  scripts/scan_inputs.tcl constraints/bf_top.sdc
 	@mkdir -p $(@D)
 	@rm -f $@
 	@echo "flat session at the $* corner"
@@ -378,28 +385,48 @@ $(HIER)/flat/%/figures.txt: $(HIER)/views/flat_top.spef scripts/flat_session.tcl
 # one session at a time keeps the thread count
 $(HIER)/flat/fast/figures.txt: | $(HIER)/flat/slow/figures.txt
 
-# the partition alone, for its Gray bus
-$(HIER)/partition/%/figures.txt: $(HIER)/views/bf_port.v scripts/partition_session.tcl scripts/gray_bus.tcl constraints/bf_port.sdc
+# the partition's constraints as its timing views are written, without a
+# driving cell on the clock ports
+$(HIER)/partition/bf_port_views.sdc: constraints/bf_port.sdc
+	@mkdir -p $(@D)
+	@sed 's/^\(set_driving_cell .*\) \[all_inputs\]$$/\1 [all_inputs -no_clocks]/' $< > $@.new
+	@grep -q -- '-no_clocks' $@.new || { echo "$<: no set_driving_cell on all_inputs to change"; exit 1; }
+	@mv $@.new $@
+
+# the partition alone, for its Gray bus, the scan inputs of its port chains
+# and the clock trees that its views describe
+$(HIER)/partition/%/figures.txt: $(HIER)/views/bf_port.v $(HIER)/partition/bf_port_views.sdc \
+  scripts/partition_session.tcl scripts/gray_bus.tcl scripts/scan_inputs.tcl constraints/bf_port.sdc
 	@mkdir -p $(@D)
 	@rm -f $@
-	@CORNER=$* OUTPUT_DIR=$(@D) VIEWS=$(HIER)/views SDC_FILE=constraints/bf_port.sdc $(HIER_ENV) \
-	  $(HIER_STA) scripts/partition_session.tcl > $(@D)/session.log 2>&1 \
+	@CORNER=$* OUTPUT_DIR=$(@D) VIEWS=$(HIER)/views SDC_FILE=constraints/bf_port.sdc \
+	  CLOCK_SDC_FILE=$(HIER)/partition/bf_port_views.sdc $(HIER_ENV) \
+	  /usr/bin/time -f %e -o $(@D)/seconds $(HIER_STA) scripts/partition_session.tcl > $(@D)/session.log 2>&1 \
 	  || { tail -n 5 $(@D)/session.log; exit 1; }
+	@echo "partition session at the $* corner: $$(cat $(@D)/seconds) s"
 
 $(HIER)/partition/fast/figures.txt: | $(HIER)/partition/slow/figures.txt
+$(HIER)/partition/typical/figures.txt: | $(HIER)/partition/fast/figures.txt
 
 # each check judges whatever its sessions left, so that a session that could not
 # run, or a database that is missing, ends in a failed report and not in none
 HIER_JUDGE := HIER=$(HIER) DATABASES='bf_port $(HIER_PORT_DB) bf_top $(HIER_TOP_DB)'
 
-.PHONY: check-flat-timing check-clocks check-gray check-slvt
+.PHONY: check-flat-timing check-clocks check-gray gray-report check-slvt
 check-flat-timing:
-	-@$(MAKE) --no-print-directory $(HIER_FLAT)
-	@$(HIER_JUDGE) FIGURES='$(HIER_FLAT)' REPORT=$(HIER)/flat_timing.rpt $(HIER_STA) scripts/check_flat_timing.tcl
+	-@$(MAKE) --no-print-directory $(HIER_FLAT) $(HIER_PARTITION)
+	@$(HIER_JUDGE) FIGURES='$(HIER_FLAT)' PARTITION_FIGURES='$(HIER_PARTITION)' REPORT=$(HIER)/flat_timing.rpt \
+	  $(HIER_STA) scripts/check_flat_timing.tcl
 
+# insertion and skew across both levels, and the partition views' clock-tree
+# arcs against the partition's own trees; both reports are written before the verdict
 check-clocks:
-	-@$(MAKE) --no-print-directory $(HIER_FLAT)
-	@$(HIER_JUDGE) FIGURES='$(HIER_FLAT)' REPORT=$(HIER)/clocks.rpt $(HIER_STA) scripts/check_clocks.tcl
+	-@$(MAKE) --no-print-directory $(HIER_FLAT) $(HIER_PARTITION) $(HIER_PARTITION_TYPICAL)
+	@status=0; \
+	$(HIER_JUDGE) FIGURES='$(HIER_FLAT)' REPORT=$(HIER)/clocks.rpt $(HIER_STA) scripts/check_clocks.tcl || status=1; \
+	HIER=$(HIER) DATABASES='bf_port $(HIER_PORT_DB)' PARTITION_FIGURES='$(HIER_PARTITION) $(HIER_PARTITION_TYPICAL)' \
+	  PORT_VIEWS=$(HIER_PORT_VIEWS) REPORT=$(HIER)/view_clocks.rpt $(HIER_STA) scripts/check_view_clocks.tcl || status=1; \
+	exit $$status
 
 # the bus lies inside the partition, and the flat sessions add its eight copies when they stand
 check-gray:
@@ -407,58 +434,160 @@ check-gray:
 	@HIER=$(HIER) DATABASES='bf_port $(HIER_PORT_DB)' PARTITION_FIGURES='$(HIER_PARTITION)' FLAT_FIGURES='$(HIER_FLAT)' \
 	  REPORT=$(HIER)/gray_bus.rpt $(HIER_STA) scripts/check_gray.tcl
 
+# the Gray-bus report for hand-off, which needs the partition and flat sessions
+gray-report:
+	-@$(MAKE) --no-print-directory $(HIER_FLAT) $(HIER_PARTITION)
+	@$(HIER_JUDGE) PARTITION_FIGURES='$(HIER_PARTITION)' FLAT_FIGURES='$(HIER_FLAT)' RUN='$(HIER_RUN)' \
+	  DOCUMENT=$(HIER)/gray_bus_report.rst REPORT=$(HIER)/gray_report.rpt $(HIER_STA) scripts/check_gray.tcl
+
 check-slvt:
 	@LEVELS='bf_port $(HIER_PORT_DB) bf_top $(HIER_TOP_DB)' REPORT=$(HIER)/slvt.rpt \
 	  openroad -exit -no_init -no_splash scripts/check_slvt.tcl
 
 # failing cases
 # the views must refuse a placed database and the flat session a missing top SPEF,
-# the clock check a limit below the measured figure, the Gray check a pointer bit
-# with a long wire, and the SLVT check a partition with 40% SLVT cells
-.PHONY: flat-selftest clocks-selftest gray-selftest slvt-selftest
+# the clock check a limit below the measured figure, the view check clock-tree arcs
+# that are early, the proof on the port chains' scan inputs a scan_en that is not
+# held at 0, the Gray check a pointer bit with a long wire, the Gray report a limit
+# below its figures and a missing figure, and the SLVT check a partition with 40%
+# SLVT cells
+HIER_SELFTEST := $(HIER)/selftest
+HIER_PLACED_DB ?= $(PORT)/4_place.odb
+# views whose clock-tree arcs are known to be wrong, judged besides a copy of
+# fresh views with every arc moved 30 ps early
+VIEWS_SELFTEST_OLD ?=
+HIER_FRESH_VIEWS := $(foreach corner,slow typical fast,$(HIER_SELFTEST)/views/fresh/bf_port_$(corner).lib)
+
+.PHONY: flat-selftest clocks-selftest views-selftest exception-selftest gray-selftest gray-report-selftest slvt-selftest
 flat-selftest: $(HIER)/views/flat_top.spef
-	@mkdir -p build/selftest/flat/views
-	@if INPUT=$(PORT)/4_place.odb NETLIST=build/selftest/flat/placed.v SPEF=build/selftest/flat/placed.spef \
+	@mkdir -p $(HIER_SELFTEST)/flat/views
+	@if INPUT=$(HIER_PLACED_DB) NETLIST=$(HIER_SELFTEST)/flat/placed.v SPEF=$(HIER_SELFTEST)/flat/placed.spef \
 	  PARASITICS=extracted $(HIER_ENV) openroad -exit -no_init -threads $(HIER_THREADS) scripts/level_views.tcl \
-	  > build/selftest/flat/placed.log 2>&1; then \
+	  > $(HIER_SELFTEST)/flat/placed.log 2>&1; then \
 	  echo "flat-selftest: views were written from a placed database"; exit 1; fi
-	@grep -q "VIEWS FAIL .* is not routed" build/selftest/flat/placed.log
-	@rm -rf build/selftest/flat/views/* build/selftest/flat/slow
-	@mkdir -p build/selftest/flat/slow
+	@grep -q "VIEWS FAIL .* is not routed" $(HIER_SELFTEST)/flat/placed.log
+	@rm -rf $(HIER_SELFTEST)/flat/views/* $(HIER_SELFTEST)/flat/slow
+	@mkdir -p $(HIER_SELFTEST)/flat/slow
 	@ln -s $(CURDIR)/$(HIER)/views/bf_port.v $(CURDIR)/$(HIER)/views/bf_port.spef $(CURDIR)/$(HIER)/views/bf_port.source \
-	  $(CURDIR)/$(HIER)/views/bf_top.v $(CURDIR)/$(HIER)/views/bf_top.source build/selftest/flat/views/
-	@if CORNER=slow OUTPUT_DIR=build/selftest/flat/slow VIEWS=build/selftest/flat/views SDC_FILE=constraints/bf_top.sdc \
-	  $(HIER_ENV) $(HIER_STA) scripts/flat_session.tcl > build/selftest/flat/slow/session.log 2>&1; then \
+	  $(CURDIR)/$(HIER)/views/bf_top.v $(CURDIR)/$(HIER)/views/bf_top.source $(HIER_SELFTEST)/flat/views/
+	@if CORNER=slow OUTPUT_DIR=$(HIER_SELFTEST)/flat/slow VIEWS=$(HIER_SELFTEST)/flat/views SDC_FILE=constraints/bf_top.sdc \
+	  $(HIER_ENV) $(HIER_STA) scripts/flat_session.tcl > $(HIER_SELFTEST)/flat/slow/session.log 2>&1; then \
 	  echo "flat-selftest: the flat session ran without the top's parasitics"; exit 1; fi
-	@if $(HIER_JUDGE) FIGURES=build/selftest/flat/slow/figures.txt REPORT=build/selftest/flat/flat_timing.rpt \
-	  $(HIER_STA) scripts/check_flat_timing.tcl > /dev/null 2>&1; then \
+	@if $(HIER_JUDGE) FIGURES=$(HIER_SELFTEST)/flat/slow/figures.txt PARTITION_FIGURES='$(HIER_PARTITION)' \
+	  REPORT=$(HIER_SELFTEST)/flat/flat_timing.rpt $(HIER_STA) scripts/check_flat_timing.tcl > /dev/null 2>&1; then \
 	  echo "flat-selftest: the check passed without a session"; exit 1; fi
-	@grep -q "^FLAT TIMING FAIL session.log: Error: cannot read file .*flat_top.spef" build/selftest/flat/flat_timing.rpt
+	@grep -q "^FLAT TIMING FAIL session.log: Error: cannot read file .*flat_top.spef" $(HIER_SELFTEST)/flat/flat_timing.rpt
 	@echo "flat-selftest: the views refuse a placed database, and flat timing fails without the top's parasitics"
 
 clocks-selftest: $(HIER_FLAT)
-	@mkdir -p build/selftest/clocks
-	@if $(HIER_JUDGE) FIGURES='$^' CLOCK_LIMITS='core_skew 1 port_insertion 1' REPORT=build/selftest/clocks/clocks.rpt \
+	@mkdir -p $(HIER_SELFTEST)/clocks
+	@if $(HIER_JUDGE) FIGURES='$^' CLOCK_LIMITS='core_skew 1 port_insertion 1' REPORT=$(HIER_SELFTEST)/clocks/clocks.rpt \
 	  $(HIER_STA) scripts/check_clocks.tcl > /dev/null 2>&1; then \
 	  echo "clocks-selftest: the check passed limits of 1 ps"; exit 1; fi
-	@grep -q "^CLOCKS FAIL core_clk skew .* limit 1 ps" build/selftest/clocks/clocks.rpt
-	@grep -q "^CLOCKS FAIL port_clk_0 insertion .* limit 1 ps" build/selftest/clocks/clocks.rpt
+	@grep -q "^CLOCKS FAIL core_clk skew .* limit 1 ps" $(HIER_SELFTEST)/clocks/clocks.rpt
+	@grep -q "^CLOCKS FAIL port_clk_0 insertion .* limit 1 ps" $(HIER_SELFTEST)/clocks/clocks.rpt
 	@echo "clocks-selftest: the check fails on skew and insertion limits below the measured figures"
 
+# fresh views of the partition database, written as flow/bf_top/rules.mk writes them
+$(HIER_SELFTEST)/views/fresh/bf_port_%.lib: $(HIER)/keys/bf_port.key $(HIER)/partition/bf_port_views.sdc flow/bf_top/abstract.tcl
+	@mkdir -p $(@D)
+	@VIEW=$* INPUT=$(HIER_PORT_DB) OUTPUT=$@.new SDC_FILE=$(HIER)/partition/bf_port_views.sdc $(HIER_ENV) \
+	  /usr/bin/time -f %e -o $(@D)/$*.seconds openroad -exit -no_init -threads $(HIER_THREADS) flow/bf_top/abstract.tcl \
+	  > $(@D)/$*.log 2>&1 || { tail -n 5 $(@D)/$*.log; exit 1; }
+	@mv $@.new $@
+	@echo "bf_port $* view in $(@D): $$(cat $(@D)/$*.seconds) s"
+
+$(HIER_SELFTEST)/views/fresh/bf_port_typical.lib: | $(HIER_SELFTEST)/views/fresh/bf_port_slow.lib
+$(HIER_SELFTEST)/views/fresh/bf_port_fast.lib: | $(HIER_SELFTEST)/views/fresh/bf_port_typical.lib
+
+views-selftest: $(HIER_PARTITION) $(HIER_PARTITION_TYPICAL) $(HIER_FRESH_VIEWS)
+	@rm -rf $(HIER_SELFTEST)/views/early $(HIER_SELFTEST)/views/*.rpt
+	@python3 tests/cases/early_clock_arcs.py $(HIER_SELFTEST)/views/fresh $(HIER_SELFTEST)/views/early 30
+	@HIER=$(HIER) DATABASES='bf_port $(HIER_PORT_DB)' PARTITION_FIGURES='$(HIER_PARTITION) $(HIER_PARTITION_TYPICAL)' \
+	  PORT_VIEWS=$(HIER_SELFTEST)/views/fresh REPORT=$(HIER_SELFTEST)/views/fresh.rpt \
+	  $(HIER_STA) scripts/check_view_clocks.tcl > /dev/null 2>&1 \
+	  || { grep FAIL $(HIER_SELFTEST)/views/fresh.rpt; echo "views-selftest: the check failed on fresh views"; exit 1; }
+	@for views in $(HIER_SELFTEST)/views/early $(VIEWS_SELFTEST_OLD); do \
+	  report=$(HIER_SELFTEST)/views/$$(basename $$(dirname $$views))_$$(basename $$views).rpt; \
+	  if HIER=$(HIER) DATABASES='bf_port $(HIER_PORT_DB)' PARTITION_FIGURES='$(HIER_PARTITION) $(HIER_PARTITION_TYPICAL)' \
+	    PORT_VIEWS=$$views REPORT=$$report $(HIER_STA) scripts/check_view_clocks.tcl > /dev/null 2>&1; then \
+	    echo "views-selftest: the check passed $$views"; exit 1; fi; \
+	  grep -q "^VIEW CLOCKS FAIL slow core_clk rise: the view's max clock-tree arc" $$report \
+	    || { echo "views-selftest: $$views failed for another cause"; exit 1; }; \
+	  echo "views-selftest: the check fails on $$views, $$(grep -c '^VIEW CLOCKS FAIL' $$report) arcs beyond the limit"; \
+	done
+	@echo "views-selftest: the check passes fresh views and fails on views whose clock-tree arcs are early"
+
+# the proof must fail where the partition's constraints leave scan_en free, and
+# where they hold it at 1 as in shift, and hold on the constraints themselves
+exception-selftest: $(HIER_FLAT) $(HIER_PARTITION)
+	@mkdir -p $(HIER_SELFTEST)/exception
+	@sed '/^set_case_analysis .*scan_en/d' constraints/bf_port.sdc > $(HIER_SELFTEST)/exception/scan_en_free.sdc
+	@if cmp -s constraints/bf_port.sdc $(HIER_SELFTEST)/exception/scan_en_free.sdc; then \
+	  echo "exception-selftest: no case analysis on scan_en found to remove"; exit 1; fi
+	@{ cat constraints/bf_port.sdc; echo 'set_case_analysis 1 [get_ports scan_en]'; } > $(HIER_SELFTEST)/exception/scan_en_high.sdc
+	@for case in scan_en_free:X scan_en_high:1; do \
+	  name=$${case%:*}; value=$${case#*:}; \
+	  CORNER=slow OUTPUT_DIR=$(HIER_SELFTEST)/exception/$$name VIEWS=$(HIER)/views SDC_FILE=$(HIER_SELFTEST)/exception/$$name.sdc \
+	    $(HIER_ENV) $(HIER_STA) scripts/partition_session.tcl > $(HIER_SELFTEST)/exception/$$name.log 2>&1 \
+	    || { tail -n 5 $(HIER_SELFTEST)/exception/$$name.log; exit 1; }; \
+	  if $(HIER_JUDGE) FIGURES='$(HIER_FLAT)' PARTITION_FIGURES=$(HIER_SELFTEST)/exception/$$name/figures.txt \
+	    REPORT=$(HIER_SELFTEST)/exception/$$name.rpt $(HIER_STA) scripts/check_flat_timing.tcl > /dev/null 2>&1; then \
+	    echo "exception-selftest: flat timing passed with $$name.sdc"; exit 1; fi; \
+	  grep -q "^FLAT TIMING FAIL bf_port slow func: scan_port_in\[0\] reaches .*/SI, whose SE pin is $$value and not held at 0" \
+	    $(HIER_SELFTEST)/exception/$$name.rpt || { echo "exception-selftest: the proof did not fail with $$name.sdc"; exit 1; }; \
+	  echo "exception-selftest: the proof fails with $$name.sdc, SE pins at $$value"; \
+	done
+	@$(HIER_JUDGE) FIGURES='$(HIER_FLAT)' PARTITION_FIGURES='$(HIER_PARTITION)' REPORT=$(HIER_SELFTEST)/exception/constraints.rpt \
+	  $(HIER_STA) scripts/check_flat_timing.tcl > /dev/null 2>&1 || true
+	@grep -q "^  bf_top   slow     func " $(HIER_SELFTEST)/exception/constraints.rpt \
+	  || { echo "exception-selftest: the check gave no proof on the constraints"; exit 1; }
+	@if grep -q "^FLAT TIMING FAIL .*scan_port_in" $(HIER_SELFTEST)/exception/constraints.rpt; then \
+	  echo "exception-selftest: the proof fails on the constraints themselves"; exit 1; fi
+	@echo "exception-selftest: the proof fails where scan_en is free or high in func, and holds on the constraints"
+
 gray-selftest: $(HIER)/views/bf_port.v $(HIER)/partition/fast/figures.txt
-	@mkdir -p build/selftest/gray/views
-	@rm -rf build/selftest/gray/views/* build/selftest/gray/slow
-	@ln -s $(CURDIR)/$(HIER)/views/bf_port.v $(CURDIR)/$(HIER)/views/bf_port.source build/selftest/gray/views/
-	@python3 tests/cases/long_gray_wire.py $(HIER)/views/bf_port.spef build/selftest/gray/views/bf_port.spef 2
-	@CORNER=slow OUTPUT_DIR=build/selftest/gray/slow VIEWS=build/selftest/gray/views SDC_FILE=constraints/bf_port.sdc \
-	  $(HIER_ENV) $(HIER_STA) scripts/partition_session.tcl > build/selftest/gray/session.log 2>&1 \
-	  || { tail -n 5 build/selftest/gray/session.log; exit 1; }
+	@mkdir -p $(HIER_SELFTEST)/gray/views
+	@rm -rf $(HIER_SELFTEST)/gray/views/* $(HIER_SELFTEST)/gray/slow
+	@ln -s $(CURDIR)/$(HIER)/views/bf_port.v $(CURDIR)/$(HIER)/views/bf_port.source $(HIER_SELFTEST)/gray/views/
+	@python3 tests/cases/long_gray_wire.py $(HIER)/views/bf_port.spef $(HIER_SELFTEST)/gray/views/bf_port.spef 2
+	@CORNER=slow OUTPUT_DIR=$(HIER_SELFTEST)/gray/slow VIEWS=$(HIER_SELFTEST)/gray/views SDC_FILE=constraints/bf_port.sdc \
+	  $(HIER_ENV) $(HIER_STA) scripts/partition_session.tcl > $(HIER_SELFTEST)/gray/session.log 2>&1 \
+	  || { tail -n 5 $(HIER_SELFTEST)/gray/session.log; exit 1; }
 	@if HIER=$(HIER) DATABASES='bf_port $(HIER_PORT_DB)' FLAT_FIGURES= \
-	  PARTITION_FIGURES='build/selftest/gray/slow/figures.txt $(HIER)/partition/fast/figures.txt' \
-	  REPORT=build/selftest/gray/gray_bus.rpt $(HIER_STA) scripts/check_gray.tcl > /dev/null 2>&1; then \
+	  PARTITION_FIGURES='$(HIER_SELFTEST)/gray/slow/figures.txt $(HIER)/partition/fast/figures.txt' \
+	  REPORT=$(HIER_SELFTEST)/gray/gray_bus.rpt $(HIER_STA) scripts/check_gray.tcl > /dev/null 2>&1; then \
 	  echo "gray-selftest: the check passed a pointer bit with a long wire"; exit 1; fi
-	@grep -q "^GRAY FAIL bf_port slow: bit-to-bit skew" build/selftest/gray/gray_bus.rpt
+	@grep -q "^GRAY FAIL bf_port slow: bit-to-bit skew" $(HIER_SELFTEST)/gray/gray_bus.rpt
 	@echo "gray-selftest: the check fails on a pointer bit whose wire is fifty times longer"
+
+# the report must not be written, and a stale one must go, when a skew exceeds
+# its limit (here a limit below the measured figures), when one bit of one copy
+# is missing, and when the flat session of a corner is missing
+gray-report-selftest: $(HIER_FLAT) $(HIER_PARTITION)
+	@mkdir -p $(HIER_SELFTEST)/gray_report
+	@grep -v '^gray u_port_5 2 ' $(HIER)/flat/fast/figures.txt > $(HIER_SELFTEST)/gray_report/fast_figures.txt
+	@if cmp -s $(HIER)/flat/fast/figures.txt $(HIER_SELFTEST)/gray_report/fast_figures.txt; then \
+	  echo "gray-report-selftest: no figure of u_port_5 found to remove"; exit 1; fi
+	@for case in limit bit session; do \
+	  limits=; flat='$(HIER_FLAT)'; \
+	  case $$case in \
+	    limit) limits='skew 50' ;; \
+	    bit) flat='$(HIER)/flat/slow/figures.txt $(HIER_SELFTEST)/gray_report/fast_figures.txt' ;; \
+	    session) flat='$(HIER)/flat/slow/figures.txt $(HIER_SELFTEST)/gray_report/no_session/figures.txt' ;; \
+	  esac; \
+	  echo stale > $(HIER_SELFTEST)/gray_report/$$case.rst; \
+	  if $(HIER_JUDGE) PARTITION_FIGURES='$(HIER_PARTITION)' FLAT_FIGURES="$$flat" GRAY_LIMITS="$$limits" \
+	    DOCUMENT=$(HIER_SELFTEST)/gray_report/$$case.rst REPORT=$(HIER_SELFTEST)/gray_report/$$case.rpt \
+	    $(HIER_STA) scripts/check_gray.tcl > /dev/null 2>&1; then \
+	    echo "gray-report-selftest: the report was written in the $$case case"; exit 1; fi; \
+	  if [ -e $(HIER_SELFTEST)/gray_report/$$case.rst ]; then \
+	    echo "gray-report-selftest: a report was left in the $$case case"; exit 1; fi; \
+	done
+	@grep -q "^GRAY FAIL bf_port slow: bit-to-bit skew .* limit 50 ps" $(HIER_SELFTEST)/gray_report/limit.rpt
+	@grep -q "^GRAY FAIL u_port_5 fast: 4 bits measured, expected 5" $(HIER_SELFTEST)/gray_report/bit.rpt
+	@grep -q "^GRAY FAIL .*no_session/figures.txt is missing" $(HIER_SELFTEST)/gray_report/session.rpt
+	@echo "gray-report-selftest: no report is written with a skew beyond its limit, a bit or a session missing"
 
 slvt-selftest:
 	@mkdir -p build/selftest/slvt

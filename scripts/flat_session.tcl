@@ -1,5 +1,6 @@
 suppress_msg 1212
 source scripts/gray_bus.tcl
+source scripts/scan_inputs.tcl
 
 set corner $::env(CORNER)
 set partitions {u_port_0 u_port_1 u_port_2 u_port_3 u_port_4 u_port_5 u_port_6 u_port_7}
@@ -220,10 +221,16 @@ foreach mode $modes {
   if {[info exists ::clock_arrival::referenced]} {
     set ::clock_arrival::referenced {}
   }
+  array unset ::clock_arrival::chosen
   read_sdc $::env(SDC_FILE)
   for {set n 0} {$n < 8} {incr n} {
     set_max_delay 700 -ignore_clock_latency -from [get_clocks port_clk_$n] -to [get_clocks core_clk]
     set_false_path -hold -from [get_clocks port_clk_$n] -to [get_clocks core_clk]
+  }
+  # the partition's exception on its port chains' scan inputs in func is repeated
+  # the same way, on every path through those partition pins
+  if {$mode eq "func"} {
+    set_false_path -setup -through [get_pins u_port_*/scan_port_in*]
   }
 
   # clock gates while the chains shift
@@ -240,6 +247,23 @@ foreach mode $modes {
   }
   figure period $mode [get_property [get_clocks core_clk] period]
 
+  # registers that the port delays refer to, and their arrival midway between early and late
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    regexp {^([^,]+),(.*)$} $key -> clock label
+    set pin [sta::find_pin $label]
+    figure reference $mode $clock $label [expr {([pin_times $pin $clock rise min] + [pin_times $pin $clock rise max]) / 2}]
+  }
+
+  # the port chains' scan inputs, and the start points that reach each partition's
+  foreach entry [scan_inputs] {
+    figure scan_input $mode {*}$entry
+  }
+  foreach pin [get_pins u_port_*/scan_port_in*] {
+    figure scan_pin $mode [get_full_name $pin] [lsort [lmap start [get_fanin -to $pin -flat -startpoints_only] {get_full_name $start}]]
+  }
+
   timing $mode
   if {$mode eq "func"} {
     foreach name $partitions {
@@ -247,6 +271,7 @@ foreach mode $modes {
         figure gray $name {*}$bit
       }
     }
+    figure synchronizers bf_top [synchronizers]
     clock_figures [clock_sinks]
   }
 }

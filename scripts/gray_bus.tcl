@@ -59,3 +59,16 @@ proc gray_bus {prefix clock} {
   }
   return [lsort -integer -index 0 $bits]
 }
+
+# synchronizers
+# {name width} of every synchronizer of more than one bit, found by the names
+# of its first-stage flops
+proc synchronizers {} {
+  set widths {}
+  foreach register [all_registers -cells] {
+    if {[regexp {^(.*)/stage1\[\d+\]} [get_full_name $register] -> name]} {
+      dict incr widths $name
+    }
+  }
+  return $widths
+}
