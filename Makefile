@@ -559,7 +559,7 @@ gray-selftest: $(HIER)/views/bf_port.v $(HIER)/partition/fast/figures.txt
 	  REPORT=$(HIER_SELFTEST)/gray/gray_bus.rpt $(HIER_STA) scripts/check_gray.tcl > /dev/null 2>&1; then \
 	  echo "gray-selftest: the check passed a pointer bit with a long wire"; exit 1; fi
 	@grep -q "^GRAY FAIL bf_port slow: bit-to-bit skew" $(HIER_SELFTEST)/gray/gray_bus.rpt
-	@echo "gray-selftest: the check fails on a pointer bit whose wire is fifty times longer"
+	@echo "gray-selftest: the check fails on a pointer bit whose wire is five hundred times longer"
 
 # the report must not be written, and a stale one must go, when a skew exceeds
 # its limit (here a limit below the measured figures), when one bit of one copy

@@ -164,7 +164,7 @@ $(TOP_HANDOFF)/bf_top_%.sdc: $(HANDOFF)/keys/bf_top/%.sdc.key
 # the project's own checks, and its views are written. A failed step does not
 # stop the later ones, but a step is not run on a level that did not build.
 SIGNOFF_BUILDS := gds-port abstract-port gds-top
-SIGNOFF_STEPS := signoff-port signoff-top check-flat-timing check-clocks check-gray check-slvt \
+SIGNOFF_STEPS := signoff-port signoff-top check-flat-timing check-clocks check-gray gray-report check-slvt \
   check-floorplan-port check-floorplan-top check-final-port check-final-top check-latency check-xstate scan-shift-port scan-shift-top handoff
 # steps that need no level built, and steps that need the partition alone, while the rest need both levels
 SIGNOFF_UNBUILT_STEPS := gds-port check-xstate

@@ -2,9 +2,9 @@
 import re
 import sys
 
-# the partition's parasitics with the wire into one synchronizer bit made fifty times longer
+# the partition's parasitics with the wire into one synchronizer bit made five hundred times longer
 source, target, bit = sys.argv[1], sys.argv[2], sys.argv[3]
-scale = 50.0
+scale = 500.0
 pattern = re.compile(r"u_gray_sync\\?/stage1\\?\[" + bit + r"\\?\]")
 
 lines = open(source).read().split("\n")
