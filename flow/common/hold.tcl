@@ -6,7 +6,7 @@ proc hold_is_buffer {inst} {
   if {![string match hold* $name] && ![string match */hold* $name]} {
     return 0
   }
-  return [string match BUF* [[$inst getMaster] getName]]
+  return [string match {[BH][UB]*} [[$inst getMaster] getName]]
 }
 
 proc hold_loads {net} {
@@ -60,7 +60,7 @@ proc hold_buffer_classes {file} {
     set class "other register input"
     foreach load [hold_loads [[$inst getFirstOutput] getNet]] {
       if {$load eq "port"} {
-        set class "top output port"
+        set class "output port"
         break
       }
       set master [[$load getInst] getMaster]
@@ -74,7 +74,7 @@ proc hold_buffer_classes {file} {
         break
       }
       if {$start eq "port"} {
-        set class "top input port to register"
+        set class "input port to register"
         break
       }
       if {$start eq "block"} {
