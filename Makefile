@@ -16,8 +16,8 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(THREADS) \
   DONT_USE_CELLS='$(ASAP7_DONT_USE)'
 
-# stage LEVEL NAME INPUT
-# runs flow/LEVEL/NAME.tcl on INPUT and keeps its result only when the script ends cleanly
+# stage LEVEL NAME INPUT SCRIPT
+# runs SCRIPT on INPUT and keeps its result only when the script ends cleanly
 define stage
 @mkdir -p build/flow/$(1)/logs build/flow/$(1)/reports
 @echo "$(1) $(2)"
@@ -25,14 +25,38 @@ define stage
   SDC_FILE=constraints/$(1).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
   ASAP7_VT='$(ASAP7_VT)' DONT_USE='$(ASAP7_DONT_USE)' QT_QPA_PLATFORM=offscreen \
   /usr/bin/time -f %e -o build/flow/$(1)/logs/$(2).seconds \
-  openroad -exit -no_init -threads $(THREADS) flow/$(1)/$(2).tcl > build/flow/$(1)/logs/$(2).log 2>&1 \
+  openroad -exit -no_init -threads $(THREADS) $(4) > build/flow/$(1)/logs/$(2).log 2>&1 \
   || { tail -n 30 build/flow/$(1)/logs/$(2).log; exit 1; }
 @mv $@.new $@
 @echo "$(1) $(2): $$(cat build/flow/$(1)/logs/$(2).seconds) s"
 endef
 
+# stage_rules LEVEL NAME INPUT RESULT SCRIPT FILES
+# the stage's key hashes INPUT, SCRIPT and the other FILES that the script reads,
+# and RESULT is made again whenever the key changes
+define stage_rules
+build/flow/$(1)/keys/$(2).key: $(3) FORCE
+	@flow/common/key.sh $$@ $(3) $(5) $(6) -- "$$$$(openroad -version)"
+
+$(4): build/flow/$(1)/keys/$(2).key
+	$$(call stage,$(1),$(2),$(3),$(5))
+endef
+
+# synth LEVEL
+# runs synthesis by ORFS and copies its netlist, database and statistics out of its work folder
+define synth
+@mkdir -p $(@D)/logs $(@D)/reports
+@echo "$(1) synth"
+@/usr/bin/time -f %e -o $(@D)/logs/synth.seconds \
+  $(call orfs,$(1)) clean_synth synth > $(@D)/logs/synth.log 2>&1 \
+  || { tail -n 30 $(@D)/logs/synth.log; exit 1; }
+@cp build/flow/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $(@D)/1_synth.v
+@cp build/flow/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(@D)/reports/synth_stat.txt
+@cp build/flow/$(1)/orfs/results/asap7/$(1)/base/1_synth.odb $@
+@echo "$(1) synth: $$(cat $(@D)/logs/synth.seconds) s"
+endef
+
 PORT := build/flow/bf_port
-PORT_RESULTS := $(PORT)/orfs/results/asap7/bf_port/base
 
 .PHONY: help
 help:
@@ -79,47 +103,16 @@ $(PORT)/keys/synth.key: FORCE
 	  -- '$(ASAP7_DONT_USE)' "$$(yosys -V)" "$$(openroad -version)"
 
 $(PORT)/1_synth.odb: $(PORT)/keys/synth.key
-	@mkdir -p $(@D)/logs $(@D)/reports
-	@echo "bf_port synth"
-	@/usr/bin/time -f %e -o $(@D)/logs/synth.seconds \
-	  $(call orfs,bf_port) clean_synth synth > $(@D)/logs/synth.log 2>&1 \
-	  || { tail -n 30 $(@D)/logs/synth.log; exit 1; }
-	@cp $(PORT_RESULTS)/1_2_yosys.v $(PORT)/1_synth.v
-	@cp $(PORT)/orfs/reports/asap7/bf_port/base/synth_stat.txt $(@D)/reports/synth_stat.txt
-	@cp $(PORT_RESULTS)/1_synth.odb $@
-	@echo "bf_port synth: $$(cat $(@D)/logs/synth.seconds) s"
+	$(call synth,bf_port)
 
-$(PORT)/keys/floorplan.key: $(PORT)/1_synth.odb FORCE
-	@flow/common/key.sh $@ $< flow/bf_port/floorplan.tcl -- "$$(openroad -version)"
-
-$(PORT)/2_floorplan.odb: $(PORT)/keys/floorplan.key
-	$(call stage,bf_port,floorplan,$(PORT)/1_synth.odb)
-
-$(PORT)/keys/scan.key: $(PORT)/2_floorplan.odb FORCE
-	@flow/common/key.sh $@ $< flow/bf_port/scan.tcl flow/common/scan.tcl -- "$$(openroad -version)"
-
-$(PORT)/2_scan.odb: $(PORT)/keys/scan.key
-	$(call stage,bf_port,scan,$(PORT)/2_floorplan.odb)
-
-$(PORT)/keys/pdn.key: $(PORT)/2_scan.odb FORCE
-	@flow/common/key.sh $@ $< flow/bf_port/pdn.tcl -- "$$(openroad -version)"
-
-$(PORT)/3_pdn.odb: $(PORT)/keys/pdn.key
-	$(call stage,bf_port,pdn,$(PORT)/2_scan.odb)
-
-$(PORT)/keys/place.key: $(PORT)/3_pdn.odb FORCE
-	@flow/common/key.sh $@ $< flow/bf_port/place.tcl flow/common/timing.tcl flow/common/scan.tcl \
-	  constraints/bf_port.sdc flow/common/asap7.mk -- "$$(openroad -version)"
-
-$(PORT)/4_place.odb: $(PORT)/keys/place.key
-	$(call stage,bf_port,place,$(PORT)/3_pdn.odb)
-
-$(PORT)/keys/report.key: $(PORT)/4_place.odb FORCE
-	@flow/common/key.sh $@ $< flow/bf_port/report.tcl flow/common/timing.tcl flow/common/picture.tcl \
-	  constraints/bf_port.sdc -- "$$(openroad -version)"
-
-$(PORT)/reports/place.rpt: $(PORT)/keys/report.key
-	$(call stage,bf_port,report,$(PORT)/4_place.odb)
+$(eval $(call stage_rules,bf_port,floorplan,$(PORT)/1_synth.odb,$(PORT)/2_floorplan.odb,flow/bf_port/floorplan.tcl))
+$(eval $(call stage_rules,bf_port,scan,$(PORT)/2_floorplan.odb,$(PORT)/2_scan.odb,flow/bf_port/scan.tcl, \
+  flow/common/scan.tcl))
+$(eval $(call stage_rules,bf_port,pdn,$(PORT)/2_scan.odb,$(PORT)/3_pdn.odb,flow/bf_port/pdn.tcl))
+$(eval $(call stage_rules,bf_port,place,$(PORT)/3_pdn.odb,$(PORT)/4_place.odb,flow/bf_port/place.tcl, \
+  flow/common/timing.tcl flow/common/scan.tcl constraints/bf_port.sdc flow/common/asap7.mk))
+$(eval $(call stage_rules,bf_port,report,$(PORT)/4_place.odb,$(PORT)/reports/place.rpt,flow/bf_port/report.tcl, \
+  flow/common/timing.tcl flow/common/picture.tcl constraints/bf_port.sdc))
 
 clean-port:
 	rm -rf $(PORT)
@@ -132,39 +125,21 @@ route-port: $(PORT)/5_2_route.odb
 final-port: $(PORT)/6_final.odb
 gds-port: $(PORT)/6_final.gds
 
-$(PORT)/keys/cts.key: $(PORT)/4_place.odb FORCE
-	@flow/common/key.sh $@ $< flow/bf_port/cts.tcl flow/bf_port/figures.tcl flow/common/timing.tcl \
-	  constraints/bf_port.sdc flow/common/asap7.mk -- "$$(openroad -version)"
-
-$(PORT)/5_cts.odb: $(PORT)/keys/cts.key
-	$(call stage,bf_port,cts,$(PORT)/4_place.odb)
-
-$(PORT)/keys/grt.key: $(PORT)/5_cts.odb FORCE
-	@flow/common/key.sh $@ $< flow/bf_port/grt.tcl flow/bf_port/figures.tcl flow/bf_port/congestion.tcl flow/common/timing.tcl \
-	  constraints/bf_port.sdc flow/common/asap7.mk -- "$$(openroad -version)"
-
-$(PORT)/5_1_grt.odb: $(PORT)/keys/grt.key
-	$(call stage,bf_port,grt,$(PORT)/5_cts.odb)
-
-$(PORT)/keys/route.key: $(PORT)/5_1_grt.odb FORCE
-	@flow/common/key.sh $@ $< flow/bf_port/route.tcl flow/common/timing.tcl \
-	  constraints/bf_port.sdc -- "$$(openroad -version)"
-
-$(PORT)/5_2_route.odb: $(PORT)/keys/route.key
-	$(call stage,bf_port,route,$(PORT)/5_1_grt.odb)
-
-$(PORT)/keys/final.key: $(PORT)/5_2_route.odb FORCE
-	@flow/common/key.sh $@ $< flow/bf_port/final.tcl flow/bf_port/figures.tcl flow/bf_port/layout.tcl \
-	  flow/common/timing.tcl constraints/bf_port.sdc -- "$$(openroad -version)"
-
-$(PORT)/6_final.odb: $(PORT)/keys/final.key
-	$(call stage,bf_port,final,$(PORT)/5_2_route.odb)
+$(eval $(call stage_rules,bf_port,cts,$(PORT)/4_place.odb,$(PORT)/5_cts.odb,flow/bf_port/cts.tcl, \
+  flow/bf_port/figures.tcl flow/common/timing.tcl constraints/bf_port.sdc flow/common/asap7.mk))
+$(eval $(call stage_rules,bf_port,grt,$(PORT)/5_cts.odb,$(PORT)/5_1_grt.odb,flow/bf_port/grt.tcl, \
+  flow/bf_port/figures.tcl flow/bf_port/congestion.tcl flow/common/timing.tcl constraints/bf_port.sdc \
+  flow/common/asap7.mk))
+$(eval $(call stage_rules,bf_port,route,$(PORT)/5_1_grt.odb,$(PORT)/5_2_route.odb,flow/bf_port/route.tcl, \
+  flow/common/timing.tcl constraints/bf_port.sdc))
+$(eval $(call stage_rules,bf_port,final,$(PORT)/5_2_route.odb,$(PORT)/6_final.odb,flow/bf_port/final.tcl, \
+  flow/bf_port/figures.tcl flow/bf_port/layout.tcl flow/common/timing.tcl constraints/bf_port.sdc))
 
 $(PORT)/keys/gds.key: $(PORT)/6_final.odb FORCE
 	@flow/common/key.sh $@ $< flow/bf_port/gds.tcl -- "$$(openroad -version)" "$$(klayout -v)"
 
 $(PORT)/6_final.gds: $(PORT)/keys/gds.key
-	$(call stage,bf_port,gds,$(PORT)/6_final.odb)
+	$(call stage,bf_port,gds,$(PORT)/6_final.odb,flow/bf_port/gds.tcl)
 
 # bf_top
 include flow/bf_top/rules.mk

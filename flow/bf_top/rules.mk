@@ -1,5 +1,4 @@
 TOP := build/flow/bf_top
-TOP_RESULTS := $(TOP)/orfs/results/asap7/bf_top/base
 VIEWS := $(PORT)/abstract
 
 # the partition's database that its views come from: its routed one, or the one
@@ -45,26 +44,16 @@ $(VIEWS)/keys/lef.key: $(PORT_VIEW_SOURCE) FORCE
 $(VIEWS)/bf_port.lef: $(VIEWS)/keys/lef.key
 	$(call view,lef)
 
-$(VIEWS)/keys/slow.key: $(PORT_VIEW_SOURCE) $(VIEWS)/bf_port.sdc FORCE
+# timing views, one a corner; the keys that the pattern makes stay to compare
+# the next run with
+$(VIEWS)/keys/%.key: $(PORT_VIEW_SOURCE) $(VIEWS)/bf_port.sdc FORCE
 	@flow/common/key.sh $@ $(PORT_VIEW_SOURCE) $(VIEWS)/bf_port.sdc flow/bf_top/abstract.tcl \
 	  -- '$(ASAP7_VT)' "$$(openroad -version)"
 
-$(VIEWS)/bf_port_slow.lib: $(VIEWS)/keys/slow.key
-	$(call view,slow)
+$(VIEWS)/bf_port_%.lib: $(VIEWS)/keys/%.key
+	$(call view,$*)
 
-$(VIEWS)/keys/fast.key: $(PORT_VIEW_SOURCE) $(VIEWS)/bf_port.sdc FORCE
-	@flow/common/key.sh $@ $(PORT_VIEW_SOURCE) $(VIEWS)/bf_port.sdc flow/bf_top/abstract.tcl \
-	  -- '$(ASAP7_VT)' "$$(openroad -version)"
-
-$(VIEWS)/bf_port_fast.lib: $(VIEWS)/keys/fast.key
-	$(call view,fast)
-
-$(VIEWS)/keys/typical.key: $(PORT_VIEW_SOURCE) $(VIEWS)/bf_port.sdc FORCE
-	@flow/common/key.sh $@ $(PORT_VIEW_SOURCE) $(VIEWS)/bf_port.sdc flow/bf_top/abstract.tcl \
-	  -- '$(ASAP7_VT)' "$$(openroad -version)"
-
-$(VIEWS)/bf_port_typical.lib: $(VIEWS)/keys/typical.key
-	$(call view,typical)
+.SECONDARY: $(VIEWS)/keys/slow.key $(VIEWS)/keys/fast.key $(VIEWS)/keys/typical.key
 
 # bf_top
 $(TOP)/bf_port_ports.v: $(VIEWS)/bf_port_slow.lib
@@ -82,51 +71,22 @@ $(TOP)/keys/synth.key: $(TOP)/bf_port_ports.v $(VIEWS)/bf_port.lef FORCE
 	  -- '$(ASAP7_DONT_USE)' "$$(yosys -V)" "$$(openroad -version)"
 
 $(TOP)/1_synth.odb: $(TOP)/keys/synth.key
-	@mkdir -p $(@D)/logs $(@D)/reports
-	@echo "bf_top synth"
-	@/usr/bin/time -f %e -o $(@D)/logs/synth.seconds \
-	  $(call orfs,bf_top) clean_synth synth > $(@D)/logs/synth.log 2>&1 \
-	  || { tail -n 30 $(@D)/logs/synth.log; exit 1; }
-	@cp $(TOP_RESULTS)/1_2_yosys.v $(TOP)/1_synth.v
-	@cp $(TOP)/orfs/reports/asap7/bf_top/base/synth_stat.txt $(@D)/reports/synth_stat.txt
-	@cp $(TOP_RESULTS)/1_synth.odb $@
-	@echo "bf_top synth: $$(cat $(@D)/logs/synth.seconds) s"
-
-$(TOP)/keys/floorplan.key: $(TOP)/1_synth.odb FORCE
-	@flow/common/key.sh $@ $< flow/bf_top/floorplan.tcl -- "$$(openroad -version)"
-
-$(TOP)/2_floorplan.odb: $(TOP)/keys/floorplan.key
-	$(call stage,bf_top,floorplan,$(TOP)/1_synth.odb)
-
-$(TOP)/keys/scan.key: $(TOP)/2_floorplan.odb FORCE
-	@flow/common/key.sh $@ $< flow/bf_top/scan.tcl flow/common/scan.tcl -- "$$(openroad -version)"
-
-$(TOP)/2_scan.odb: $(TOP)/keys/scan.key
-	$(call stage,bf_top,scan,$(TOP)/2_floorplan.odb)
-
-$(TOP)/keys/pdn.key: $(TOP)/2_scan.odb FORCE
-	@flow/common/key.sh $@ $< flow/bf_top/pdn.tcl -- "$$(openroad -version)"
-
-$(TOP)/3_pdn.odb: $(TOP)/keys/pdn.key
-	$(call stage,bf_top,pdn,$(TOP)/2_scan.odb)
+	$(call synth,bf_top)
 
 # the timing stages read both corners of the partition views
 TOP_TIMING := flow/bf_top/timing.tcl constraints/bf_top.sdc $(VIEWS)/bf_port_slow.lib $(VIEWS)/bf_port_fast.lib
 
-$(TOP)/keys/place.key: $(TOP)/3_pdn.odb $(VIEWS)/bf_port_fast.lib FORCE
-	@flow/common/key.sh $@ $< flow/bf_top/place.tcl $(TOP_TIMING) flow/common/scan.tcl flow/common/asap7.mk \
-	  -- "$$(openroad -version)"
+$(eval $(call stage_rules,bf_top,floorplan,$(TOP)/1_synth.odb,$(TOP)/2_floorplan.odb,flow/bf_top/floorplan.tcl))
+$(eval $(call stage_rules,bf_top,scan,$(TOP)/2_floorplan.odb,$(TOP)/2_scan.odb,flow/bf_top/scan.tcl, \
+  flow/common/scan.tcl))
+$(eval $(call stage_rules,bf_top,pdn,$(TOP)/2_scan.odb,$(TOP)/3_pdn.odb,flow/bf_top/pdn.tcl))
+$(eval $(call stage_rules,bf_top,place,$(TOP)/3_pdn.odb,$(TOP)/4_place.odb,flow/bf_top/place.tcl, \
+  $(TOP_TIMING) flow/common/scan.tcl flow/common/asap7.mk))
+$(eval $(call stage_rules,bf_top,report,$(TOP)/4_place.odb,$(TOP)/reports/place.rpt,flow/bf_top/report.tcl, \
+  $(TOP_TIMING)))
 
-$(TOP)/4_place.odb: export PORT_VIEWS = $(VIEWS)
-$(TOP)/4_place.odb: $(TOP)/keys/place.key
-	$(call stage,bf_top,place,$(TOP)/3_pdn.odb)
-
-$(TOP)/keys/report.key: $(TOP)/4_place.odb FORCE
-	@flow/common/key.sh $@ $< flow/bf_top/report.tcl $(TOP_TIMING) -- "$$(openroad -version)"
-
-$(TOP)/reports/place.rpt: export PORT_VIEWS = $(VIEWS)
-$(TOP)/reports/place.rpt: $(TOP)/keys/report.key
-	$(call stage,bf_top,report,$(TOP)/4_place.odb)
+# the partition views are written ahead of placement
+$(TOP)/keys/place.key: $(VIEWS)/bf_port_fast.lib
 
 clean-top:
 	rm -rf $(TOP) $(VIEWS)
@@ -140,45 +100,22 @@ eco-top: $(TOP)/5_3_eco.odb
 final-top: $(TOP)/6_final.odb
 gds-top: $(TOP)/6_final.gds $(TOP)/reports/clock_slew.rpt
 
-$(TOP)/keys/cts.key: $(TOP)/4_place.odb FORCE
-	@flow/common/key.sh $@ $< flow/bf_top/cts.tcl flow/common/hold.tcl flow/bf_top/figures.tcl $(TOP_TIMING) flow/common/asap7.mk \
-	  -- "$$(openroad -version)"
-
-$(TOP)/5_cts.odb: export PORT_VIEWS = $(VIEWS)
-$(TOP)/5_cts.odb: $(TOP)/keys/cts.key
-	$(call stage,bf_top,cts,$(TOP)/4_place.odb)
-
-$(TOP)/keys/grt.key: $(TOP)/5_cts.odb FORCE
-	@flow/common/key.sh $@ $< flow/bf_top/grt.tcl flow/common/hold.tcl flow/bf_top/figures.tcl flow/bf_top/congestion.tcl $(TOP_TIMING) \
-	  flow/common/asap7.mk -- "$$(openroad -version)"
-
-$(TOP)/5_1_grt.odb: export PORT_VIEWS = $(VIEWS)
-$(TOP)/5_1_grt.odb: $(TOP)/keys/grt.key
-	$(call stage,bf_top,grt,$(TOP)/5_cts.odb)
-
-$(TOP)/keys/route.key: $(TOP)/5_1_grt.odb FORCE
-	@flow/common/key.sh $@ $< flow/bf_top/route.tcl $(TOP_TIMING) -- "$$(openroad -version)"
-
-$(TOP)/5_2_route.odb: export PORT_VIEWS = $(VIEWS)
-$(TOP)/5_2_route.odb: $(TOP)/keys/route.key
-	$(call stage,bf_top,route,$(TOP)/5_1_grt.odb)
+$(eval $(call stage_rules,bf_top,cts,$(TOP)/4_place.odb,$(TOP)/5_cts.odb,flow/bf_top/cts.tcl, \
+  flow/common/hold.tcl flow/bf_top/figures.tcl $(TOP_TIMING) flow/common/asap7.mk))
+$(eval $(call stage_rules,bf_top,grt,$(TOP)/5_cts.odb,$(TOP)/5_1_grt.odb,flow/bf_top/grt.tcl, \
+  flow/common/hold.tcl flow/bf_top/figures.tcl flow/bf_top/congestion.tcl $(TOP_TIMING) flow/common/asap7.mk))
+$(eval $(call stage_rules,bf_top,route,$(TOP)/5_1_grt.odb,$(TOP)/5_2_route.odb,flow/bf_top/route.tcl, \
+  $(TOP_TIMING)))
 
 # setup repair on the extracted wires of the routed database, by flavour only
-$(TOP)/keys/eco.key: $(TOP)/5_2_route.odb FORCE
-	@flow/common/key.sh $@ $< flow/bf_top/eco.tcl flow/bf_top/extract.tcl flow/bf_top/figures.tcl $(TOP_TIMING) \
-	  -- "$$(openroad -version)"
+$(eval $(call stage_rules,bf_top,eco,$(TOP)/5_2_route.odb,$(TOP)/5_3_eco.odb,flow/bf_top/eco.tcl, \
+  flow/bf_top/extract.tcl flow/bf_top/figures.tcl $(TOP_TIMING)))
+$(eval $(call stage_rules,bf_top,final,$(TOP)/5_3_eco.odb,$(TOP)/6_final.odb,flow/bf_top/final.tcl, \
+  flow/bf_top/figures.tcl flow/bf_top/layout.tcl $(TOP_TIMING)))
 
-$(TOP)/5_3_eco.odb: export PORT_VIEWS = $(VIEWS)
-$(TOP)/5_3_eco.odb: $(TOP)/keys/eco.key
-	$(call stage,bf_top,eco,$(TOP)/5_2_route.odb)
-
-$(TOP)/keys/final.key: $(TOP)/5_3_eco.odb FORCE
-	@flow/common/key.sh $@ $< flow/bf_top/final.tcl flow/bf_top/figures.tcl flow/bf_top/layout.tcl $(TOP_TIMING) \
-	  -- "$$(openroad -version)"
-
-$(TOP)/6_final.odb: export PORT_VIEWS = $(VIEWS)
-$(TOP)/6_final.odb: $(TOP)/keys/final.key
-	$(call stage,bf_top,final,$(TOP)/5_3_eco.odb)
+# every stage from placement on reads the partition views
+$(TOP)/4_place.odb $(TOP)/reports/place.rpt $(TOP)/5_cts.odb $(TOP)/5_1_grt.odb $(TOP)/5_2_route.odb \
+  $(TOP)/5_3_eco.odb $(TOP)/6_final.odb $(TOP)/6_final.gds: export PORT_VIEWS = $(VIEWS)
 
 # worst register clock pin slew of every leaf at TT
 $(TOP)/reports/clock_slew.rpt: $(TOP)/6_final.odb flow/bf_top/clock_slew.tcl
@@ -197,7 +134,6 @@ $(TOP)/keys/gds.key: $(TOP)/6_final.odb FORCE
 	@flow/common/key.sh $@ $< flow/bf_top/gds.tcl $(VIEWS)/bf_port.lef \
 	  -- "$$(openroad -version)" "$$(klayout -v)" "$$(sha256sum $(PORT_GDS) 2>/dev/null || echo missing)"
 
-$(TOP)/6_final.gds: export PORT_VIEWS = $(VIEWS)
 $(TOP)/6_final.gds: export PORT_GDS := $(PORT_GDS)
 $(TOP)/6_final.gds: $(TOP)/keys/gds.key
-	$(call stage,bf_top,gds,$(TOP)/6_final.odb)
+	$(call stage,bf_top,gds,$(TOP)/6_final.odb,flow/bf_top/gds.tcl)
