@@ -21,7 +21,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 define stage
 @mkdir -p build/flow/$(1)/logs build/flow/$(1)/reports
 @echo "$(1) $(2)"
-@INPUT=$(3) OUTPUT=$@.new REPORT_DIR=build/flow/$(1)/reports \
+@LEVEL=$(1) INPUT=$(3) OUTPUT=$@.new REPORT_DIR=build/flow/$(1)/reports \
   SDC_FILE=constraints/$(1).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
   ASAP7_VT='$(ASAP7_VT)' DONT_USE='$(ASAP7_DONT_USE)' QT_QPA_PLATFORM=offscreen \
   /usr/bin/time -f %e -o build/flow/$(1)/logs/$(2).seconds \
@@ -105,14 +105,18 @@ $(PORT)/keys/synth.key: FORCE
 $(PORT)/1_synth.odb: $(PORT)/keys/synth.key
 	$(call synth,bf_port)
 
+# the timing stages read the libraries, the constraints and the level's layers
+PORT_TIMING := flow/bf_port/timing.tcl flow/common/timing.tcl flow/common/libraries.tcl \
+  constraints/bf_port.sdc flow/common/asap7.mk
+
 $(eval $(call stage_rules,bf_port,floorplan,$(PORT)/1_synth.odb,$(PORT)/2_floorplan.odb,flow/bf_port/floorplan.tcl))
 $(eval $(call stage_rules,bf_port,scan,$(PORT)/2_floorplan.odb,$(PORT)/2_scan.odb,flow/bf_port/scan.tcl, \
   flow/common/scan.tcl))
 $(eval $(call stage_rules,bf_port,pdn,$(PORT)/2_scan.odb,$(PORT)/3_pdn.odb,flow/bf_port/pdn.tcl))
 $(eval $(call stage_rules,bf_port,place,$(PORT)/3_pdn.odb,$(PORT)/4_place.odb,flow/bf_port/place.tcl, \
-  flow/common/timing.tcl flow/common/scan.tcl constraints/bf_port.sdc flow/common/asap7.mk))
+  $(PORT_TIMING) flow/common/scan.tcl))
 $(eval $(call stage_rules,bf_port,report,$(PORT)/4_place.odb,$(PORT)/reports/place.rpt,flow/bf_port/report.tcl, \
-  flow/common/timing.tcl flow/common/picture.tcl constraints/bf_port.sdc))
+  $(PORT_TIMING) flow/common/picture.tcl))
 
 clean-port:
 	rm -rf $(PORT)
@@ -126,14 +130,13 @@ final-port: $(PORT)/6_final.odb
 gds-port: $(PORT)/6_final.gds
 
 $(eval $(call stage_rules,bf_port,cts,$(PORT)/4_place.odb,$(PORT)/5_cts.odb,flow/bf_port/cts.tcl, \
-  flow/bf_port/figures.tcl flow/common/timing.tcl constraints/bf_port.sdc flow/common/asap7.mk))
+  $(PORT_TIMING) flow/bf_port/figures.tcl))
 $(eval $(call stage_rules,bf_port,grt,$(PORT)/5_cts.odb,$(PORT)/5_1_grt.odb,flow/bf_port/grt.tcl, \
-  flow/bf_port/figures.tcl flow/bf_port/congestion.tcl flow/common/timing.tcl constraints/bf_port.sdc \
-  flow/common/asap7.mk))
+  $(PORT_TIMING) flow/bf_port/figures.tcl flow/bf_port/congestion.tcl))
 $(eval $(call stage_rules,bf_port,route,$(PORT)/5_1_grt.odb,$(PORT)/5_2_route.odb,flow/bf_port/route.tcl, \
-  flow/common/timing.tcl constraints/bf_port.sdc))
+  $(PORT_TIMING)))
 $(eval $(call stage_rules,bf_port,final,$(PORT)/5_2_route.odb,$(PORT)/6_final.odb,flow/bf_port/final.tcl, \
-  flow/bf_port/figures.tcl flow/bf_port/layout.tcl flow/common/timing.tcl constraints/bf_port.sdc))
+  $(PORT_TIMING) flow/bf_port/figures.tcl flow/bf_port/layout.tcl))
 
 $(PORT)/keys/gds.key: $(PORT)/6_final.odb FORCE
 	@flow/common/key.sh $@ $< flow/bf_port/gds.tcl -- "$$(openroad -version)" "$$(klayout -v)"
@@ -150,7 +153,7 @@ include flow/handoff.mk
 # legal cells and macros, and a connected supply on every pin
 .PHONY: gate-port gate-selftest
 gate-port: $(PORT)/4_place.odb
-	@INPUT=$(PORT)/4_place.odb SDC_FILE=constraints/bf_port.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	@LEVEL=bf_port INPUT=$(PORT)/4_place.odb SDC_FILE=constraints/bf_port.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	  ASAP7_VT='$(ASAP7_VT)' DONT_USE='$(ASAP7_DONT_USE)' \
 	  openroad -exit -no_init -threads $(THREADS) flow/common/gate.tcl > $(PORT)/logs/gate.log 2>&1 \
 	  || { grep GATE $(PORT)/logs/gate.log; tail -n 5 $(PORT)/logs/gate.log; exit 1; }
@@ -161,7 +164,7 @@ gate-selftest: $(PORT)/4_place.odb
 	@mkdir -p build/selftest
 	@cp constraints/bf_port.sdc build/selftest/unmatched.sdc
 	@echo 'set_false_path -from [get_ports no_such_pin]' >> build/selftest/unmatched.sdc
-	@if INPUT=$(PORT)/4_place.odb SDC_FILE=build/selftest/unmatched.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	@if LEVEL=bf_port INPUT=$(PORT)/4_place.odb SDC_FILE=build/selftest/unmatched.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	  ASAP7_VT='$(ASAP7_VT)' DONT_USE='$(ASAP7_DONT_USE)' \
 	  openroad -exit -no_init -threads $(THREADS) flow/common/gate.tcl > build/selftest/gate.log 2>&1; then \
 	  echo "gate-selftest: the gate passed a constraint on a missing pin"; exit 1; fi

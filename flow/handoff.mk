@@ -98,7 +98,7 @@ $(PORT_HANDOFF)/bf_port.v $(PORT_HANDOFF)/bf_port.spef &: $(HANDOFF)/keys/bf_por
 
 $(HANDOFF)/keys/bf_port/%.sdc.key: $(HANDOFF_PORT_ODB) $(PORT_HANDOFF)/bf_port.spef FORCE
 	@flow/common/key.sh $@ $(HANDOFF_PORT_ODB) $(PORT_HANDOFF)/bf_port.spef constraints/bf_port.sdc \
-	  flow/handoff/sdc.tcl flow/handoff/libraries.tcl -- '$(ASAP7_VT)' $(OPENROAD_VERSION)
+	  flow/handoff/sdc.tcl flow/common/libraries.tcl -- '$(ASAP7_VT)' $(OPENROAD_VERSION)
 
 $(PORT_HANDOFF)/bf_port_%.sdc: $(HANDOFF)/keys/bf_port/%.sdc.key
 	$(call session,bf_port_$*_sdc,flow/handoff/sdc.tcl,LEVEL=bf_port SIGNOFF_MODE=$* \
@@ -134,7 +134,7 @@ $(HANDOFF)/work/bf_top.sdc: constraints/bf_top.sdc
 $(HANDOFF)/keys/bf_top/%.lib.key: $(HANDOFF_TOP_ODB) $(TOP_HANDOFF)/bf_top.spef $(HANDOFF)/work/bf_top.sdc \
   $(PORT_HANDOFF)/bf_port_%.lib FORCE
 	@flow/common/key.sh $@ $(HANDOFF_TOP_ODB) $(TOP_HANDOFF)/bf_top.spef $(HANDOFF)/work/bf_top.sdc \
-	  $(PORT_HANDOFF)/bf_port_$*.lib flow/handoff/liberty.tcl flow/handoff/libraries.tcl \
+	  $(PORT_HANDOFF)/bf_port_$*.lib flow/handoff/liberty.tcl flow/common/libraries.tcl \
 	  -- '$(ASAP7_VT)' $(OPENROAD_VERSION)
 
 $(TOP_HANDOFF)/bf_top_%.lib: $(HANDOFF)/keys/bf_top/%.lib.key
@@ -145,7 +145,7 @@ $(HANDOFF)/keys/bf_top/%.sdc.key: $(HANDOFF_TOP_ODB) $(TOP_HANDOFF)/bf_top.spef 
   $(PORT_HANDOFF)/bf_port_slow.lib $(PORT_HANDOFF)/bf_port_fast.lib FORCE
 	@flow/common/key.sh $@ $(HANDOFF_TOP_ODB) $(TOP_HANDOFF)/bf_top.spef constraints/bf_top.sdc \
 	  $(PORT_HANDOFF)/bf_port_slow.lib $(PORT_HANDOFF)/bf_port_fast.lib \
-	  flow/handoff/sdc.tcl flow/handoff/libraries.tcl -- '$(ASAP7_VT)' $(OPENROAD_VERSION)
+	  flow/handoff/sdc.tcl flow/common/libraries.tcl -- '$(ASAP7_VT)' $(OPENROAD_VERSION)
 
 $(TOP_HANDOFF)/bf_top_%.sdc: $(HANDOFF)/keys/bf_top/%.sdc.key
 	$(call session,bf_top_$*_sdc,flow/handoff/sdc.tcl,LEVEL=bf_top SIGNOFF_MODE=$* PORT_VIEWS=$(PORT_HANDOFF) \

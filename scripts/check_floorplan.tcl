@@ -114,7 +114,7 @@ if {$level eq "bf_port"} {
   check_pins {adc_data* south port_clk south port_rst_n south * north}
   check_chains scan_port 2
   check_chains scan_core 4
-  check_layers flow/common/timing.tcl M6
+  check_layers flow/bf_port/timing.tcl M6
 } elseif {$level eq "bf_top"} {
   # top
   set ratio [expr {$die_width / $die_height}]

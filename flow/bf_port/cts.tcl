@@ -1,4 +1,4 @@
-source flow/common/timing.tcl
+source flow/bf_port/timing.tcl
 source flow/bf_port/figures.tcl
 
 # port buffers

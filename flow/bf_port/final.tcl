@@ -1,5 +1,5 @@
 set ::clock_tree_built 1
-source flow/common/timing.tcl
+source flow/bf_port/timing.tcl
 source flow/bf_port/figures.tcl
 
 # supplies of the cells added since the grid

@@ -1,4 +1,4 @@
-source flow/common/timing.tcl
+source flow/bf_port/timing.tcl
 
 # tie cells
 foreach {cell port} {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L} {

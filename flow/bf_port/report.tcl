@@ -1,4 +1,4 @@
-source flow/common/timing.tcl
+source flow/bf_port/timing.tcl
 estimate_parasitics -placement
 set report [open $::env(OUTPUT) w]
 set block [ord::get_db_block]

@@ -1,5 +1,5 @@
 set ::clock_tree_built 1
-source flow/common/timing.tcl
+source flow/bf_port/timing.tcl
 
 # fill and decap
 # the gaps are filled ahead of detailed routing, so that the router sees the

@@ -3,7 +3,7 @@ set failures {}
 # constraints that match nothing
 # timing.tcl reads the database, the libraries and the SDC
 sta::redirect_string_begin
-source flow/common/timing.tcl
+source flow/$::env(LEVEL)/timing.tcl
 set warnings [sta::redirect_string_end]
 foreach line [split $warnings "\n"] {
   if {[string match {*WARNING STA-1111*} $line]} {

@@ -1,25 +1,15 @@
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+source flow/common/libraries.tcl
 
 # libraries
 # the slow corner sets setup and the fast corner hold, in every flavour that synthesis used
 define_corners slow fast
-set library_dir $::env(PLATFORM_DIR)/lib/NLDM
-foreach {corner tag} {slow SS fast FF} {
-  foreach vt $::env(ASAP7_VT) {
-    read_liberty -corner $corner $library_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty -corner $corner $library_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
-    read_liberty -corner $corner $library_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty -corner $corner $library_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty -corner $corner $library_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
-  }
+foreach corner {slow fast} {
+  read_corner $corner $corner
 }
 
 read_db $::env(INPUT)
 read_sdc $::env(SDC_FILE)
 
-# parasitics and layers
+# parasitics
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_routing_layers -signal M2-M6 -clock M4-M6
-set_global_routing_layer_adjustment M2-M6 0.25
-
 set_dont_use $::env(DONT_USE)

@@ -1,4 +1,4 @@
-source flow/handoff/libraries.tcl
+source flow/common/libraries.tcl
 
 # one corner a session, because with several loaded the fast view would get
 # the slow clock-to-output

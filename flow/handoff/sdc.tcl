@@ -1,4 +1,4 @@
-source flow/handoff/libraries.tcl
+source flow/common/libraries.tcl
 
 # libraries and parasitics
 # both corners are loaded, as in the flow's timing stages, so that every port

@@ -1,7 +1,9 @@
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 
 # read_corner CORNER ?SCENE?: the cells of one corner in every flavour, and at the
-# top the SRAM's one typical view and the partition's own view of that corner
+# top the SRAM's one typical view and the partition's own view of that corner.
+# The SRAM view serves every corner with the derate that the constraints give
+# it, and its second read only warns
 proc read_corner {corner {scene ""}} {
   set tag [dict get {slow SS typical TT fast FF} $corner]
   set library_dir $::env(PLATFORM_DIR)/lib/NLDM
