@@ -108,6 +108,7 @@ $(PORT)/1_synth.odb: $(PORT)/keys/synth.key
 # the timing stages read the libraries, the constraints and the level's layers
 PORT_TIMING := flow/bf_port/timing.tcl flow/common/timing.tcl flow/common/libraries.tcl \
   constraints/bf_port.sdc flow/common/asap7.mk
+PORT_FIGURES := flow/bf_port/figures.tcl flow/common/figures.tcl
 
 $(eval $(call stage_rules,bf_port,floorplan,$(PORT)/1_synth.odb,$(PORT)/2_floorplan.odb,flow/bf_port/floorplan.tcl))
 $(eval $(call stage_rules,bf_port,scan,$(PORT)/2_floorplan.odb,$(PORT)/2_scan.odb,flow/bf_port/scan.tcl, \
@@ -116,7 +117,7 @@ $(eval $(call stage_rules,bf_port,pdn,$(PORT)/2_scan.odb,$(PORT)/3_pdn.odb,flow/
 $(eval $(call stage_rules,bf_port,place,$(PORT)/3_pdn.odb,$(PORT)/4_place.odb,flow/bf_port/place.tcl, \
   $(PORT_TIMING) flow/common/scan.tcl))
 $(eval $(call stage_rules,bf_port,report,$(PORT)/4_place.odb,$(PORT)/reports/place.rpt,flow/bf_port/report.tcl, \
-  $(PORT_TIMING) flow/common/picture.tcl))
+  $(PORT_TIMING) flow/common/figures.tcl flow/common/picture.tcl))
 
 clean-port:
 	rm -rf $(PORT)
@@ -130,13 +131,13 @@ final-port: $(PORT)/6_final.odb
 gds-port: $(PORT)/6_final.gds
 
 $(eval $(call stage_rules,bf_port,cts,$(PORT)/4_place.odb,$(PORT)/5_cts.odb,flow/bf_port/cts.tcl, \
-  $(PORT_TIMING) flow/bf_port/figures.tcl))
+  $(PORT_TIMING) $(PORT_FIGURES)))
 $(eval $(call stage_rules,bf_port,grt,$(PORT)/5_cts.odb,$(PORT)/5_1_grt.odb,flow/bf_port/grt.tcl, \
-  $(PORT_TIMING) flow/bf_port/figures.tcl flow/bf_port/congestion.tcl))
+  $(PORT_TIMING) $(PORT_FIGURES) flow/bf_port/congestion.tcl))
 $(eval $(call stage_rules,bf_port,route,$(PORT)/5_1_grt.odb,$(PORT)/5_2_route.odb,flow/bf_port/route.tcl, \
   $(PORT_TIMING)))
 $(eval $(call stage_rules,bf_port,final,$(PORT)/5_2_route.odb,$(PORT)/6_final.odb,flow/bf_port/final.tcl, \
-  $(PORT_TIMING) flow/bf_port/figures.tcl flow/bf_port/layout.tcl))
+  $(PORT_TIMING) $(PORT_FIGURES) flow/bf_port/layout.tcl))
 
 $(PORT)/keys/gds.key: $(PORT)/6_final.odb FORCE
 	@flow/common/key.sh $@ $< flow/bf_port/gds.tcl -- "$$(openroad -version)" "$$(klayout -v)"

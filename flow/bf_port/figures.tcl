@@ -1,3 +1,5 @@
+source flow/common/figures.tcl
+
 # clock figures
 # insertion is the latest late arrival at the slow corner, skew the spread of the
 # arrivals midway between early and late at each corner, and the port registers'
@@ -74,34 +76,7 @@ proc timing_figures {channel} {
 }
 
 # cell figures
-# cells leave out taps, fill and decap, and utilization counts cells and taps over the core
 proc cell_figures {channel} {
-  set block [ord::get_db_block]
-  set cells 0
-  set area 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[string match {FILLER*} [$master getName]] || [string match {DECAP*} [$master getName]]} {
-      continue
-    }
-    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    if {![string match {TAPCELL*} [$master getName]]} {
-      incr cells
-    }
-  }
-  set core [$block getCoreArea]
-  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
-  puts $channel [format "cells %d  utilization %.1f %%" $cells [expr {100.0 * $area / $core_area}]]
-}
-
-# stage_figures NAME
-# prints the figures and keeps them in the stage's report
-proc stage_figures {name} {
-  set report [open $::env(REPORT_DIR)/$name.rpt w]
-  foreach channel [list stdout $report] {
-    timing_figures $channel
-    clock_figures $channel
-    cell_figures $channel
-  }
-  close $report
+  lassign [cell_counts] cells clock_cells utilization
+  puts $channel [format "cells %d  utilization %.1f %%" $cells $utilization]
 }

@@ -1,16 +1,11 @@
 source flow/bf_port/timing.tcl
+source flow/common/figures.tcl
 estimate_parasitics -placement
 set report [open $::env(OUTPUT) w]
 set block [ord::get_db_block]
 
 # setup at the slow corner
-puts $report [format "%-28s %.1f ps" "worst setup slack" [sta::worst_slack -max -scene slow]]
-puts $report [format "%-28s %.1f ps" "total negative slack" [sta::total_negative_slack -max -scene slow]]
-puts $report [format "%-28s %d" "failing endpoints" [sta::endpoint_violation_count max]]
-foreach clock {core_clk port_clk} {
-  set path [find_timing_paths -path_delay max -scenes slow -path_group $clock -group_path_count 1]
-  puts $report [format "  %-26s %.1f ps" "worst on $clock" [get_property $path slack]]
-}
+setup_summary $report {core_clk port_clk}
 
 # cells
 set counts [dict create flops 0 clock_gates 0 buffers 0 inverters 0 logic 0 taps 0 ties 0]
@@ -19,16 +14,8 @@ set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
-  set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-  switch -glob $name {
-    DFF* - SDF* { dict incr counts flops }
-    ICG* { dict incr counts clock_gates }
-    BUF* - HB* { dict incr counts buffers }
-    INV* { dict incr counts inverters }
-    TAPCELL* { dict incr counts taps }
-    TIE* { dict incr counts ties }
-    default { dict incr counts logic }
-  }
+  set area [expr {$area + [master_area $master]}]
+  dict incr counts [cell_kind $name]
   if {[string match *_SL $name]} {
     incr slvt
   }
@@ -41,8 +28,7 @@ dict for {kind count} $counts {
 puts $report [format "%-28s %.1f %%" "SLVT share of cells" [expr {100.0 * $slvt / $cells}]]
 
 # utilization over the core, taps included
-set core [$block getCoreArea]
-set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+set core_area [core_area]
 puts $report [format "%-28s %.1f um2" "cell area" $area]
 puts $report [format "%-28s %.1f um2" "core area" $core_area]
 puts $report [format "%-28s %.1f %%" "utilization" [expr {100.0 * $area / $core_area}]]

@@ -1,5 +1,6 @@
 source flow/bf_top/timing.tcl
 source flow/bf_top/figures.tcl
+source flow/common/hold.tcl
 set block [ord::get_db_block]
 
 proc um {value} {
@@ -380,11 +381,7 @@ check_placement
 
 estimate_parasitics -placement
 stage_figures cts
-source flow/common/hold.tcl
 hold_buffer_classes $::env(REPORT_DIR)/cts_hold.rpt
-report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} -digits 1 \
-  > $::env(REPORT_DIR)/cts_paths.rpt
-report_checks -path_delay min -scenes fast -group_path_count 3 -fields {slew cap fanout} -digits 1 \
-  >> $::env(REPORT_DIR)/cts_paths.rpt
+stage_paths cts
 
 write_db $::env(OUTPUT)

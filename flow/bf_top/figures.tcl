@@ -1,3 +1,5 @@
+source flow/common/figures.tcl
+
 # partition insertion
 # the view's clock tree path arcs give the earliest and latest partition
 # register without derates, in ps, for a rising edge at the partition pin
@@ -164,43 +166,7 @@ proc timing_figures {channel} {
 }
 
 # cell figures
-# cells leave out taps, fill and decap, and utilization counts cells, taps,
-# partitions and banks over the core
 proc cell_figures {channel} {
-  set block [ord::get_db_block]
-  set cells 0
-  set area 0.0
-  set clock_buffers 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set name [$master getName]
-    if {[string match FILLER* $name] || [string match DECAP* $name]} {
-      continue
-    }
-    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    if {[$master isBlock] || [string match TAPCELL* $name]} {
-      continue
-    }
-    incr cells
-    set output [$inst getFirstOutput]
-    if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
-      incr clock_buffers
-    }
-  }
-  set core [$block getCoreArea]
-  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
-  puts $channel [format "cells %d (%d on clock nets)  utilization %.1f %%" \
-    $cells $clock_buffers [expr {100.0 * $area / $core_area}]]
-}
-
-# stage_figures NAME
-# prints the figures and keeps them in the stage's report
-proc stage_figures {name} {
-  set report [open $::env(REPORT_DIR)/$name.rpt w]
-  foreach channel [list stdout $report] {
-    timing_figures $channel
-    clock_figures $channel
-    cell_figures $channel
-  }
-  close $report
+  lassign [cell_counts] cells clock_cells utilization
+  puts $channel [format "cells %d (%d on clock nets)  utilization %.1f %%" $cells $clock_cells $utilization]
 }

@@ -1,6 +1,7 @@
 set ::clock_tree_built 1
 source flow/bf_top/timing.tcl
 source flow/bf_top/figures.tcl
+source flow/common/hold.tcl
 set_wire_rc -clock -layer M5
 
 # global route
@@ -51,12 +52,8 @@ check_placement
 
 estimate_parasitics -global_routing
 stage_figures grt
-source flow/common/hold.tcl
 hold_buffer_classes $::env(REPORT_DIR)/grt_hold.rpt
-report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} -digits 1 \
-  > $::env(REPORT_DIR)/grt_paths.rpt
-report_checks -path_delay min -scenes fast -group_path_count 3 -fields {slew cap fanout} -digits 1 \
-  >> $::env(REPORT_DIR)/grt_paths.rpt
+stage_paths grt
 
 # congestion map
 gui::show "source flow/bf_top/congestion.tcl" false

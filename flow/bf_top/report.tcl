@@ -1,22 +1,11 @@
 source flow/bf_top/timing.tcl
+source flow/common/figures.tcl
 estimate_parasitics -placement
 set report [open $::env(OUTPUT) w]
 set block [ord::get_db_block]
 
-proc area {master} {
-  return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-}
-
 # setup at the slow corner
-puts $report [format "%-28s %.1f ps" "worst setup slack" [sta::worst_slack -max -scene slow]]
-puts $report [format "%-28s %.1f ps" "total negative slack" [sta::total_negative_slack -max -scene slow]]
-puts $report [format "%-28s %d" "failing endpoints" [sta::endpoint_violation_count max]]
-foreach clock {core_clk port_clk_0 port_clk_1 port_clk_2 port_clk_3 port_clk_4 port_clk_5 port_clk_6 port_clk_7 apb_clk} {
-  set path [find_timing_paths -path_delay max -scenes slow -path_group $clock -group_path_count 1]
-  if {[llength $path]} {
-    puts $report [format "  %-26s %.1f ps" "worst on $clock" [get_property $path slack]]
-  }
-}
+setup_summary $report {core_clk port_clk_0 port_clk_1 port_clk_2 port_clk_3 port_clk_4 port_clk_5 port_clk_6 port_clk_7 apb_clk}
 
 # cells
 # the top's own cells count by the module that they came from, and the cells that
@@ -30,21 +19,13 @@ set block_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
-    set block_area [expr {$block_area + [area $master]}]
+    set block_area [expr {$block_area + [master_area $master]}]
     continue
   }
   set name [$master getName]
-  set cell_area [expr {$cell_area + [area $master]}]
+  set cell_area [expr {$cell_area + [master_area $master]}]
   incr cells
-  switch -glob $name {
-    DFF* - SDF* { dict incr counts flops }
-    ICG* { dict incr counts clock_gates }
-    BUF* - HB* { dict incr counts buffers }
-    INV* { dict incr counts inverters }
-    TAPCELL* { dict incr counts taps }
-    TIE* { dict incr counts ties }
-    default { dict incr counts logic }
-  }
+  dict incr counts [cell_kind $name]
   if {[string match *_SL $name]} {
     incr slvt
   }
@@ -69,8 +50,7 @@ foreach module [lsort [dict keys $modules]] {
 }
 
 # utilization over the core, taps, partitions and banks included
-set core [$block getCoreArea]
-set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+set core_area [core_area]
 set die [$block getDieArea]
 puts $report [format "%-28s %.2f x %.2f um" "die" [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]
 puts $report [format "%-28s %.1f um2" "cell area" $cell_area]

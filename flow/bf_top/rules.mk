@@ -77,6 +77,7 @@ $(TOP)/1_synth.odb: $(TOP)/keys/synth.key
 # both corners of the partition views
 TOP_TIMING := flow/bf_top/timing.tcl flow/common/timing.tcl flow/common/libraries.tcl \
   constraints/bf_top.sdc flow/common/asap7.mk $(VIEWS)/bf_port_slow.lib $(VIEWS)/bf_port_fast.lib
+TOP_FIGURES := flow/bf_top/figures.tcl flow/common/figures.tcl
 
 $(eval $(call stage_rules,bf_top,floorplan,$(TOP)/1_synth.odb,$(TOP)/2_floorplan.odb,flow/bf_top/floorplan.tcl))
 $(eval $(call stage_rules,bf_top,scan,$(TOP)/2_floorplan.odb,$(TOP)/2_scan.odb,flow/bf_top/scan.tcl, \
@@ -85,7 +86,7 @@ $(eval $(call stage_rules,bf_top,pdn,$(TOP)/2_scan.odb,$(TOP)/3_pdn.odb,flow/bf_
 $(eval $(call stage_rules,bf_top,place,$(TOP)/3_pdn.odb,$(TOP)/4_place.odb,flow/bf_top/place.tcl, \
   $(TOP_TIMING) flow/common/scan.tcl))
 $(eval $(call stage_rules,bf_top,report,$(TOP)/4_place.odb,$(TOP)/reports/place.rpt,flow/bf_top/report.tcl, \
-  $(TOP_TIMING)))
+  $(TOP_TIMING) flow/common/figures.tcl))
 
 # the partition views are written ahead of placement
 $(TOP)/keys/place.key: $(VIEWS)/bf_port_fast.lib
@@ -103,17 +104,17 @@ final-top: $(TOP)/6_final.odb
 gds-top: $(TOP)/6_final.gds $(TOP)/reports/clock_slew.rpt
 
 $(eval $(call stage_rules,bf_top,cts,$(TOP)/4_place.odb,$(TOP)/5_cts.odb,flow/bf_top/cts.tcl, \
-  $(TOP_TIMING) flow/bf_top/figures.tcl flow/common/hold.tcl))
+  $(TOP_TIMING) $(TOP_FIGURES) flow/common/hold.tcl))
 $(eval $(call stage_rules,bf_top,grt,$(TOP)/5_cts.odb,$(TOP)/5_1_grt.odb,flow/bf_top/grt.tcl, \
-  $(TOP_TIMING) flow/bf_top/figures.tcl flow/common/hold.tcl flow/bf_top/congestion.tcl))
+  $(TOP_TIMING) $(TOP_FIGURES) flow/common/hold.tcl flow/bf_top/congestion.tcl))
 $(eval $(call stage_rules,bf_top,route,$(TOP)/5_1_grt.odb,$(TOP)/5_2_route.odb,flow/bf_top/route.tcl, \
   $(TOP_TIMING)))
 
 # setup repair on the extracted wires of the routed database, by flavour only
 $(eval $(call stage_rules,bf_top,eco,$(TOP)/5_2_route.odb,$(TOP)/5_3_eco.odb,flow/bf_top/eco.tcl, \
-  $(TOP_TIMING) flow/bf_top/figures.tcl flow/bf_top/extract.tcl))
+  $(TOP_TIMING) $(TOP_FIGURES) flow/bf_top/extract.tcl))
 $(eval $(call stage_rules,bf_top,final,$(TOP)/5_3_eco.odb,$(TOP)/6_final.odb,flow/bf_top/final.tcl, \
-  $(TOP_TIMING) flow/bf_top/figures.tcl flow/bf_top/layout.tcl))
+  $(TOP_TIMING) $(TOP_FIGURES) flow/bf_top/layout.tcl))
 
 # every stage from placement on reads the partition views
 $(TOP)/4_place.odb $(TOP)/reports/place.rpt $(TOP)/5_cts.odb $(TOP)/5_1_grt.odb $(TOP)/5_2_route.odb \
