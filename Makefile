@@ -136,8 +136,8 @@ $(eval $(call stage_rules,bf_port,grt,$(PORT)/5_cts.odb,$(PORT)/5_1_grt.odb,flow
   $(PORT_TIMING) $(PORT_FIGURES) flow/bf_port/congestion.tcl))
 $(eval $(call stage_rules,bf_port,route,$(PORT)/5_1_grt.odb,$(PORT)/5_2_route.odb,flow/bf_port/route.tcl, \
   $(PORT_TIMING)))
-$(eval $(call stage_rules,bf_port,final,$(PORT)/5_2_route.odb,$(PORT)/6_final.odb,flow/bf_port/final.tcl, \
-  $(PORT_TIMING) $(PORT_FIGURES) flow/bf_port/layout.tcl))
+$(eval $(call stage_rules,bf_port,final,$(PORT)/5_2_route.odb,$(PORT)/6_final.odb,flow/common/final.tcl, \
+  $(PORT_TIMING) $(PORT_FIGURES) flow/bf_port/layout.tcl flow/common/layout.tcl))
 
 $(PORT)/keys/gds.key: $(PORT)/6_final.odb FORCE
 	@flow/common/key.sh $@ $< flow/bf_port/gds.tcl -- "$$(openroad -version)" "$$(klayout -v)"

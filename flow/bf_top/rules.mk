@@ -113,8 +113,8 @@ $(eval $(call stage_rules,bf_top,route,$(TOP)/5_1_grt.odb,$(TOP)/5_2_route.odb,f
 # setup repair on the extracted wires of the routed database, by flavour only
 $(eval $(call stage_rules,bf_top,eco,$(TOP)/5_2_route.odb,$(TOP)/5_3_eco.odb,flow/bf_top/eco.tcl, \
   $(TOP_TIMING) $(TOP_FIGURES) flow/bf_top/extract.tcl))
-$(eval $(call stage_rules,bf_top,final,$(TOP)/5_3_eco.odb,$(TOP)/6_final.odb,flow/bf_top/final.tcl, \
-  $(TOP_TIMING) $(TOP_FIGURES) flow/bf_top/layout.tcl))
+$(eval $(call stage_rules,bf_top,final,$(TOP)/5_3_eco.odb,$(TOP)/6_final.odb,flow/common/final.tcl, \
+  $(TOP_TIMING) $(TOP_FIGURES) flow/bf_top/layout.tcl flow/common/layout.tcl))
 
 # every stage from placement on reads the partition views
 $(TOP)/4_place.odb $(TOP)/reports/place.rpt $(TOP)/5_cts.odb $(TOP)/5_1_grt.odb $(TOP)/5_2_route.odb \

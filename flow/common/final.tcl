@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
-source flow/bf_top/timing.tcl
-source flow/bf_top/figures.tcl
+source flow/$::env(LEVEL)/timing.tcl
+source flow/$::env(LEVEL)/figures.tcl
 
 # supplies of the cells added since the grid
 global_connect
@@ -20,10 +20,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(REPORT_DIR)/final.spef
 }
 stage_figures final
-report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} -digits 1 \
-  > $::env(REPORT_DIR)/final_paths.rpt
-report_checks -path_delay min -scenes fast -group_path_count 3 -fields {slew cap fanout} -digits 1 \
-  >> $::env(REPORT_DIR)/final_paths.rpt
+stage_paths final
 
 # picture
-gui::show "source flow/bf_top/layout.tcl" false
+gui::show "source flow/$::env(LEVEL)/layout.tcl" false
