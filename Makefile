@@ -133,9 +133,9 @@ gds-port: $(PORT)/6_final.gds
 $(eval $(call stage_rules,bf_port,cts,$(PORT)/4_place.odb,$(PORT)/5_cts.odb,flow/bf_port/cts.tcl, \
   $(PORT_TIMING) $(PORT_FIGURES)))
 $(eval $(call stage_rules,bf_port,grt,$(PORT)/5_cts.odb,$(PORT)/5_1_grt.odb,flow/bf_port/grt.tcl, \
-  $(PORT_TIMING) $(PORT_FIGURES) flow/bf_port/congestion.tcl))
+  $(PORT_TIMING) $(PORT_FIGURES) flow/common/grt.tcl flow/common/congestion.tcl))
 $(eval $(call stage_rules,bf_port,route,$(PORT)/5_1_grt.odb,$(PORT)/5_2_route.odb,flow/bf_port/route.tcl, \
-  $(PORT_TIMING)))
+  $(PORT_TIMING) flow/common/fill.tcl))
 $(eval $(call stage_rules,bf_port,final,$(PORT)/5_2_route.odb,$(PORT)/6_final.odb,flow/common/final.tcl, \
   $(PORT_TIMING) $(PORT_FIGURES) flow/bf_port/layout.tcl flow/common/layout.tcl))
 

@@ -1,12 +1,7 @@
 set ::clock_tree_built 1
 source flow/bf_port/timing.tcl
 source flow/bf_port/figures.tcl
-set_wire_rc -clock -layer M5
-
-# global route
-pin_access
-global_route -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose
-estimate_parasitics -global_routing
+source flow/common/grt.tcl
 timing_figures stdout
 
 # timing repair on the routed wires
@@ -32,6 +27,6 @@ estimate_parasitics -global_routing
 stage_figures grt
 
 # congestion map
-gui::show "source flow/bf_port/congestion.tcl" false
+gui::show "source flow/common/congestion.tcl; save_image -resolution 0.1 $::env(REPORT_DIR)/congestion.png" false
 
 write_db $::env(OUTPUT)

@@ -2,12 +2,7 @@ set ::clock_tree_built 1
 source flow/bf_top/timing.tcl
 source flow/bf_top/figures.tcl
 source flow/common/hold.tcl
-set_wire_rc -clock -layer M5
-
-# global route
-pin_access
-global_route -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose
-estimate_parasitics -global_routing
+source flow/common/grt.tcl
 stage_figures grt_routed
 
 # timing repair on the routed wires
@@ -56,6 +51,6 @@ hold_buffer_classes $::env(REPORT_DIR)/grt_hold.rpt
 stage_paths grt
 
 # congestion map
-gui::show "source flow/bf_top/congestion.tcl" false
+gui::show "source flow/common/congestion.tcl; save_image -resolution 0.15 $::env(REPORT_DIR)/congestion.png" false
 
 write_db $::env(OUTPUT)

@@ -106,9 +106,9 @@ gds-top: $(TOP)/6_final.gds $(TOP)/reports/clock_slew.rpt
 $(eval $(call stage_rules,bf_top,cts,$(TOP)/4_place.odb,$(TOP)/5_cts.odb,flow/bf_top/cts.tcl, \
   $(TOP_TIMING) $(TOP_FIGURES) flow/common/hold.tcl))
 $(eval $(call stage_rules,bf_top,grt,$(TOP)/5_cts.odb,$(TOP)/5_1_grt.odb,flow/bf_top/grt.tcl, \
-  $(TOP_TIMING) $(TOP_FIGURES) flow/common/hold.tcl flow/bf_top/congestion.tcl))
+  $(TOP_TIMING) $(TOP_FIGURES) flow/common/hold.tcl flow/common/grt.tcl flow/common/congestion.tcl))
 $(eval $(call stage_rules,bf_top,route,$(TOP)/5_1_grt.odb,$(TOP)/5_2_route.odb,flow/bf_top/route.tcl, \
-  $(TOP_TIMING)))
+  $(TOP_TIMING) flow/common/fill.tcl))
 
 # setup repair on the extracted wires of the routed database, by flavour only
 $(eval $(call stage_rules,bf_top,eco,$(TOP)/5_2_route.odb,$(TOP)/5_3_eco.odb,flow/bf_top/eco.tcl, \

@@ -4,4 +4,3 @@ gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
 gui::set_heatmap Routing ShowLegend 1
 gui::fit
-save_image -resolution 0.1 $::env(REPORT_DIR)/congestion.png
