@@ -140,7 +140,7 @@ $(eval $(call stage_rules,bf_port,final,$(PORT)/5_2_route.odb,$(PORT)/6_final.od
   $(PORT_TIMING) $(PORT_FIGURES) flow/bf_port/layout.tcl flow/common/layout.tcl))
 
 $(PORT)/keys/gds.key: $(PORT)/6_final.odb FORCE
-	@flow/common/key.sh $@ $< flow/bf_port/gds.tcl -- "$$(openroad -version)" "$$(klayout -v)"
+	@flow/common/key.sh $@ $< flow/bf_port/gds.tcl flow/common/gds.tcl -- "$$(openroad -version)" "$$(klayout -v)"
 
 $(PORT)/6_final.gds: $(PORT)/keys/gds.key
 	$(call stage,bf_port,gds,$(PORT)/6_final.odb,flow/bf_port/gds.tcl)

@@ -1,37 +1,14 @@
+source flow/common/gds.tcl
 read_db $::env(INPUT)
-
-# klayout merges the layouts of the cells and of the partition into the routed
-# DEF, and its technology names the LEF files relative to the DEF's folder
-set folder [file dirname $::env(OUTPUT)]/gds
-file mkdir $folder
-write_def $folder/6_final.def
-
-set flow_home [file dirname [file dirname $::env(PLATFORM_DIR)]]
-set lefs [list $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef]
-set layouts {}
-foreach vt $::env(ASAP7_VT) {
-  set suffix [dict get {LVT L RVT R SLVT SL} $vt]
-  lappend lefs $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_${suffix}_1x_220121a.lef
-  lappend layouts $::env(PLATFORM_DIR)/gds/asap7sc7p5t_28_${suffix}_220121a.gds
-}
-lappend lefs $::env(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $::env(PORT_VIEWS)/bf_port.lef
-exec python3 $flow_home/util/generate_klayout_tech.py \
-  --template $::env(PLATFORM_DIR)/KLayout/asap7.lyt --output $folder/klayout.lyt \
-  --lef-files {*}$lefs --reference-dir $folder >@ stdout 2>@ stderr
 
 # the kit has no layout of the SRAM, and a missing partition layout leaves its
 # cell empty too, with an error in the log, so that the decks show what is absent
 set ::env(GDS_ALLOW_EMPTY) {fakeregfile_64x64}
+set layouts {}
 if {[file exists $::env(PORT_GDS)]} {
   lappend layouts $::env(PORT_GDS)
 } else {
   puts "\[ERROR\] the partition GDS $::env(PORT_GDS) is missing, so bf_port stays empty"
   set ::env(GDS_ALLOW_EMPTY) {fakeregfile_64x64|bf_port}
 }
-
-# def2stream fails on any other cell without a layout and on any orphan cell
-exec klayout -zz -rd design_name=bf_top -rd in_def=$folder/6_final.def \
-  -rd in_files=[join $layouts] -rd seal_file= -rd layer_map= \
-  -rd tech_file=$folder/klayout.lyt -rd out_file=$folder/6_final.gds \
-  -r $flow_home/util/def2stream.py >@ stdout 2>@ stderr
-file rename -force $folder/6_final.gds $::env(OUTPUT)
+write_gds [list $::env(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $::env(PORT_VIEWS)/bf_port.lef] $layouts

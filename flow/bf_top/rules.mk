@@ -134,7 +134,7 @@ $(TOP)/reports/clock_slew.rpt: $(TOP)/6_final.odb flow/bf_top/clock_slew.tcl
 PORT_GDS := $(PORT)/6_final.gds
 
 $(TOP)/keys/gds.key: $(TOP)/6_final.odb FORCE
-	@flow/common/key.sh $@ $< flow/bf_top/gds.tcl $(VIEWS)/bf_port.lef \
+	@flow/common/key.sh $@ $< flow/bf_top/gds.tcl flow/common/gds.tcl $(VIEWS)/bf_port.lef \
 	  -- "$$(openroad -version)" "$$(klayout -v)" "$$(sha256sum $(PORT_GDS) 2>/dev/null || echo missing)"
 
 $(TOP)/6_final.gds: export PORT_GDS := $(PORT_GDS)
