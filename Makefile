@@ -115,7 +115,7 @@ $(eval $(call stage_rules,bf_port,scan,$(PORT)/2_floorplan.odb,$(PORT)/2_scan.od
   flow/common/scan.tcl))
 $(eval $(call stage_rules,bf_port,pdn,$(PORT)/2_scan.odb,$(PORT)/3_pdn.odb,flow/bf_port/pdn.tcl))
 $(eval $(call stage_rules,bf_port,place,$(PORT)/3_pdn.odb,$(PORT)/4_place.odb,flow/bf_port/place.tcl, \
-  $(PORT_TIMING) flow/common/scan.tcl))
+  $(PORT_TIMING) flow/common/place_buffers.tcl flow/common/scan.tcl flow/common/place_repair.tcl))
 $(eval $(call stage_rules,bf_port,report,$(PORT)/4_place.odb,$(PORT)/reports/place.rpt,flow/bf_port/report.tcl, \
   $(PORT_TIMING) flow/common/figures.tcl flow/common/picture.tcl))
 

@@ -1,14 +1,5 @@
 source flow/bf_port/timing.tcl
-
-# tie cells
-foreach {cell port} {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L} {
-  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
-  repair_tie_fanout -separation 5 $library/$cell/$port
-}
-
-# the synthesis buffers go, so that repair can buffer by the placement, and every port gets its own buffer
-remove_buffers
-buffer_ports
+source flow/common/place_buffers.tcl
 
 # port pin buffers
 set block [ord::get_db_block]
@@ -84,24 +75,6 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
-# electrical repair
-# scan_en leaves its functional value here, so that its net to every SE pin gets buffers,
-# and takes it again for setup repair, which then times what the report and sign-off time
-estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
-
-# setup repair
-estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -verbose
-detailed_placement
-optimize_mirroring
-check_placement
-
-estimate_parasitics -placement
-report_worst_slack -max
-report_tns -max
+source flow/common/place_repair.tcl
 
 write_db $::env(OUTPUT)

@@ -8,18 +8,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# tie cells
-# the banks' write masks are tied high, one tie cell for each pin near the pin
-foreach {cell port} {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L} {
-  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
-  repair_tie_fanout -separation 5 $library/$cell/$port
-}
-
-# the synthesis buffers go, so that repair can buffer by the placement, and every
-# port gets its own buffer, which for the adc ports stands in the rows under the
-# partitions
-remove_buffers
-buffer_ports
+# the banks' write masks are tied high, and the buffers of the adc ports stand
+# in the rows under the partitions
+source flow/common/place_buffers.tcl
 
 # global placement
 # the target density sits a fifth of the way from the cells' own density to full
@@ -36,24 +27,6 @@ for {set bit 32} {$bit < 42} {incr bit} {
 }
 scan_stitch [list core_clk $core_chains apb_clk {scan_apb_in scan_apb_out}] $::env(REPORT_DIR)/scan_chains.txt
 
-# electrical repair
-# scan_en leaves its functional value here, so that its net to every SE pin gets buffers,
-# and takes it again for setup repair, which then times what the report and sign-off time
-estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
-
-# setup repair
-estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -verbose
-detailed_placement
-optimize_mirroring
-check_placement
-
-estimate_parasitics -placement
-report_worst_slack -max
-report_tns -max
+source flow/common/place_repair.tcl
 
 write_db $::env(OUTPUT)

@@ -84,7 +84,7 @@ $(eval $(call stage_rules,bf_top,scan,$(TOP)/2_floorplan.odb,$(TOP)/2_scan.odb,f
   flow/common/scan.tcl))
 $(eval $(call stage_rules,bf_top,pdn,$(TOP)/2_scan.odb,$(TOP)/3_pdn.odb,flow/bf_top/pdn.tcl))
 $(eval $(call stage_rules,bf_top,place,$(TOP)/3_pdn.odb,$(TOP)/4_place.odb,flow/bf_top/place.tcl, \
-  $(TOP_TIMING) flow/common/scan.tcl))
+  $(TOP_TIMING) flow/common/place_buffers.tcl flow/common/scan.tcl flow/common/place_repair.tcl))
 $(eval $(call stage_rules,bf_top,report,$(TOP)/4_place.odb,$(TOP)/reports/place.rpt,flow/bf_top/report.tcl, \
   $(TOP_TIMING) flow/common/figures.tcl))
 
