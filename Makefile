@@ -99,7 +99,7 @@ report-port: $(PORT)/reports/place.rpt
 $(PORT)/keys/synth.key: FORCE
 	@flow/common/key.sh $@ \
 	  $$($(call orfs,bf_port) -s print-VERILOG_FILES | sed 's/^VERILOG_FILES://') \
-	  flow/bf_port/config.mk flow/common/asap7.mk \
+	  flow/bf_port/config.mk flow/common/synth.mk flow/common/asap7.mk \
 	  -- '$(ASAP7_DONT_USE)' "$$(yosys -V)" "$$(openroad -version)"
 
 $(PORT)/1_synth.odb: $(PORT)/keys/synth.key

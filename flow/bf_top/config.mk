@@ -1,6 +1,5 @@
-include $(dir $(DESIGN_CONFIG))../common/asap7.mk
+include $(dir $(DESIGN_CONFIG))../common/synth.mk
 
-export PLATFORM = asap7
 export DESIGN_NAME = bf_top
 export DESIGN_NICKNAME = bf_top
 
@@ -15,7 +14,6 @@ export VERILOG_FILES = $(RTL_DIR)/bf_pkg.sv \
                        $(RTL_DIR)/bf_sram_64x64.sv \
                        $(sort $(wildcard $(RTL_DIR)/bf_top*.sv))
 export SDC_FILE = $(ROOT_DIR)/constraints/bf_top.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 888.9
 
 # hard blocks
 # bf_port comes in as its placed abstract and slow-corner model. Its RTL is not
@@ -27,17 +25,3 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
                          $(PORT_VIEWS)/bf_port_slow.lib
 export SYNTH_BLACKBOXES = bf_port
-
-# synthesis
-export CORNER = WC
-export ASAP7_USE_VT = $(ASAP7_VT)
-export SYNTH_HDL_FRONTEND = slang
-export SYNTH_REPEATABLE_BUILD = 1
-
-# the stock adder map and the abc pass inside synth are too slow for 888.9 ps
-export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
-
-# every module is kept, so that the report can count the top's logic by module
-export SYNTH_HIERARCHICAL = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0

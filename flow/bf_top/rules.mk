@@ -67,7 +67,7 @@ $(TOP)/keys/synth.key: $(TOP)/bf_port_ports.v $(VIEWS)/bf_port.lef FORCE
 	@flow/common/key.sh $@ \
 	  $$($(call orfs,bf_top) -s print-VERILOG_FILES | sed 's/^VERILOG_FILES://') \
 	  $(VIEWS)/bf_port.lef \
-	  flow/bf_top/config.mk flow/common/asap7.mk \
+	  flow/bf_top/config.mk flow/common/synth.mk flow/common/asap7.mk \
 	  -- '$(ASAP7_DONT_USE)' "$$(yosys -V)" "$$(openroad -version)"
 
 $(TOP)/1_synth.odb: $(TOP)/keys/synth.key
