@@ -110,7 +110,8 @@ PORT_TIMING := flow/bf_port/timing.tcl flow/common/timing.tcl flow/common/librar
   constraints/bf_port.sdc flow/common/asap7.mk
 PORT_FIGURES := flow/bf_port/figures.tcl flow/common/figures.tcl
 
-$(eval $(call stage_rules,bf_port,floorplan,$(PORT)/1_synth.odb,$(PORT)/2_floorplan.odb,flow/bf_port/floorplan.tcl))
+$(eval $(call stage_rules,bf_port,floorplan,$(PORT)/1_synth.odb,$(PORT)/2_floorplan.odb,flow/bf_port/floorplan.tcl, \
+  flow/common/pins.tcl))
 $(eval $(call stage_rules,bf_port,scan,$(PORT)/2_floorplan.odb,$(PORT)/2_scan.odb,flow/bf_port/scan.tcl, \
   flow/common/scan.tcl))
 $(eval $(call stage_rules,bf_port,pdn,$(PORT)/2_scan.odb,$(PORT)/3_pdn.odb,flow/bf_port/pdn.tcl))

@@ -19,18 +19,7 @@ initialize_floorplan -site asap7sc7p5t \
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # pins
-proc bus {name} {
-  set bits {}
-  foreach term [[ord::get_db_block] getBTerms] {
-    if {[string match "$name\\\[*\\\]" [$term getName]]} {
-      lappend bits [$term getName]
-    }
-  }
-  if {![llength $bits]} {
-    error "no pins of $name"
-  }
-  return [lsort -dictionary $bits]
-}
+source flow/common/pins.tcl
 
 # spreads the pins evenly along the south or north edge on M5 tracks, a micron clear of each corner
 proc spread {pins edge} {

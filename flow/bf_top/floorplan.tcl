@@ -202,18 +202,7 @@ foreach inst $partitions {
   }
 }
 
-proc bus {name} {
-  set bits {}
-  foreach term [[ord::get_db_block] getBTerms] {
-    if {[string match "$name\\\[*\\\]" [$term getName]]} {
-      lappend bits [$term getName]
-    }
-  }
-  if {![llength $bits]} {
-    error "no pins of $name"
-  }
-  return [lsort -dictionary $bits]
-}
+source flow/common/pins.tcl
 
 # the block output spreads along the north edge in lane order, on M5
 set north [concat fft_valid fft_sob [bus fft_data]]

@@ -79,7 +79,8 @@ TOP_TIMING := flow/bf_top/timing.tcl flow/common/timing.tcl flow/common/librarie
   constraints/bf_top.sdc flow/common/asap7.mk $(VIEWS)/bf_port_slow.lib $(VIEWS)/bf_port_fast.lib
 TOP_FIGURES := flow/bf_top/figures.tcl flow/common/figures.tcl
 
-$(eval $(call stage_rules,bf_top,floorplan,$(TOP)/1_synth.odb,$(TOP)/2_floorplan.odb,flow/bf_top/floorplan.tcl))
+$(eval $(call stage_rules,bf_top,floorplan,$(TOP)/1_synth.odb,$(TOP)/2_floorplan.odb,flow/bf_top/floorplan.tcl, \
+  flow/common/pins.tcl))
 $(eval $(call stage_rules,bf_top,scan,$(TOP)/2_floorplan.odb,$(TOP)/2_scan.odb,flow/bf_top/scan.tcl, \
   flow/common/scan.tcl))
 $(eval $(call stage_rules,bf_top,pdn,$(TOP)/2_scan.odb,$(TOP)/3_pdn.odb,flow/bf_top/pdn.tcl))
