@@ -1,12 +1,8 @@
 set ::clock_tree_built 1
 source flow/bf_top/timing.tcl
 source flow/bf_top/figures.tcl
-set_wire_rc -clock -layer M5
-
-# global route
-pin_access
-global_route -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose
-estimate_parasitics -global_routing
+source flow/common/hold.tcl
+source flow/common/grt.tcl
 stage_figures grt_routed
 
 # timing repair on the routed wires
@@ -51,14 +47,10 @@ check_placement
 
 estimate_parasitics -global_routing
 stage_figures grt
-source flow/common/hold.tcl
 hold_buffer_classes $::env(REPORT_DIR)/grt_hold.rpt
-report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} -digits 1 \
-  > $::env(REPORT_DIR)/grt_paths.rpt
-report_checks -path_delay min -scenes fast -group_path_count 3 -fields {slew cap fanout} -digits 1 \
-  >> $::env(REPORT_DIR)/grt_paths.rpt
+stage_paths grt
 
 # congestion map
-gui::show "source flow/bf_top/congestion.tcl" false
+gui::show "source flow/common/congestion.tcl; save_image -resolution 0.15 $::env(REPORT_DIR)/congestion.png" false
 
 write_db $::env(OUTPUT)
