@@ -35,6 +35,40 @@ slip. A port clock that stops, glitches or relocks must have its
 missed edges can go unseen by the slip check and leave the lane out of step.
 In scan shift every root runs at 100 MHz from its own pin.
 
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 10 44
+
+   * - pins
+     - edge
+     - layer
+     - placement
+   * - ``core_clk``
+     - west
+     - M4
+     - at mid-height of the die
+   * - ``apb_*``, ``apb_clk``, ``apb_rst_n``
+     - west
+     - M4
+     - above ``core_clk``, four M4 tracks apart
+   * - ``core_rst_n``, ``tr_valid``, ``tr_advance``, ``scan_*``
+     - west
+     - M4
+     - below ``core_clk``, four M4 tracks apart
+   * - ``adc_data_N[63:0]``, ``port_clk_N``, ``port_rst_n_N``
+     - south
+     - M5
+     - straight under the pins of partition N, which stand in the order
+       I0 Q0 I1 Q1 I2 Q2 I3 Q3 from the west
+   * - ``fft_valid``, ``fft_sob``, ``fft_data[1023:0]``
+     - north
+     - M5
+     - spread evenly over the die width in that order, sample 0 at the
+       west
+
 Resets and bring-up
 -------------------
 
@@ -107,49 +141,114 @@ or during the last block before the ring stops, has no effect.
 Pin timing
 ----------
 
+Budgets count from the clock at the block pin for the ADC ports, and from
+the mean arrival of the clock at the block's registers for every other
+port, as the receiving or sending registers of the chip are balanced with
+the block's. In ``shift`` every clock runs at 100 MHz.
+
 .. list-table::
    :header-rows: 1
-   :widths: 24 10 66
+   :widths: 28 36 36
 
    * - pins
-     - edge
-     - budget at the block pins
+     - ``func``
+     - ``shift``
    * - ``adc_data_N[63:0]``
-     - south
      - change 50 to 400 ps after ``port_clk_N`` rises at the pin. The data
        are captured on the falling edge, so the port clock's duty cycle
        must stay near 50%.
+     - input delay 0 to 2 ns
    * - ``tr_valid``, ``tr_advance``
-     - west
      - input delay 400 ps
+     - input delay 5 ns
    * - ``fft_data``, ``fft_valid``, ``fft_sob``
-     - north
-     - output delay 445 ps, counted from the mean ``core_clk`` arrival at
-       the registers. The chip's clock tree must balance the FFT's input
-       registers with this block's core registers.
+     - output delay 445 ps
+     - output delay 5 ns
    * - ``apb_p*``
-     - west
      - input and output delay 5 ns
+     - input and output delay 5 ns
+   * - ``scan_en``
+     - held at 0
+     - input delay 5 ns
+   * - ``scan_core_in*``, ``scan_core_out*``, ``scan_apb_in``,
+       ``scan_apb_out``, ``scan_port_out*``
+     - input and output delay 100 ps, for the chip's wiring
+     - input and output delay 5 ns
+   * - ``scan_port_in*``
+     - hold only, because no flop takes SI while ``scan_en`` is 0
+     - input delay 2 ns, to the falling-edge capture flops at the chain
+       heads
 
 Routing and power above the block
 ---------------------------------
 
-The block routes signals up to M7 and leaves a third of the M7 tracks over
-its whole area free, under evenly spaced obstructions, for the equalizer
-buses that pass above it. Its own power grid ends in an M8 and M9 mesh,
-where the chip's supply connects. The block's static drop budget of 2% a
-rail (0.5% in a partition and 1.5% at the top) is counted from that mesh,
-and the chip grid's own drop adds to it. The SRAMs are analysed at 3 mW
-each, an estimate because their model is abstract.
+The block routes signals up to M7. A third of the M7 tracks over its whole
+area stay free for the equalizer buses that pass above it, as bands of 108
+tracks in every 324, each over a gap between the bank columns and running
+the full height of the die. The hand-off LEF of ``bf_top`` blocks M7
+everywhere but in those bands, so the bands are what the chip may use; in
+clean run 1 they hold 2,484 of the 7,281 M7 tracks. The block's own power
+grid ends in an M8 and M9 mesh, where the chip's supply connects.
+
+The block's static drop budget of 2% a rail is shared out as 0.5% in a
+partition and 1.5% at the top, counted from the M9 mesh, and the chip
+grid's own drop adds to it. The top's sign-off analyses each SRAM at its
+kit Liberty's power plus the specification's 3 mW (9.2 mW a bank in top
+route 2), so its drop is pessimistic against an SRAM of 3 mW.
 
 Scan
 ----
 
-``scan_en`` is 0 in functional mode. Each partition has two port-domain and
-four core-domain chains, and the top adds ten core-domain chains and one
-APB-domain chain, on the pins listed in Interface. Every chain stays inside
-one clock domain and shifts on its own clock. Scan outputs are held low
-until the chains are inserted.
+``scan_en`` is 0 in functional mode and 1 while the chains shift at 100 MHz.
+Every chain stays inside one clock domain and shifts on the rising edge of
+its own clock, but for the falling-edge ADC capture flops at the head of
+each port chain, which take the falling edge so that no bit passes two
+flops in one shift cycle. The flops' scan output is the inverted QN, so a
+chain inverts at every flop. Lengths are those of clean run 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 34 30
+
+   * - level
+     - domain
+     - chains
+     - pins at the top
+     - flops a chain
+   * - ``bf_port``, each
+     - ``port_clk_N``
+     - 2
+     - ``scan_port_in[2N+1:2N]``, ``scan_port_out[2N+1:2N]``
+     - 585 and 584, each starting with 32 falling-edge flops
+   * - ``bf_port``, each
+     - ``core_clk``
+     - 4
+     - ``scan_core_in[4N+3:4N]``, ``scan_core_out[4N+3:4N]``
+     - 714, 713, 713 and 713
+   * - ``bf_top``
+     - ``core_clk``
+     - 10
+     - ``scan_core_in[41:32]``, ``scan_core_out[41:32]``
+     - 650 (eight) and 649 (two)
+   * - ``bf_top``
+     - ``apb_clk``
+     - 1
+     - ``scan_apb_in``, ``scan_apb_out``
+     - 82
+
+The SRAM banks' write and read enables are not blocked while the chains
+shift, so the banks are written with whatever the shifting registers hold,
+and their read data are unknown to a pattern generator. Patterns must mask
+the bank outputs, or the bank registers that capture them, in the capture
+cycle.
+
+Estimates
+---------
+
+The SRAM model is abstract and has a typical view only, which the flow and
+the sign-off use at every corner with a 10% derate. Every figure that
+depends on it is an estimate: the SRAM paths' slack at SS and FF, the top's
+power, and its IR drop.
 
 Hand-off
 --------

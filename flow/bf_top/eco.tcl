@@ -25,9 +25,12 @@ proc slvt_twin {master} {
   return $twin
 }
 
+# paths within this margin (ps) of failing are swapped too, since the routed
+# top of top route 3 kept only +0.7 ps of setup at SS after its ECO stage
+set eco_setup_margin 10.0
 set swapped 0
 for {set round 1} {$round <= 5} {incr round} {
-  set paths [find_timing_paths -path_delay max -scenes slow -slack_max 0.0 -group_path_count 200 -endpoint_path_count 1]
+  set paths [find_timing_paths -path_delay max -scenes slow -slack_max $eco_setup_margin -group_path_count 200 -endpoint_path_count 1]
   if {![llength $paths]} {
     break
   }

@@ -31,10 +31,12 @@ reroute setup
 # hold repair in each mode
 # scan_en takes each of its values in turn, so that the shift paths get their
 # hold repair too, and the slews are repaired again for the load that the hold
-# buffers add
+# buffers add; the margin is 25 ps, because the step from these estimated
+# wires to the extracted routed ones took 14 ps of hold at FF in top route 3
+# (+15.0 ps here, +1.0 ps on the final database)
 foreach value {0 1} {
   set_case_analysis $value [get_ports scan_en]
-  repair_timing -hold -hold_margin 15 -verbose
+  repair_timing -hold -hold_margin 25 -verbose
 }
 set_case_analysis 0 [get_ports scan_en]
 electrical_repair
