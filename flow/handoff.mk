@@ -214,3 +214,15 @@ signoff:
 	echo "make signoff$(if $(DRY_RUN), (dry run, nothing was judged)), logs in $$logs"; \
 	cat $$logs/summary.txt; \
 	! grep -q '^FAIL' $$logs/summary.txt
+
+# release bars
+# the release bars of each level, judged on the databases that make signoff
+# built; each level runs even if the other fails, and the target fails if
+# either does
+.PHONY: release
+release:
+	@status=0; \
+	for level in bf_port bf_top; do \
+	  signoff run signoff/$$level.toml --release --out build/release/$$level || status=1; \
+	done; \
+	exit $$status
