@@ -224,8 +224,10 @@ estimate_parasitics -placement
 # buffers, so that the pins stand the given time ahead of the registers' mean
 # at the slow corner; the bank's 50 ps hold would otherwise need delay cells
 # on most of its inputs. 20 ps keeps the banks inside the partitions' own spread
-# of about 50 ps, where 40 ps set the cross-level skew
-set bank_cell BUFx6f_ASAP7_75t_L
+# of about 50 ps, where 40 ps set the cross-level skew. The bank's buffer is
+# SLVT, since in LVT it gave 60.0 ps at TT on the clock pin of u_bank_10 in
+# top route 3, on the clock slew limit of 60 ps
+set bank_cell BUFx6f_ASAP7_75t_SL
 set tap_cell BUFx4f_ASAP7_75t_L
 set bank_early 20e-12
 set reach_radius 60.0
