@@ -336,10 +336,11 @@ sign-off run counts as passed only with the verdict SIGNOFF PASS.
 
 ``make handoff`` was last run on copies of the routed databases and layouts
 of port route 2 and top route 2 and on the partition views written from
-port route 2, and wrote every file in the table. The partition passes
-sign-off and the top does not (runs/top_route_2.rst), so the top's views are
-not yet for integration. ``make signoff`` has only been dry-run; its steps
-were run one at a time for the figures in runs/.
+port route 2, and wrote every file in the table. Two runs of ``make
+signoff`` from an empty build folder have not reached the step: clean run 1
+was cut off in the top's sign-off, and clean run 2 was stopped at the top's
+global route (runs/). The partition signs off on the layout of clean run 2;
+the top does not yet, so the top's views are not yet for integration.
 
 The Gray-bus skew report is also handed over. For every elastic buffer
 write pointer it gives the bit-to-bit skew (limit 150 ps) and the delay from

@@ -170,9 +170,27 @@ Per port, the figures ``wander_amplitude_ps_N``, ``wander_rate_ppm_N``
      - 0
      - 5 to 6
 
-Every port reached a wander within 0.3 ps of the full period. The gate-level
-runs of the sign-off repeat this run on the synthesized and final netlists,
-and their figures are not in this table.
+Every port reached a wander within 0.3 ps of the full period. The RTL run
+was made again on commit 43b0747 (``signoff run signoff/bf_top.toml -j 2
+--only design,bench``) and gave every figure above unchanged.
+
+On the netlists
+~~~~~~~~~~~~~~~
+
+The sign-off's gate-level check repeats the bench on the synthesized and the
+final netlist. In the partition's sign-off of clean run 2 (commit 43b0747,
+``signoff run signoff/bf_port.toml --record``, runs/clean_run_2.rst), the
+sustained run ran four times on each netlist of ``bf_port`` placed eight
+times in the top's RTL (with all ones and with seeds 1 to 3 for the initial
+register values), and every one of the eight runs ended with BENCH PASS and
+these FIGURE lines, equal to the RTL's: ``sustained_cycles`` 3000,
+``blocks_checked`` 500, ``misaligned_blocks`` 0, ``samples_checked``
+128000, ``sample_errors`` 0, ``eb_slips`` 0, ``block_interval_cycles``
+6.000, ``wander_reached_ps_0`` to ``_7`` 888.6 to 888.8, and the same
+synchronized fills per port as in the table above. The same run on the
+top's final netlist belongs to the top's sign-off, which has not run on a
+layout of this commit (runs/clean_run_2.rst); its figures are not given
+here.
 
 Margin in simulation
 ~~~~~~~~~~~~~~~~~~~~

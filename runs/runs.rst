@@ -93,3 +93,48 @@ the core.
      - 0 (router)
      - 36,526
      - 5,333 um2 of cells, 51.9%
+   * - `views and tree trials <views_and_tree_trials.rst>`_
+     - views, clock tree
+     - see record
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `clean run 1 <clean_run_1.rst>`_, port route 3
+     - GDS, sign-off
+     - +49.8
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0
+     - 20,251
+     - 58.1%
+   * - `clean run 1 <clean_run_1.rst>`_, top route 3
+     - GDS, ECO, cut off in sign-off
+     - +0.7
+     - 0
+     - +1.0 (FF)
+     - 0
+     - 0 (router)
+     - 36,167 at global route
+     - 52.1% at global route
+   * - `clean run 2 <clean_run_2.rst>`_, port route 4
+     - GDS, sign-off, release
+     - +49.8
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0
+     - 20,251
+     - 58.1%
+   * - `clean run 2 <clean_run_2.rst>`_, top route 4
+     - clock tree, stopped at global route
+     - +15.7
+     - 0
+     - +12.2 (FF)
+     - not routed
+     - not routed
+     - 36,093
+     - 52.1%

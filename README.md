@@ -12,76 +12,94 @@ commands move a block's start by one sample. The partition `bf_port` is
 hardened once and placed eight times under the top `bf_top`.
 
 ![bf_top after routing: the eight partitions along the south edge as their abstracts, the SRAM cluster and the rotator wiring above them](doc/images/bf_top_final.png)
+![bf_port after routing](doc/images/bf_port_final.png)
 
-The picture is the routed top of top route 2 (runs/top_route_2.rst), with
-the partitions drawn as their abstracts and the power grid left out.
+The pictures are written by the flow's final stage (flow/common/picture.tcl,
+reports/final.png of each level) and reduced to 64 colours: the routed top
+of top route 2 (runs/top_route_2.rst), with the partitions drawn as their
+abstracts and the power grid left out, and the routed partition of port
+route 4 in clean run 2 (runs/clean_run_2.rst).
 
 ## Status
 
-The design is not signed off. The partition `bf_port` signs off: its run
-on the layout of port route 2 reads SIGNOFF PASS with 26 checks passed. The
-top `bf_top` is routed to GDS with an ECO stage, and its run read SIGNOFF
-FAIL with 28 checks passed and one failed, the clock slew at TT (111.3 ps
-against 60 ps on the 17 register clock pins of one leaf). That miss now
-stands in signoff/pending, so the check reads OPEN (`--only clocks`). The project's own
-flat timing and cross-level clock checks fail too. The top's tree fed the
-partitions about 60 ps late, because the partition views' clock-tree arcs
-understate the partition's own insertion, so core_clk skew across both
-levels is 141.2 ps against 100 ps and flat timing misses by up to 176.2 ps
-(runs/top_route_2.rst).
+The design is not signed off, and release 1.0 is not made.
 
-The figures below come from commit 717a0be and the runs named with them;
+- `bf_port` signs off. `signoff run signoff/bf_port.toml --record` on the
+  databases that clean run 2 built from an empty build folder at commit
+  43b0747 reads SIGNOFF PASS with 26 checks passed, at the specified outline
+  (die 5,496.1 um2 against the goal of 5,500). Its release run
+  (`signoff run signoff/bf_port.toml --release`) on the same databases reads
+  SIGNOFF PASS with 27 checks passed (runs/clean_run_2.rst).
+- `bf_top` is not signed off. Its last sign-off, on top route 2, read
+  SIGNOFF FAIL on one leaf's clock slew at TT. Top route 3 (clean run 1,
+  commit 0a69fe0) rebuilt its tree and outline and was routed with +0.7 ps
+  of setup at SS and +1.0 ps of hold at FF in the flow's extracted report,
+  but its sign-off was cut off when the machine was shut down, with the build
+  folder. Clean run 2 raised the top's hold and setup margins and was
+  stopped at the top's global route, whose hold repair at the new 25 ps
+  margin could not end inside the session (runs/clean_run_2.rst).
+- One clean `make signoff` through both levels has not yet completed. On
+  this machine the partition's detailed routing alone took 3 h 25 min.
+- The project's flat timing and cross-level clock checks were last run on
+  top route 2, where both failed (signoff/pending). Top route 3's own tree
+  report gives a core_clk insertion of 483.8 ps and a skew of 69.1 ps at SS
+  and 64.1 ps at FF over the top's registers, SRAM pins and partition pins,
+  but the flat checks did not run on it.
+
+The partition's figures below come from commit 43b0747 (clean run 2), the
+top's from commit 717a0be (top route 2) unless the row says otherwise;
 runs/runs.rst has the table of runs.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| block interval, sustained, port clocks wandering | 6 cycles | 6.000 | bench `+test=workload` |
-| elastic-buffer slips in the sustained run | 0 | 0 | bench `+test=workload` |
-| sample errors in the sustained run | 0 | 0 of 165,120 checked | bench `+test=workload` |
-| setup slack, bf_port, extracted | 0 or more at SS | +37.9 ps func, +353.4 ps shift | port route 2, signoff |
-| hold slack, bf_port, extracted | 0 or more at SS and FF | +12.5 ps at FF | port route 2, signoff |
-| setup slack, bf_top, extracted, partition views | 0 or more at SS | +15.4 ps func, +390.0 ps shift | top route 2, signoff |
-| hold slack, bf_top, extracted, partition views | 0 or more at SS and FF | +2.2 ps at FF | top route 2, signoff |
-| flat timing across both levels | 0 or more | -176.2 ps setup at SS (scan inputs in func), -42.3 ps on a status path, -5.1 ps hold at FF, missed | top route 2, `make check-flat-timing` |
-| core_clk insertion, both levels | at most 600 ps | 596.0 ps at SS | top route 2, `make check-clocks` |
-| core_clk skew, both levels | at most 100 ps | 141.2 ps at SS, 107.1 ps at FF, missed | top route 2, `make check-clocks` |
+| block interval, sustained, port clocks wandering | 6 cycles | 6.000 | bench `+test=workload`, RTL and both `bf_port` netlists, 43b0747 (doc/wander.rst) |
+| elastic-buffer slips in the sustained run | 0 | 0 | same |
+| misaligned blocks in the sustained run | 0 | 0 of 500 | same |
+| sample errors in the sustained run | 0 | 0 of 128,000 checked | same |
+| setup slack, bf_port, extracted | 0 or more | +49.85 ps at SS | clean run 2, signoff |
+| hold slack, bf_port, extracted | 0 or more | +12.23 ps at FF | clean run 2, signoff |
+| die, bf_port | at most 5,500 um2 | 5,496.1 um2 | clean run 2, signoff goals |
+| power, bf_port | | 8.87 mW | clean run 2, signoff |
+| setup slack, bf_top, extracted, partition views | 0 or more | +15.4 ps (top route 2, signoff); +0.7 ps (top route 3, flow report only) | top route 2, clean run 1 |
+| hold slack, bf_top, extracted, partition views | 0 or more | +2.2 ps (top route 2, signoff); +1.0 ps (top route 3, flow report only) | top route 2, clean run 1 |
+| die, bf_top | at most 103,000 um2 | 106,302 um2 (top route 2), missed; 102,536 um2 (top route 3, not signed off) | top route 2, clean run 1 |
+| flat timing across both levels | 0 or more | -176.2 ps setup at SS, -5.1 ps hold at FF, missed; not run since | top route 2, `make check-flat-timing` |
+| core_clk insertion, both levels | at most 600 ps | 596.0 ps at SS (top route 2); 483.8 ps in top route 3's own report, not checked flat | `make check-clocks`, clean run 1 |
+| core_clk skew, both levels | at most 100 ps | 141.2 ps at SS, missed (top route 2); 69.1 ps SS and 64.1 ps FF in top route 3's own report, not checked flat | `make check-clocks`, clean run 1 |
 | port_clk insertion and skew | 350 ps, 80 ps | 190.5 ps and 25.9 ps at SS | top route 2, `make check-clocks` |
-| ADC capture registers about their mean arrival | 30 ps | 18.4 ps | port route 2, signoff clocks |
-| clock slew at the registers | 60 ps | partition within; top 111.3 ps at TT on 17 pins, missed | top route 2, signoff clocks |
+| clock slew at the clock pins at TT | 60 ps | partition within (signoff clocks); top 111.3 ps (top route 2), 60.0 ps at one SRAM pin and at most 42 ps at the registers (top route 3, flow report) | signoff, clean run 1 |
 | Gray pointer skew and delay | 150 ps, 700 ps | 71.0 ps and 107.2 ps at SS, 34.9 and 54.0 ps at FF | port route 2, `make check-gray` |
-| static IR drop | 0.5% partition, 1.5% top | 0.35% partition, 0.91% top | port route 2, top route 2, signoff |
-| DRC, LVS, routing | clean | partition clean; top clean, on the 226 of 1,127 DRC windows that the command draws | signoff |
-| utilization | 58% partition, 52% top | 55.8% partition, 51.9% top | `make check-final-port`, `make check-final-top` |
-| channels between partitions | at most 12 um | 4.04 um | top route 2 |
-| SLVT share | at most 28% | 21.6% bf_port, 20.6% bf_top, counted without taps | `make check-slvt` |
+| static IR drop | 0.5% partition, 1.5% top | 0.32% partition (clean run 2); 0.91% top (top route 2) | signoff |
+| DRC, LVS, routing | clean | partition clean (clean run 2, 36 of 66 DRC windows); top clean on top route 2 | signoff |
+| utilization | 58% partition, 52% top | 58.1% partition (clean run 2); 52.1% top at global route (top route 3) | flow reports |
+| SLVT share | at most 28% | 21.6% bf_port, 20.6% bf_top, counted without taps | port route 2, top route 2, `make check-slvt` |
 | read latency, SRAM address to output register | 5 cycles | 5 (6 through the kept word) | `make check-latency` |
 | control outputs known after reset (four-state) | none unknown | none unknown | `make check-xstate` |
-| scan shift through every chain | every chain | 6 of 6 (bf_port), 59 of 59 (bf_top with partitions) | `make scan-shift-port`, `make scan-shift-top` |
+| scan shift through every chain | every chain | 6 of 6 (bf_port), 59 of 59 (bf_top with partitions) | `make scan-shift-port` (CI, 43b0747), `make scan-shift-top` (top route 2) |
 | scan chain length | about 700 flops | 585 and 714 (bf_port), 650 (bf_top) | scan stitch |
-| mutants, over the top bench | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (bf_top); 27 of 30, 18 of 20 (bf_port) | signoff mutants |
-| coverage, lines and branches | 90% | 99.7% and 99.6% (bf_top); 100% and 100% (bf_port) | signoff coverage |
-| cells, bf_port | 21,000 planned | 17,334 synthesized, 20,039 final at `DESKEW_DEPTH` 30 | port route 2 |
-| cells, bf_top | 18,000 planned | 27,430 synthesized, 36,526 final with 7,698 taps | top route 2 |
+| mutants | 85% of 30, 70% of 20 | bf_port 30 of 30 and 19 of 20 with its pin bench (survivor 95), 90.0% and 90.0% by the top's bench alone, which binds at a release; bf_top 28 of 30 and 18 of 20 (top route 2) | signoff mutants |
+| coverage, lines and branches | 90% | 100% and 100% (bf_port, clean run 2); 99.7% and 99.6% (bf_top, top route 2) | signoff coverage |
+| cells, bf_port | 21,000 planned | 17,334 synthesized, 20,251 final | clean run 2 |
+| cells, bf_top | 18,000 planned | 27,430 synthesized, 36,093 after the tree | clean run 2 |
 
 Closed: the specification (doc/spec.rst, doc/interface.rst, the review
 table doc/design_review.rst with DR-1 to DR-21), the reference model and its
 tests, the RTL of both levels, frozen, the testbench with all nine runs
-passing, constraints for `func` and `shift` at both levels, scan at both
-levels with its shift simulation, both levels through routing and GDS, the
-partition's sign-off, the top's IR drop, DRC, LVS, slack and electrical
-checks, the Gray-bus report, utilization and SLVT share on the final
-databases, the hand-off views (`make handoff`), and the project's own checks
-with their failing cases.
+passing, the partition's pin bench, constraints for `func` and `shift` at
+both levels, scan at both levels with its shift simulation, the partition's
+sign-off at the specified outline, the wander results (doc/wander.rst), and
+the project's own checks with their failing cases.
 
-Open, each with its figure in signoff/pending: the top's clock slew at one
-leaf (`bf_top:clocks`), flat timing across both levels (`flat_timing`), and
-the core_clk skew across both levels (`clock_insertion_skew`). The four
-partition mutants that only a testbench at the partition's pins could see
-are explained in doc/spec.rst under Mutation survivors. `make signoff` has
-been dry-run only; its steps were run one by one for the figures above.
+Open: the top's sign-off at the specified outline, flat timing across both
+levels (`flat_timing` in signoff/pending) and the core_clk skew across both
+levels (`clock_insertion_skew`), which have not been measured on a top
+routed after the tree was rebuilt; one clean `make signoff` that runs
+through both levels; the Gray-bus report from that run; the hand-off views
+from that run (`make handoff` last ran on port route 2 and top route 2);
+and release 1.0 with its tag.
 
-CI (`bash .ci/run`) passed in 12 min 51 s in a clean clone of 8a0dea1 on an
-otherwise idle machine.
+CI (`bash .ci/run`) passed in 26 min 13 s in a clean clone of 43b0747 while
+the partition routed on 8 threads beside it, and in 13 min 45 s on 03a9ccc.
 
 The RTL is frozen at commit 8aaa61e (doc/spec.rst, RTL freeze). The
 outline that the routed layouts give at 58% and 52% is derived in
@@ -101,6 +119,7 @@ flow. The sign-off verdict is only that of `signoff`.
 | `make gds-port`, `make gds-top` | each level to GDS; the top takes the partition's views from its routed database |
 | `make handoff` | GDS, LEF, Liberty (one corner a session), netlist, SPEF and SDC (one a mode) of both levels, in build/handoff |
 | `make signoff` | both levels to GDS, `signoff run` on each, the project's own checks and the hand-off views; it takes hours |
+| `make release` | the release bars of both levels (`signoff run ... --release`) on the databases that `make signoff` built |
 | `signoff run signoff/bf_top.toml` | the sign-off of the top; `signoff/bf_port.toml` for the partition, which must pass first |
 
 Builds go to `build/`. A stage runs again only when the content of one of
