@@ -175,8 +175,9 @@ the 8-thread run exactly, so these show causes, not the run's figures.
        255, top input port 35, partition output 9)
    * - 20 ps
      - 2,273
-     - still repairing, about one buffer an iteration, when the session's
-       runs ended
+     - 2,462 s; setup -19.5 ps at SS, hold -4.4 ps at FF after the final
+       reroute, as at 15 ps; 7,049 hold buffers (scan link 5,896, other
+       644, SRAM input 426, top input port 48, partition output 35)
    * - 25 ps (clean run 2)
      - 4,873
      - stopped after 1,417 buffers in 17 minutes
@@ -199,7 +200,10 @@ up to about 50 ps apart, so most hold buffers are scan links and their
 margin moves with every change of the tree; and the scan outputs carry a
 functional budget although they are read only in ``shift``. A larger hold
 margin at global route treats the symptom at a cost of one repair iteration
-a buffer. What follows is for the next run: order the chains by clock leaf
+a buffer, and here it did not even do that: the 20 ps trial spent 2,080 more
+buffers and ended on the same two misses, so they arise after the hold
+repair, in the electrical repair and reroute that follow it, and the stage's
+last figures are not checked against the margin. What follows is for the next run: order the chains by clock leaf
 once the tree stands, and give the scan outputs' ``func`` budget the same
 treatment as the scan inputs' (a written reason and the case analysis of
 ``scan_en`` as proof), then judge both at global route.

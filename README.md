@@ -98,8 +98,10 @@ through both levels; the Gray-bus report from that run; the hand-off views
 from that run (`make handoff` last ran on port route 2 and top route 2);
 and release 1.0 with its tag.
 
-CI (`bash .ci/run`) passed in 26 min 13 s in a clean clone of 43b0747 while
-the partition routed on 8 threads beside it, and in 13 min 45 s on 03a9ccc.
+CI (`bash .ci/run`) passed in 23 min 43 s in a clean clone of 77b4ee2 with
+a 4-thread flow trial beside it, in 26 min 13 s on 43b0747 while the
+partition routed on 8 threads beside it, and in 13 min 45 s on 03a9ccc on an
+idle machine.
 
 The RTL is frozen at commit 8aaa61e (doc/spec.rst, RTL freeze). The
 outline that the routed layouts give at 58% and 52% is derived in
