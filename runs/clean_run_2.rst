@@ -201,9 +201,10 @@ margin moves with every change of the tree; and the scan outputs carry a
 functional budget although they are read only in ``shift``. A larger hold
 margin at global route treats the symptom at a cost of one repair iteration
 a buffer, and here it did not even do that: the 20 ps trial spent 2,080 more
-buffers and ended on the same two misses, so they arise after the hold
-repair, in the electrical repair and reroute that follow it, and the stage's
-last figures are not checked against the margin. What follows is for the next run: order the chains by clock leaf
+buffers and ended on the same two paths with the same slacks. The hold
+repair reported no path under its margin when it ended, which points to the
+electrical repair and the reroute that follow it; that was not traced
+further, and the stage's last figures are not checked against the margin. What follows is for the next run: order the chains by clock leaf
 once the tree stands, and give the scan outputs' ``func`` budget the same
 treatment as the scan inputs' (a written reason and the case analysis of
 ``scan_en`` as proof), then judge both at global route.
