@@ -371,10 +371,14 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 
 # hold repair in each mode
 # scan_en takes each of its values in turn, so that the shift paths between
-# neighbouring flops of a chain get their hold repair too
+# neighbouring flops of a chain get their hold repair too; the margin is 20 ps,
+# 2 ps over the next stage's, because the paths repaired here to 15 ps read
+# 15 to 20 ps on the global routes, where 2,273 endpoints fell under a 20 ps
+# margin and the router's repair inserted one buffer an iteration (trials
+# from clean run 2's tree database)
 foreach value {0 1} {
   set_case_analysis $value [get_ports scan_en]
-  repair_timing -hold -hold_margin 15 -verbose
+  repair_timing -hold -hold_margin 20 -verbose
 }
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement

@@ -31,16 +31,31 @@ reroute setup
 # hold repair in each mode
 # scan_en takes each of its values in turn, so that the shift paths get their
 # hold repair too, and the slews are repaired again for the load that the hold
-# buffers add; the margin is 25 ps, because the step from these estimated
+# buffers add; the margin is 18 ps, because the step from these estimated
 # wires to the extracted routed ones took 14 ps of hold at FF in top route 3
 # (+15.0 ps here, +1.0 ps on the final database)
-foreach value {0 1} {
-  set_case_analysis $value [get_ports scan_en]
-  repair_timing -hold -hold_margin 25 -verbose
+proc hold_repair {} {
+  foreach value {0 1} {
+    set_case_analysis $value [get_ports scan_en]
+    repair_timing -hold -hold_margin 18 -verbose
+  }
+  set_case_analysis 0 [get_ports scan_en]
 }
-set_case_analysis 0 [get_ports scan_en]
+
+# two rounds, because legalizing and rerouting the repaired nets moves the
+# timing again: from the 5_cts.odb of clean run 2, one round ended at -19.5 ps
+# setup (scan_port_out[14] through three placement buffers, +13.7 ps after the
+# setup repair) and -4.4 ps hold at FF (a scan link), with no endpoint under
+# the margin when the hold repair ended; the second round repairs what the
+# first reroute moved
+hold_repair
 electrical_repair
 reroute hold
+stage_figures grt_round_1
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+hold_repair
+electrical_repair
+reroute round_2
 
 # antennas
 repair_antennas
