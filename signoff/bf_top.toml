@@ -115,6 +115,15 @@ from = ["port_rst_n_*"]
 to = ["u_port_*.port_rst_n"]
 reason = "port reset pins pass straight to the partitions, which release them through their own bf_rst_sync in the port domain; that crossing is judged in the partition's run"
 
+# the port chains' scan inputs carry a func false path for setup (constraints/bf_top.sdc),
+# which makes them asynchronous inputs in func to the sign-off
+[[crossing]]
+scheme = "static"
+modes = ["func"]
+from = ["scan_port_in"]
+to = ["u_port_*.scan_port_in"]
+reason = "port chains' scan inputs, held by the tester while scan_en is low in func; scan_en = 0 by case analysis selects D at every partition chain head, so SI is never captured there (the flat sessions' proof in scripts/scan_inputs.tcl); in shift they are timed against the port clocks"
+
 [[macro]]
 name = "bf_port"
 lef = "build/flow/bf_port/abstract/bf_port.lef"
