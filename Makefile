@@ -184,12 +184,13 @@ check-floorplan-top: build/flow/bf_top/4_place.odb
 # the same targets on each level's final database, where the plan measures utilization
 .PHONY: check-final-port check-final-top
 check-final-port:
-	@LEVEL=bf_port INPUT=$(PORT)/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | grep -E 'FLOORPLAN|utilization'
+	@LEVEL=bf_port STAGE=final INPUT=$(PORT)/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | grep -E 'FLOORPLAN|utilization'
 
 check-final-top:
-	@LEVEL=bf_top INPUT=build/flow/bf_top/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | grep -E 'FLOORPLAN|utilization'
+	@LEVEL=bf_top STAGE=final INPUT=build/flow/bf_top/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | grep -E 'FLOORPLAN|utilization'
 
-# the check must fail on a partition whose port_clk pin stands on the north edge
+# the check must fail on a partition whose port_clk pin stands on the north edge,
+# and the final check on the placed partition, which lies more than a point under 58%
 floorplan-selftest: $(PORT)/4_place.odb
 	@mkdir -p build/selftest
 	@INPUT=$< OUTPUT=build/selftest/moved_pin.odb openroad -exit -no_init tests/cases/move_port_clk.tcl > build/selftest/move.log 2>&1
@@ -197,6 +198,10 @@ floorplan-selftest: $(PORT)/4_place.odb
 	  echo "floorplan-selftest: the check passed a port_clk pin on the north edge"; exit 1; fi
 	@grep -q "FLOORPLAN FAIL pin port_clk is on the north edge" build/selftest/floorplan.log
 	@echo "floorplan-selftest: the check fails on a pin moved to the wrong edge"
+	@if LEVEL=bf_port STAGE=final INPUT=$< openroad -exit -no_init scripts/check_floorplan.tcl > build/selftest/final.log 2>&1; then \
+	  echo "floorplan-selftest: the final check passed the placed partition"; exit 1; fi
+	@grep -q "FLOORPLAN FAIL utilization [0-9.]*% not within a point of 58%" build/selftest/final.log
+	@echo "floorplan-selftest: the final check fails on a utilization more than a point off"
 
 # scan shift through every chain of each level's placed netlist
 SCAN := build/scan

@@ -1,5 +1,11 @@
 read_db $::env(INPUT)
 set level $::env(LEVEL)
+# placed: utilization at most the plan's figure, since the tree and repairs add
+# to it; final: within a point of it, where the plan measures it
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "placed"}]
+if {$stage ni {placed final}} {
+  error "STAGE is $stage, not placed or final"
+}
 set block [ord::get_db_block]
 set failures {}
 
@@ -97,6 +103,16 @@ proc utilization {} {
   return [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
 }
 
+proc check_utilization {used target} {
+  if {$::stage eq "final"} {
+    if {abs($used - $target) > 1.0} {
+      fail [format "utilization %.1f%% not within a point of %.0f%%" $used $target]
+    }
+  } elseif {$used > $target} {
+    fail [format "utilization %.1f%% over %.0f%%" $used $target]
+  }
+}
+
 set die [$block getDieArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
@@ -108,9 +124,7 @@ if {$level eq "bf_port"} {
   if {$die_height <= $die_width} {
     fail "the partition is not taller than wide"
   }
-  if {$used > 58.0} {
-    fail [format "utilization %.1f%% over 58%%" $used]
-  }
+  check_utilization $used 58.0
   check_pins {adc_data* south port_clk south port_rst_n south * north}
   check_chains scan_port 2
   check_chains scan_core 4
@@ -121,9 +135,7 @@ if {$level eq "bf_port"} {
   if {$ratio < 1.6 || $ratio > 2.4} {
     fail [format "die ratio %.2f, planned about 2" $ratio]
   }
-  if {$used > 52.0} {
-    fail [format "utilization %.1f%% over 52%%" $used]
-  }
+  check_utilization $used 52.0
   check_pins {adc_data_* south port_clk_* south port_rst_n_* south fft_* north * west}
   check_chains scan_port 16
   check_chains scan_core 42
