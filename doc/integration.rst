@@ -29,6 +29,49 @@ Clocks
      - control fabric, 100 MHz
      - none beyond its period
 
+Insertion delay at the clock pins, from the block's pin to its sinks, as
+``make check-clocks`` measured it flat over both levels on top route 5
+(runs/top_route_5.rst), arrivals midway between early and late, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - clock
+     - sinks
+     - SS
+     - FF
+   * - ``core_clk``
+     - the top's 6,504 registers
+     - 396.9 to 440.6, mean 416.7
+     - 271.7 to 304.9, mean 285.2
+   * - ``core_clk``
+     - the 32 SRAM clock pins
+     - 396.8 to 416.2, mean 407.7
+     - 263.1 to 273.4, mean 268.1
+   * - ``core_clk``
+     - each partition's 2,865 registers
+     - 428.0 to 458.7, means 440.7 to 447.6
+     - 296.3 to 321.2, means 305.4 to 311.5
+   * - ``port_clk_N``
+     - the partition's 1,173 registers
+     - 35.6 in the top, then up to 187.5 (late, derated) in the
+       partition, skew 24.0
+     - 19.7 in the top, then up to 108.1, skew 12.4
+   * - ``apb_clk``
+     - the top's 92 registers
+     - 61.6 to 65.4 (flow report)
+     - 35.5 to 38.7 (flow report)
+
+The latest ``core_clk`` arrival is 494.0 ps at SS with the 5% late derate,
+and the skew over all 29,456 sinks is 61.9 ps at SS and 58.2 ps at FF. Every
+budget but the ADC ports' refers to the mean arrival at the block's
+registers, so the chip's tree must bring its own registers that exchange
+data with the block (``tr_valid``, ``tr_advance``, ``fft_*``) to about 417 ps
+after the ``core_clk`` pin at SS and 285 ps at FF, or take the difference
+out of the budgets. The ADC ports refer to ``port_clk_N`` at the pin, so
+the chip need not match the port clocks' insertion.
+
 A port clock that wanders by more than one period makes its elastic buffer
 slip. A port clock that stops, glitches or relocks must have its
 ``port_rst_n_N`` asserted around the interruption, because one or two
@@ -187,7 +230,9 @@ area stay free for the equalizer buses that pass above it, as bands of 108
 tracks in every 324, each over a gap between the bank columns and running
 the full height of the die. The hand-off LEF of ``bf_top`` blocks M7
 everywhere but in those bands, so the bands are what the chip may use; in
-clean run 1 they hold 2,484 of the 7,281 M7 tracks. The block's own power
+clean run 1 they hold 2,484 of the 7,281 M7 tracks (top route 5 keeps the
+floorplan stage of clean run 2, and ``make check-floorplan-top`` passes its
+M7 bands; their tracks were not counted again). The block's own power
 grid ends in an M8 and M9 mesh, where the chip's supply connects.
 
 The block's static drop budget of 2% a rail is shared out as 0.5% in a
@@ -334,13 +379,13 @@ list of the steps, each PASS or FAIL, also kept in
 ``build/signoff_steps/summary.txt``, and fails if any step failed. A
 sign-off run counts as passed only with the verdict SIGNOFF PASS.
 
-``make handoff`` was last run on copies of the routed databases and layouts
-of port route 2 and top route 2 and on the partition views written from
-port route 2, and wrote every file in the table. Two runs of ``make
-signoff`` from an empty build folder have not reached the step: clean run 1
-was cut off in the top's sign-off, and clean run 2 was stopped at the top's
-global route (runs/). The partition signs off on the layout of clean run 2;
-the top does not yet, so the top's views are not yet for integration.
+``make handoff`` was last run on the routed databases and layouts of top
+route 5 and of clean run 2's partition (port route 4), with the partition
+views written from that partition, and wrote every file in the table
+(runs/top_route_5.rst). Both levels read SIGNOFF PASS on those layouts, but
+they come from a top rebuilt from its tree stage on a kept build folder, not
+from one ``make signoff`` from an empty one, so they are not yet the views
+of a release.
 
 The Gray-bus skew report is also handed over. For every elastic buffer
 write pointer it gives the bit-to-bit skew (limit 150 ps) and the delay from

@@ -138,3 +138,21 @@ the core.
      - not routed
      - 36,093
      - 52.1%
+   * - `top route 5 <top_route_5.rst>`_
+     - GDS, ECO, sign-off
+     - +14.8
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0
+     - 38,583
+     - 52.3%
+   * - `port trial 4 <port_trial_4.rst>`_
+     - detailed route, stopped in its second pass
+     - +43.4 at global route
+     - 
+     - +15.0 (FF) at global route
+     - 0
+     - 2,176 when stopped
+     - 
+     - 

@@ -16,13 +16,15 @@ hardened once and placed eight times under the top `bf_top`.
 
 The pictures are written by the flow's final stage (flow/common/picture.tcl,
 reports/final.png of each level) and reduced to 64 colours: the routed top
-of top route 2 (runs/top_route_2.rst), with the partitions drawn as their
+of top route 5 (runs/top_route_5.rst), with the partitions drawn as their
 abstracts and the power grid left out, and the routed partition of port
 route 4 in clean run 2 (runs/clean_run_2.rst).
 
 ## Status
 
-The design is not signed off, and release 1.0 is not made.
+Both levels read SIGNOFF PASS on their own layouts, but the design is not
+released: one clean `make signoff` through both levels has not completed,
+and release 1.0 is not made.
 
 - `bf_port` signs off. `signoff run signoff/bf_port.toml --record` on the
   databases that clean run 2 built from an empty build folder at commit
@@ -30,25 +32,29 @@ The design is not signed off, and release 1.0 is not made.
   (die 5,496.1 um2 against the goal of 5,500). Its release run
   (`signoff run signoff/bf_port.toml --release`) on the same databases reads
   SIGNOFF PASS with 27 checks passed (runs/clean_run_2.rst).
-- `bf_top` is not signed off. Its last sign-off, on top route 2, read
-  SIGNOFF FAIL on one leaf's clock slew at TT. Top route 3 (clean run 1,
-  commit 0a69fe0) rebuilt its tree and outline and was routed with +0.7 ps
-  of setup at SS and +1.0 ps of hold at FF in the flow's extracted report,
-  but its sign-off was cut off when the machine was shut down, with the build
-  folder. Clean run 2 raised the top's hold and setup margins and was
-  stopped at the top's global route, whose hold repair at the new 25 ps
-  margin could not end inside the session (runs/clean_run_2.rst).
-- One clean `make signoff` through both levels has not yet completed. On
-  this machine the partition's detailed routing alone took 3 h 25 min.
-- The project's flat timing and cross-level clock checks were last run on
-  top route 2, where both failed (signoff/pending). Top route 3's own tree
-  report gives a core_clk insertion of 483.8 ps and a skew of 69.1 ps at SS
-  and 64.1 ps at FF over the top's registers, SRAM pins and partition pins,
-  but the flat checks did not run on it.
+- `bf_top` signs off. Top route 5 rebuilt the top's tree, global route,
+  routing, ECO, final and GDS stages with `make gds-top THREADS=8` at commit
+  b895732, on clean run 2's partition and top placement, which the build
+  folder kept; `signoff run signoff/bf_top.toml --record` at commit b8f8f6a
+  reads SIGNOFF PASS with 29 checks passed: setup +14.76 ps at SS, hold
+  +6.15 ps at FF, die 102,536 um2 against the goal of 103,000, IR drop 0.90%
+  (runs/top_route_5.rst). This is not a clean
+  run: the partition and the top's placement were not rebuilt.
+- The project's own checks pass on the same databases: flat timing across
+  both levels, core_clk and port_clk insertion and skew across both levels,
+  the partition views' clock-tree arcs against the routed partition, the
+  Gray bus, SLVT share, floorplan and utilization on the final databases,
+  and scan shift through all 59 chains. signoff/pending is empty.
+- One clean `make signoff` has not completed. On this machine the
+  partition's detailed routing alone took 3 h 25 min (clean run 2), and the
+  whole run takes about 7.5 hours, longer than a working session; a trial of
+  other global-route layer adjustments cut the router's first pass by 11%
+  only (runs/port_trial_4.rst).
 
 The partition's figures below come from commit 43b0747 (clean run 2), the
-top's from commit 717a0be (top route 2) unless the row says otherwise;
-runs/runs.rst has the table of runs.
+top's and the flat figures from top route 5 (flow at commit b895732,
+sign-off at commit b8f8f6a) unless the row says otherwise; runs/runs.rst
+has the table of runs.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -60,43 +66,46 @@ runs/runs.rst has the table of runs.
 | hold slack, bf_port, extracted | 0 or more | +12.23 ps at FF | clean run 2, signoff |
 | die, bf_port | at most 5,500 um2 | 5,496.1 um2 | clean run 2, signoff goals |
 | power, bf_port | | 8.87 mW | clean run 2, signoff |
-| setup slack, bf_top, extracted, partition views | 0 or more | +15.4 ps (top route 2, signoff); +0.7 ps (top route 3, flow report only) | top route 2, clean run 1 |
-| hold slack, bf_top, extracted, partition views | 0 or more | +2.2 ps (top route 2, signoff); +1.0 ps (top route 3, flow report only) | top route 2, clean run 1 |
-| die, bf_top | at most 103,000 um2 | 106,302 um2 (top route 2), missed; 102,536 um2 (top route 3, not signed off) | top route 2, clean run 1 |
-| flat timing across both levels | 0 or more | -176.2 ps setup at SS, -5.1 ps hold at FF, missed; not run since | top route 2, `make check-flat-timing` |
-| core_clk insertion, both levels | at most 600 ps | 596.0 ps at SS (top route 2); 483.8 ps in top route 3's own report, not checked flat | `make check-clocks`, clean run 1 |
-| core_clk skew, both levels | at most 100 ps | 141.2 ps at SS, missed (top route 2); 69.1 ps SS and 64.1 ps FF in top route 3's own report, not checked flat | `make check-clocks`, clean run 1 |
-| port_clk insertion and skew | 350 ps, 80 ps | 190.5 ps and 25.9 ps at SS | top route 2, `make check-clocks` |
-| clock slew at the clock pins at TT | 60 ps | partition within (signoff clocks); top 111.3 ps (top route 2), 60.0 ps at one SRAM pin and at most 42 ps at the registers (top route 3, flow report) | signoff, clean run 1 |
-| Gray pointer skew and delay | 150 ps, 700 ps | 71.0 ps and 107.2 ps at SS, 34.9 and 54.0 ps at FF | port route 2, `make check-gray` |
-| static IR drop | 0.5% partition, 1.5% top | 0.32% partition (clean run 2); 0.91% top (top route 2) | signoff |
-| DRC, LVS, routing | clean | partition clean (clean run 2, 36 of 66 DRC windows); top clean on top route 2 | signoff |
-| utilization | 58% partition, 52% top | 58.1% partition (clean run 2); 52.1% top at global route (top route 3) | flow reports |
-| SLVT share | at most 28% | 21.6% bf_port, 20.6% bf_top, counted without taps | port route 2, top route 2, `make check-slvt` |
+| setup slack, bf_top, extracted, partition views | 0 or more | +14.76 ps at SS | top route 5, signoff |
+| hold slack, bf_top, extracted, partition views | 0 or more | +6.15 ps at FF | top route 5, signoff |
+| die, bf_top | at most 103,000 um2 | 102,536 um2 | top route 5, signoff goals |
+| power, bf_top | | 245.0 mW with the eight partitions at 8.87 mW and the 16 SRAMs at 9.2 mW each (an estimate) | top route 5, signoff |
+| flat timing across both levels | 0 or more | setup +11.6 ps at SS, hold +6.2 ps at FF | top route 5, `make check-flat-timing` |
+| core_clk insertion, both levels | at most 600 ps | 494.0 ps at SS | top route 5, `make check-clocks` |
+| core_clk skew, both levels | at most 100 ps | 61.9 ps at SS, 58.2 ps at FF | top route 5, `make check-clocks` |
+| port_clk insertion and skew | 350 ps, 80 ps | 187.5 ps and 24.0 ps at SS | top route 5, `make check-clocks` |
+| partition view clock arcs against the routed partition | within 5 ps | 0.0 ps at SS, TT and FF | top route 5, `make check-clocks` |
+| clock slew at the clock pins at TT | 60 ps | within at both levels (signoff clocks); top worst 50.5 ps at the SRAM clock pins | signoff, top route 5 reports/clock_slew.rpt |
+| Gray pointer skew and delay | 150 ps, 700 ps | 72.0 ps and 107.9 ps at SS, 35.6 and 54.1 ps at FF, each copy flat (doc/gray_bus_report.rst) | top route 5, `make gray-report` |
+| static IR drop | 0.5% partition, 1.5% top | 0.32% partition (clean run 2); 0.90% top (top route 5) | signoff |
+| DRC, LVS, routing | clean | partition clean (clean run 2, 36 of 66 DRC windows); top clean (top route 5, 217 of 1,081 DRC windows) | signoff |
+| utilization | 58% partition, 52% top, within a point | 58.1% partition (clean run 2); 52.3% top (top route 5) | `make check-final-port`, `check-final-top` |
+| SLVT share | at most 28% | 21.4% bf_port, 19.7% bf_top, counted without taps | top route 5, `make check-slvt` |
 | read latency, SRAM address to output register | 5 cycles | 5 (6 through the kept word) | `make check-latency` |
 | control outputs known after reset (four-state) | none unknown | none unknown | `make check-xstate` |
-| scan shift through every chain | every chain | 6 of 6 (bf_port), 59 of 59 (bf_top with partitions) | `make scan-shift-port` (CI, 43b0747), `make scan-shift-top` (top route 2) |
+| scan shift through every chain | every chain | 6 of 6 (bf_port), 59 of 59 (bf_top with partitions) | `make scan-shift-port` (CI), `make scan-shift-top` (top route 5) |
 | scan chain length | about 700 flops | 585 and 714 (bf_port), 650 (bf_top) | scan stitch |
-| mutants | 85% of 30, 70% of 20 | bf_port 30 of 30 and 19 of 20 with its pin bench (survivor 95), 90.0% and 90.0% by the top's bench alone, which binds at a release; bf_top 28 of 30 and 18 of 20 (top route 2) | signoff mutants |
-| coverage, lines and branches | 90% | 100% and 100% (bf_port, clean run 2); 99.7% and 99.6% (bf_top, top route 2) | signoff coverage |
+| mutants | 85% of 30, 70% of 20 | bf_port 30 of 30 and 19 of 20 with its pin bench (survivor 95), 90.0% and 90.0% by the top's bench alone, which binds at a release; bf_top 28 of 30 and 18 of 20 (top route 5; survivors 19, 25, 92 and 106, each explained in doc/spec.rst) | signoff mutants |
+| coverage, lines and branches | 90% | 100% and 100% (bf_port, clean run 2); 99.7% and 99.6% (bf_top, top route 5) | signoff coverage |
 | cells, bf_port | 21,000 planned | 17,334 synthesized, 20,251 final | clean run 2 |
-| cells, bf_top | 18,000 planned | 27,430 synthesized, 36,093 after the tree | clean run 2 |
+| cells, bf_top | 18,000 planned | 27,430 synthesized, 38,583 final (7,053 of them hold buffers) | top route 5 |
 
 Closed: the specification (doc/spec.rst, doc/interface.rst, the review
 table doc/design_review.rst with DR-1 to DR-21), the reference model and its
 tests, the RTL of both levels, frozen, the testbench with all nine runs
 passing, the partition's pin bench, constraints for `func` and `shift` at
 both levels, scan at both levels with its shift simulation, the partition's
-sign-off at the specified outline, the wander results (doc/wander.rst), and
+sign-off at the specified outline, the top's sign-off at the specified
+outline on top route 5, flat timing and the core clock across both levels,
+the Gray-bus report (doc/gray_bus_report.rst, generated by `make
+gray-report` from top route 5), the wander results (doc/wander.rst), and
 the project's own checks with their failing cases.
 
-Open: the top's sign-off at the specified outline, flat timing across both
-levels (`flat_timing` in signoff/pending) and the core_clk skew across both
-levels (`clock_insertion_skew`), which have not been measured on a top
-routed after the tree was rebuilt; one clean `make signoff` that runs
-through both levels; the Gray-bus report from that run; the hand-off views
-from that run (`make handoff` last ran on port route 2 and top route 2);
-and release 1.0 with its tag.
+Open: one clean `make signoff` from an empty build folder that runs through
+both levels, which does not fit a working session on this machine; the
+hand-off views and the Gray-bus report from that run (`make handoff` last
+ran on top route 5 and clean run 2's partition); the top's release bars;
+and release 1.0 with its tag, which waits for that run.
 
 CI (`bash .ci/run`) passed in 23 min 43 s in a clean clone of 77b4ee2 with
 a 4-thread flow trial beside it, in 26 min 13 s on 43b0747 while the
