@@ -370,14 +370,18 @@ are self-contained. Their clocks are propagated, and each port delay refers
 (``-reference_pin``) to the register nearest the mean clock arrival at SS
 and FF, as the level's constraints do once its clock trees are built.
 
-``make signoff`` builds ``bf_port`` to GDS, then its views, then ``bf_top``
-to GDS. It then runs ``signoff run`` on ``signoff/bf_port.toml`` and on
-``signoff/bf_top.toml``, the project's own checks and ``make handoff``. A
-failed step does not stop the later ones, but a step that reads a level
-that did not build is not run and counts as failed. The run ends with a
-list of the steps, each PASS or FAIL, also kept in
-``build/signoff_steps/summary.txt``, and fails if any step failed. A
-sign-off run counts as passed only with the verdict SIGNOFF PASS.
+``make signoff`` (flow/signoff.sh) builds ``bf_port`` to GDS and writes its
+views, then builds ``bf_top`` to GDS while ``signoff run`` judges
+``signoff/bf_port.toml`` and the partition's own checks run beside it on the
+machine's other cores. Once the top is built, ``signoff run`` judges
+``signoff/bf_top.toml`` while the checks across both levels run, and
+``make handoff`` ends the run. A failed step does not stop the later ones,
+but a step that reads a level that did not build is not run and counts as
+failed. The run ends with a list of the steps, each PASS or FAIL, also kept
+in ``build/signoff_steps/summary.txt`` with a log a step, and fails if any
+step failed. A sign-off run counts as passed only with the verdict SIGNOFF
+PASS. The steps' order was checked by a dry run (``make -n signoff``) and
+with a stand-in for make; the parallel order has not yet run a real build.
 
 ``make handoff`` was last run on the routed databases and layouts of top
 route 5 and of clean run 2's partition (port route 4), with the partition

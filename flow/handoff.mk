@@ -160,60 +160,29 @@ $(TOP_HANDOFF)/bf_top_%.sdc: $(HANDOFF)/keys/bf_top/%.sdc.key
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/keys/$(level)/$(mode).sdc.key))
 
 # sign-off
-# every level is built to GDS in order, then judged by the sign-off command and
-# the project's own checks, and its views are written. A failed step does not
-# stop the later ones, but a step is not run on a level that did not build.
-SIGNOFF_BUILDS := gds-port abstract-port gds-top
-SIGNOFF_STEPS := signoff-port signoff-top check-flat-timing check-clocks check-gray gray-report check-slvt \
-  check-floorplan-port check-floorplan-top check-final-port check-final-top check-latency check-xstate scan-shift-port scan-shift-top handoff
-# steps that need no level built, and steps that need the partition alone, while the rest need both levels
-SIGNOFF_UNBUILT_STEPS := gds-port check-xstate
-SIGNOFF_PORT_STEPS := abstract-port signoff-port check-gray check-floorplan-port check-final-port scan-shift-port
+# flow/signoff.sh builds every level to GDS in order, judges it with the
+# sign-off command and the project's own checks, and writes its views; the
+# steps that judge a level run beside the next build where they can. A failed
+# step does not stop the later ones, but a step is not run on a level that
+# did not build.
 
 # a dry run (make -n) lists the steps and keeps its summary out of the build folder
 DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
 SIGNOFF_LOGS = $(if $(DRY_RUN),$$(mktemp -d),build/signoff_steps)
+# cores of the sign-off command, when it runs beside a build; all when unset
+SIGNOFF_CORES ?=
 
 .PHONY: signoff signoff-port signoff-top
 # each level's figures replace its rows in runs/signoff.csv
 signoff-port:
-	signoff run signoff/bf_port.toml --record
+	signoff run signoff/bf_port.toml --record $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
 
 signoff-top:
-	signoff run signoff/bf_top.toml --record
+	signoff run signoff/bf_top.toml --record $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
 
 signoff:
 	@logs=$(SIGNOFF_LOGS); mkdir -p $$logs; rm -f $$logs/*.log $$logs/summary.txt; \
-	port=yes; top=yes; \
-	for step in $(SIGNOFF_BUILDS) $(SIGNOFF_STEPS); do \
-	  echo "make signoff: $$step"; \
-	  if [[ " $(SIGNOFF_UNBUILT_STEPS) " == *" $$step "* ]]; then \
-	    ready=yes; \
-	  elif [[ " $(SIGNOFF_PORT_STEPS) " == *" $$step "* ]]; then \
-	    ready=$$port; \
-	  else \
-	    ready=$$top; \
-	  fi; \
-	  if [ $$ready = no ]; then \
-	    echo "FAIL  $$step  (not run, a level did not build)" >> $$logs/summary.txt; \
-	    continue; \
-	  fi; \
-	  $(MAKE) --no-print-directory $$step 2>&1 | tee $$logs/$$step.log; \
-	  status=$$?; \
-	  verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $$logs/$$step.log | tail -n 1 | cut -d ' ' -f 1-2); \
-	  if [ $$status = 0 ] && [[ $$step != signoff-* || $$verdict == "SIGNOFF PASS" || -n "$(DRY_RUN)" ]]; then \
-	    echo "$(if $(DRY_RUN),LISTED,PASS)  $$step" >> $$logs/summary.txt; \
-	  else \
-	    echo "FAIL  $$step$${verdict:+  ($$verdict)}" >> $$logs/summary.txt; \
-	    case $$step in \
-	      gds-port) port=no; top=no ;; \
-	      abstract-port | gds-top) top=no ;; \
-	    esac; \
-	  fi; \
-	done; \
-	echo "make signoff$(if $(DRY_RUN), (dry run, nothing was judged)), logs in $$logs"; \
-	cat $$logs/summary.txt; \
-	! grep -q '^FAIL' $$logs/summary.txt
+	MAKE="$(MAKE)" bash flow/signoff.sh $$logs '$(DRY_RUN)' $(THREADS)
 
 # release bars
 # the release bars of each level, judged on the databases that make signoff
