@@ -200,10 +200,23 @@ The run took 2,600 s, most of it in DRC (2,572 s).
 ``make handoff`` then wrote all 18 views of both levels from these
 databases (build/handoff).
 
+Release bars
+------------
+
+``signoff run signoff/bf_top.toml --release --out build/release/bf_top``
+then ran at commit f842cf6 on the same databases, from 19:29 to 20:29 UTC
+beside a CI run::
+
+    SIGNOFF PASS bf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with the record check at 81 of 81 figures against runs/signoff.csv, and the
+same slack, mutant and coverage figures as above. The partition's release
+bars passed in clean run 2 (27 checks). Both levels' release bars thus pass
+on the present layouts; release 1.0 still waits for a clean run.
+
 What is left
 ------------
 
 The result signs off both levels, but not from one ``make signoff`` on an
 empty build folder: the partition and the top's placement are clean run 2's,
-and the top's later stages ran from them. The release bars and release 1.0
-wait for such a run.
+and the top's later stages ran from them. Release 1.0 waits for such a run.

@@ -38,8 +38,10 @@ and release 1.0 is not made.
   folder kept; `signoff run signoff/bf_top.toml --record` at commit b8f8f6a
   reads SIGNOFF PASS with 29 checks passed: setup +14.76 ps at SS, hold
   +6.15 ps at FF, die 102,536 um2 against the goal of 103,000, IR drop 0.90%
-  (runs/top_route_5.rst). This is not a clean
-  run: the partition and the top's placement were not rebuilt.
+  (runs/top_route_5.rst). Its release bars (`signoff run
+  signoff/bf_top.toml --release`) on the same databases read SIGNOFF PASS
+  with 30 checks passed, the record 81 of 81. This is not a clean run: the
+  partition and the top's placement were not rebuilt.
 - The project's own checks pass on the same databases: flat timing across
   both levels, core_clk and port_clk insertion and skew across both levels,
   the partition views' clock-tree arcs against the routed partition, the
@@ -47,7 +49,10 @@ and release 1.0 is not made.
   and scan shift through all 59 chains. signoff/pending is empty.
 - One clean `make signoff` has not completed. On this machine the
   partition's detailed routing alone took 3 h 25 min (clean run 2), and the
-  whole run takes about 7.5 hours, longer than a working session; a trial of
+  whole run takes about 7 hours with its steps in order (partition 3.7 h,
+  top 2.6 h, top sign-off 0.7 h), longer than a working session allows.
+  `make signoff` now runs the sign-off steps beside the builds (commit
+  e039f7b, not yet run for real), which leaves about 6 hours; a trial of
   other global-route layer adjustments cut the router's first pass by 11%
   only (runs/port_trial_4.rst).
 
@@ -104,13 +109,14 @@ the project's own checks with their failing cases.
 Open: one clean `make signoff` from an empty build folder that runs through
 both levels, which does not fit a working session on this machine; the
 hand-off views and the Gray-bus report from that run (`make handoff` last
-ran on top route 5 and clean run 2's partition); the top's release bars;
-and release 1.0 with its tag, which waits for that run.
+ran on top route 5 and clean run 2's partition); and release 1.0 with its
+tag, which waits for that run. The release bars of both levels pass on the
+present layouts (clean run 2, top route 5), which are not those of such a
+run.
 
-CI (`bash .ci/run`) passed in 23 min 43 s in a clean clone of 77b4ee2 with
-a 4-thread flow trial beside it, in 26 min 13 s on 43b0747 while the
-partition routed on 8 threads beside it, and in 13 min 45 s on 03a9ccc on an
-idle machine.
+CI (`bash .ci/run`) passed in 27 min 58 s in a clean clone of e039f7b with
+an empty home, and in 31 min 4 s on f842cf6, each beside the top's release
+run on the other cores; on an idle machine it took 13 min 45 s (03a9ccc).
 
 The RTL is frozen at commit 8aaa61e (doc/spec.rst, RTL freeze). The
 outline that the routed layouts give at 58% and 52% is derived in
