@@ -30,8 +30,8 @@ Clocks
      - none beyond its period
 
 Insertion delay at the clock pins, from the block's pin to its sinks, as
-``make check-clocks`` measured it flat over both levels on top route 5
-(runs/top_route_5.rst), arrivals midway between early and late, in ps:
+``make check-clocks`` measured it flat over both levels in clean run 3, the
+release run (runs/clean_run_3.rst), arrivals midway between early and late, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -43,16 +43,16 @@ Insertion delay at the clock pins, from the block's pin to its sinks, as
      - FF
    * - ``core_clk``
      - the top's 6,504 registers
-     - 396.9 to 440.6, mean 416.7
-     - 271.7 to 304.9, mean 285.2
+     - 396.8 to 440.7, mean 416.8
+     - 271.6 to 304.9, mean 285.3
    * - ``core_clk``
      - the 32 SRAM clock pins
-     - 396.8 to 416.2, mean 407.7
-     - 263.1 to 273.4, mean 268.1
+     - 396.8 to 416.3, mean 407.7
+     - 262.9 to 273.4, mean 268.0
    * - ``core_clk``
      - each partition's 2,865 registers
-     - 428.0 to 458.7, means 440.7 to 447.6
-     - 296.3 to 321.2, means 305.4 to 311.5
+     - 427.9 to 458.6, means 440.6 to 447.5
+     - 296.3 to 321.2, means 305.3 to 311.5
    * - ``port_clk_N``
      - the partition's 1,173 registers
      - 35.6 in the top, then up to 187.5 (late, derated) in the
@@ -230,9 +230,9 @@ area stay free for the equalizer buses that pass above it, as bands of 108
 tracks in every 324, each over a gap between the bank columns and running
 the full height of the die. The hand-off LEF of ``bf_top`` blocks M7
 everywhere but in those bands, so the bands are what the chip may use; in
-clean run 1 they hold 2,484 of the 7,281 M7 tracks (top route 5 keeps the
-floorplan stage of clean run 2, and ``make check-floorplan-top`` passes its
-M7 bands; their tracks were not counted again). The block's own power
+clean run 1 they hold 2,484 of the 7,281 M7 tracks. Their tracks were not
+counted again in later runs, but ``make check-floorplan-top`` passes the M7
+bands in clean run 3, the release run. The block's own power
 grid ends in an M8 and M9 mesh, where the chip's supply connects.
 
 The block's static drop budget of 2% a rail is shared out as 0.5% in a
@@ -380,16 +380,12 @@ but a step that reads a level that did not build is not run and counts as
 failed. The run ends with a list of the steps, each PASS or FAIL, also kept
 in ``build/signoff_steps/summary.txt`` with a log a step, and fails if any
 step failed. A sign-off run counts as passed only with the verdict SIGNOFF
-PASS. The steps' order was checked by a dry run (``make -n signoff``) and
-with a stand-in for make; the parallel order has not yet run a real build.
+PASS. Clean run 3 (runs/clean_run_3.rst) ran it in this order from an
+empty build folder.
 
-``make handoff`` was last run on the routed databases and layouts of top
-route 5 and of clean run 2's partition (port route 4), with the partition
-views written from that partition, and wrote every file in the table
-(runs/top_route_5.rst). Both levels read SIGNOFF PASS on those layouts, but
-they come from a top rebuilt from its tree stage on a kept build folder, not
-from one ``make signoff`` from an empty one, so they are not yet the views
-of a release.
+``make handoff`` ran as the last step of clean run 3 (runs/clean_run_3.rst),
+the run of release 1.0, on the databases and layouts that the run built and
+signed off, and wrote every file in the table.
 
 The Gray-bus skew report is also handed over. For every elastic buffer
 write pointer it gives the bit-to-bit skew (limit 150 ps) and the delay from

@@ -62,11 +62,14 @@ training. The run checks them as follows.
 Results
 -------
 
-The figures below are the FIGURE lines of the sustained run made by
-``signoff run signoff/bf_top.toml -j 2 --only design,bench`` on commit
-016bc57 (RTL frozen at 8aaa61e) with this testbench. The same run passes in
-the partition's configuration (``signoff/bf_port.toml``), which tests the
-eight copies of ``bf_port`` where they stand in the top.
+The figures below are the FIGURE lines of the sustained run in the
+sign-off of release 1.0, clean run 3 (``make signoff`` on commit 2d69261,
+runs/clean_run_3.rst), where ``signoff run signoff/bf_top.toml --record``
+and ``signoff run signoff/bf_port.toml --record`` ran the testbench on the
+RTL. Both gave the same lines, and they equal, figure by figure, those of the
+earlier runs of this testbench on commits 016bc57 and 43b0747. The
+partition's configuration (``signoff/bf_port.toml``) tests the eight copies
+of ``bf_port`` where they stand in the top.
 
 .. list-table::
    :header-rows: 1
@@ -170,27 +173,18 @@ Per port, the figures ``wander_amplitude_ps_N``, ``wander_rate_ppm_N``
      - 0
      - 5 to 6
 
-Every port reached a wander within 0.3 ps of the full period. The RTL run
-was made again on commit 43b0747 (``signoff run signoff/bf_top.toml -j 2
---only design,bench``) and gave every figure above unchanged.
+Every port reached a wander within 0.3 ps of the full period.
 
 On the netlists
 ~~~~~~~~~~~~~~~
 
 The sign-off's gate-level check repeats the bench on the synthesized and the
-final netlist. In the partition's sign-off of clean run 2 (commit 43b0747,
-``signoff run signoff/bf_port.toml --record``, runs/clean_run_2.rst), the
-sustained run ran four times on each netlist of ``bf_port`` placed eight
-times in the top's RTL (with all ones and with seeds 1 to 3 for the initial
-register values), and every one of the eight runs ended with BENCH PASS and
-these FIGURE lines, equal to the RTL's: ``sustained_cycles`` 3000,
-``blocks_checked`` 500, ``misaligned_blocks`` 0, ``samples_checked``
-128000, ``sample_errors`` 0, ``eb_slips`` 0, ``block_interval_cycles``
-6.000, ``wander_reached_ps_0`` to ``_7`` 888.6 to 888.8, and the same
-synchronized fills per port as in the table above. The same run on the
-top's final netlist belongs to the top's sign-off, which has not run on a
-layout of this commit (runs/clean_run_2.rst); its figures are not given
-here.
+final netlist, four times on each (with all ones and with seeds 1 to 3 for
+the initial register values). In clean run 3 the partition's sign-off ran
+it on ``bf_port``'s netlists placed eight times in the top's RTL, and the
+top's sign-off on the top's netlists with the partitions in RTL. Each of
+these 16 runs ended with BENCH PASS and with the FIGURE lines of the
+RTL run above, unchanged.
 
 Margin in simulation
 ~~~~~~~~~~~~~~~~~~~~
@@ -234,7 +228,7 @@ the range at least. The target passes only when the run ends with
 ``BENCH FAIL``, the check of the elastic buffers fails, and ``eb_slips`` is
 above 0.
 
-The run made on the same commit with the same testbench reported the
+The run made on commit 016bc57 with this testbench reported the
 following. Seven of the eight buffers slipped (``eb_slips`` 7, with
 ``eb_slips_N`` 1 for ports 1 to 7 and 0 for port 0), each port reached a
 wander of 5,218 to 5,333 ps, and ``LANES`` read 0 at the end. The first lane
@@ -247,7 +241,7 @@ word reached the output.
 Run time
 --------
 
-In the sign-off run above, the sustained run took 1.1 s of simulation and the nine
+In the run on commit 016bc57, the sustained run took 1.1 s of simulation and the nine
 runs of the bench 12.9 s together, against the 40 s that the sign-off
 allows. Before the alignment, fill and wander figures were added to the
 bench, the same command gave 0.9 s and 12.9 s. ``signoff run --only

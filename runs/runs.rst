@@ -156,3 +156,21 @@ the core.
      - 2,176 when stopped
      - 
      - 
+   * - `clean run 3 <clean_run_3.rst>`_, port route 5
+     - GDS, sign-off, release
+     - +49.8
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0
+     - 20,251
+     - 58.1%
+   * - `clean run 3 <clean_run_3.rst>`_, top route 6
+     - GDS, ECO, sign-off, release
+     - +14.3
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 38,583
+     - 52.3%
