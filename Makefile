@@ -5,7 +5,12 @@ SHELL := /usr/bin/env bash
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-THREADS := 8
+THREADS := 13
+
+# rtl/ stays as frozen at release 1.0, so the base rebuilds exactly; the
+# patched copy is the design that the sign-off, the bench and the eco read
+ECO_RTL := build/eco/rtl
+ECO_PATCHES := eco/scan_bank_hold.patch
 
 include flow/common/asap7.mk
 
@@ -236,6 +241,20 @@ scan-selftest: $(PORT)/4_place.odb
 	@grep -q '^SCAN FAIL bf_port: 5 of 6 chains' build/selftest/scan.log
 	@echo "scan-selftest: the simulation fails on the chain with a broken link, and on no other"
 
+# functional eco
+.PHONY: eco-rtl
+eco-rtl: $(ECO_RTL)/.patched
+
+$(ECO_RTL)/.patched: $(wildcard rtl/*.sv) $(ECO_PATCHES)
+	@rm -rf $(ECO_RTL)
+	@mkdir -p $(dir $(ECO_RTL))
+	@cp -r rtl $(ECO_RTL)
+	@for patch_file in $(ECO_PATCHES); do patch -s -p2 -d $(ECO_RTL) < $$patch_file || exit 1; done
+	@touch $@
+
+$(ECO_RTL)/%.sv: $(ECO_RTL)/.patched
+	@test -f $@
+
 # continuous integration
 .PHONY: ci test-model bench-top bench-port early-port early-top
 # CI stops at the partition's placement, so the top's views of it come from there
@@ -249,7 +268,7 @@ ci-steps: test-model bench-top bench-port gate-port gate-selftest check-floorpla
 test-model:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 
-bench-top:
+bench-top: eco-rtl
 	signoff run signoff/bf_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bf_top
 
 bench-port:
@@ -266,7 +285,7 @@ FORCE:
 
 # four-state reset simulation of the control outputs
 .PHONY: check-xstate xstate-selftest
-check-xstate:
+check-xstate: eco-rtl
 	@scripts/check_xstate.sh
 
 # the check must fail on an fft_valid that lost its reset

@@ -281,11 +281,19 @@ chain inverts at every flop. Lengths are those of clean run 1.
      - ``scan_apb_in``, ``scan_apb_out``
      - 82
 
-The SRAM banks' write and read enables are not blocked while the chains
-shift, so the banks are written with whatever the shifting registers hold,
-and their read data are unknown to a pattern generator. Patterns must mask
-the bank outputs, or the bank registers that capture them, in the capture
-cycle.
+In release 1.0 the SRAM banks' write and read enables are not blocked while
+the chains shift, so the banks are written with whatever the shifting
+registers hold, and their read data are unknown to a pattern generator.
+Patterns must mask the bank outputs, or the bank registers that capture them,
+in the capture cycle.
+
+Release 1.1 holds both enables of every bank low while scan_en is high, so a
+bank keeps its contents through any shift and draws no access power there. A
+pattern generator can then assume that the banks hold what they held before
+the scan session. It must still mask the bank outputs in the capture cycle,
+because with scan_en low the enables follow the shifted-in state of the
+sequencer and the read data depend on bank contents that the patterns do not
+set. Release 1.1 is not yet built and signed off (README).
 
 Estimates
 ---------

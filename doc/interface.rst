@@ -89,7 +89,9 @@ Top-level pins
    * - ``scan_en``
      - in
      - west
-     - scan shift enable, 0 in functional mode
+     - scan shift enable, 0 in functional mode; from release 1.1 it also
+       holds every bank's write and read enables low, so the banks keep their
+       contents through a shift
    * - ``scan_port_in[15:0]``, ``scan_port_out[15:0]``
      - in, out
      - west

@@ -1018,3 +1018,16 @@ port route 2 and top route 2 and their sign-off runs come from this RTL.
 From here an RTL change needs a reason from a report, a review finding or a
 failing test, and its commit names it.
 
+
+The one change since then is a functional ECO for release 1.1. The integration
+notes left the chip a hazard in scan: the banks' write and read enables were
+not blocked while the chains shift, so every shift cycle wrote all 16 banks
+with the shifting registers' contents and read them at random. The patch
+eco/scan_bank_hold.patch holds both enables of every bank low while scan_en is
+high and connects scan_en from the top's pin to the 16 bank wrappers. rtl/
+keeps the frozen RTL, so that the flow rebuilds the routed database of release
+1.0 exactly, and make applies the patch to a copy in build/eco/rtl (make
+eco-rtl). The design list (design.json) still names rtl/ until the
+testbench's scan-hold test is in, so the sign-off and the testbench read the
+RTL of release 1.0. The layout change is a scripted stage on that routed
+database (flow/bf_top/bank_gate.tcl), written but not yet run.

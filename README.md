@@ -22,7 +22,19 @@ the power grid left out, and the routed partition of the same run.
 
 ## Status
 
-Release 1.0 (tag v1.0) signs off both levels. Its figures come from clean
+Release 1.1 is in progress and not signed off. It is a functional ECO on
+the routed top of release 1.0 that holds the SRAM banks' write and read
+enables low while scan_en is high (doc/spec.rst, RTL freeze). Landed so far:
+the RTL patch (eco/scan_bank_hold.patch, applied by `make eco-rtl` to a copy,
+rtl/ unchanged), the synthesis of the patched top (`make synth-top-eco`), the
+layout stage flow/bf_top/bank_gate.tcl wired between the top's route and its
+SLVT ECO, the [frozen] table and two planted faults in signoff/bf_top.toml,
+and the Makefile's thread count pinned to 13. Open: the testbench's
+scan-hold test, the design list's switch to the patched RTL, any run of the
+layout stage, and the clean run and release bars of 1.1. Until then a whole
+top sign-off fails frozen and equiv, and the figures below are release 1.0's.
+
+Release 1.0 (commit fedb870) signs off both levels. Its figures come from clean
 run 3 (runs/clean_run_3.rst): `make signoff THREADS=13` on a clean clone of
 commit 2d69261 with an empty build folder, which built both levels to GDS
 with the ECO stage, ran the sign-off command and the project's own checks
