@@ -229,6 +229,10 @@ module bf_top_tb;
   bit clock_stopped [PORTS];
   longint port_slot [PORTS];
 
+  // a change of period restarts the slot times at the change, so that no port clock stalls or races
+  real rate_time = 0.0;
+  longint rate_slot [PORTS];
+
   // wander bound of each port clock against the core time base
   bit wander_check [PORTS];
   real wander_low [PORTS];
@@ -261,6 +265,7 @@ module bf_top_tb;
       extra_edges[p] = 0;
       clock_stopped[p] = 1'b0;
       port_slot[p] = 0;
+      rate_slot[p] = -1;
       wander_check[p] = 1'b1;
       wander_low[p] = 0.0;
       wander_high[p] = 0.0;
@@ -306,7 +311,7 @@ module bf_top_tb;
       wait (clocks_go);
       slot = 0;
       forever begin
-        rise = real'(slot + 2) * period + phase[p];
+        rise = rate_time + real'(slot - rate_slot[p] + 1) * period + phase[p];
         if (rise > $realtime)
           #(rise - $realtime);
         port_slot[p] = slot;
@@ -419,6 +424,17 @@ module bf_top_tb;
       phase_rate[p] = 0.0;
     end
     latency = '{9, 9, 9, 9, 9, 9, 9, 9};
+  endfunction
+
+  // moves every core and port clock to a new period from the next slot on. The wander bound is measured
+  // against one period, so its check stops here.
+  function automatic void change_period(input real value);
+    for (int p = 0; p < PORTS; p++) begin
+      wander_check[p] = 1'b0;
+      rate_slot[p] = port_slot[p] + 2;
+    end
+    rate_time = $realtime;
+    period = value;
   endfunction
 
   // clocks
@@ -2474,6 +2490,146 @@ module bf_top_tb;
     group_end("INTERVALS and SLIPS cleared, output running");
   endtask
 
+  // bank hold in scan shift
+  localparam real SHIFT_PERIOD = 10.0;
+  localparam int SHIFT_CYCLES = 2000;
+  localparam int SHIFT_PATTERN_BACK = 200;
+  localparam int BANKS = 16;
+
+  event bank_track;
+  event bank_snapshot;
+  event bank_compare;
+  int banks_seen = 0;
+  string bank_name [BANKS];
+  int bank_written [BANKS];
+  int bank_changed [BANKS];
+  int bank_wen_violations [BANKS];
+  int bank_ren_violations [BANKS];
+  int bank_late_writes [BANKS];
+
+  task automatic run_scan_hold();
+    logic [31:0] value;
+    int words;
+    int changed;
+    int wen_violations;
+    int ren_violations;
+    int late_writes;
+    int full_banks;
+    int output_beats;
+    watchdog_ns = 120000.0;
+    ports_static(0.25);
+    power_up();
+    program_pattern();
+    train_ok();
+    -> bank_track;
+
+    // fill the ring
+    group_begin("ring filled before the shift");
+    wait_blocks(40);
+    group_end("40 blocks after training");
+
+    // A constant sample value carries no alignment pattern, so an arm stops the ring and training then waits
+    // for a mark. The pattern returns in the shift, and training completes there unless the core is held.
+    group_begin("ring stopped by a training arm");
+    level_from[0] = TIME_ORIGIN + port_slot[0];
+    level_to[0] = NEVER;
+    for (int p = 0; p < PORTS; p++)
+      level_value[0][p] = 8'h21 + 8'(p);
+    cache_clear();
+    cycles(pattern_period + 64);
+    lock_allowed = 1'b0;
+    loss_begin(-1);
+    write_ok(TRAIN, 32'h1);
+    loss_close(4);
+    wait_idle(200);
+    cycles(64);
+    expect_read(TRAIN, 32'h6, 32'h0, "TRAIN armed without a mark");
+    expect_read(LANES, 32'hff, 32'hff, "LANES before the shift");
+    -> bank_snapshot;
+    #0.01;
+    full_banks = 0;
+    words = 0;
+    for (int b = 0; b < banks_seen && b < BANKS; b++) begin
+      words += bank_written[b];
+      if (bank_written[b] == 64)
+        full_banks++;
+    end
+    if (banks_seen != BANKS)
+      fail($sformatf("%0d bank macros found, expected %0d", banks_seen, BANKS));
+    if (words != 64 * BANKS)
+      fail($sformatf("%0d of %0d words written after training", words, 64 * BANKS));
+    cycles(32);
+    group_end($sformatf("%0d banks, %0d words written since training, %0d banks full", banks_seen, words, full_banks));
+
+    // scan shift on every root at 100 MHz
+    checking = 1'b0;
+    change_period(SHIFT_PERIOD);
+    cycles(4);
+    scan_en = 1'b1;
+    output_beats = 0;
+    for (int i = 0; i < SHIFT_CYCLES; i++) begin
+      scan_port_in = 16'(random_next());
+      scan_core_in = {10'(random_next()), 32'(random_next())};
+      scan_apb_in = random_next() & 1;
+      if (i == SHIFT_PATTERN_BACK) begin
+        level_to[0] = TIME_ORIGIN + port_slot[0];
+        cache_clear();
+      end
+      if (fft_valid === 1'b1)
+        output_beats++;
+      @(negedge core_clk);
+    end
+
+    // core reset before the shift ends, so the banks see no functional edge
+    core_rst_n = 1'b0;
+    cycles(16);
+    scan_en = 1'b0;
+    scan_port_in = '0;
+    scan_core_in = '0;
+    scan_apb_in = 1'b0;
+    cycles(8);
+    -> bank_compare;
+    #0.01;
+
+    words = 0;
+    changed = 0;
+    wen_violations = 0;
+    ren_violations = 0;
+    late_writes = 0;
+    for (int b = 0; b < banks_seen && b < BANKS; b++) begin
+      words += 64;
+      changed += bank_changed[b];
+      wen_violations += bank_wen_violations[b];
+      ren_violations += bank_ren_violations[b];
+      late_writes += bank_late_writes[b];
+      if (bank_changed[b] != 0 || bank_wen_violations[b] != 0 || bank_ren_violations[b] != 0)
+        $display("bank %s: %0d words changed, wen high at %0d and ren high at %0d edges in the shift",
+                 bank_name[b], bank_changed[b], bank_wen_violations[b], bank_ren_violations[b]);
+    end
+
+    group_begin("bank enables in the shift");
+    if (wen_violations != 0 || ren_violations != 0)
+      fail($sformatf("bank enables high in the shift: wen at %0d edges, ren at %0d edges", wen_violations,
+                     ren_violations));
+    group_end($sformatf("%0d cycles, %0d wen and %0d ren violations, fft_valid high on %0d edges", SHIFT_CYCLES,
+                        wen_violations, ren_violations, output_beats));
+
+    group_begin("bank contents after the shift");
+    if (late_writes != 0)
+      fail($sformatf("%0d bank writes outside the shift after the snapshot", late_writes));
+    if (words != 64 * BANKS)
+      fail($sformatf("%0d words compared, expected %0d", words, 64 * BANKS));
+    if (changed != 0)
+      fail($sformatf("%0d of %0d words changed in the shift", changed, words));
+    group_end($sformatf("%0d words compared, %0d changed, %0d writes outside the shift", words, changed, late_writes));
+
+    // functional clocks again
+    change_period(0.8889);
+    cycles(8);
+    core_rst_n = 1'b1;
+    cycles(8);
+  endtask
+
   function automatic void report_wander();
     real narrowest;
     real widest;
@@ -2516,6 +2672,7 @@ module bf_top_tb;
       "buffer":     run_buffer();        // DR-5 DR-6 DR-21
       "schedule":   run_schedule();      // DR-1
       "registers":  run_registers();     // DR-15
+      "scan_hold":  run_scan_hold();     // ECO scan_bank_hold
       default:      fail($sformatf("unknown test %s", test));
     endcase
 
@@ -2541,3 +2698,88 @@ module bf_top_tb;
   end
 
 endmodule
+
+// bank macro monitor, bound by module name so that it finds the macros in the netlist as well
+module bf_bank_monitor (
+  input logic        wclk,
+  input logic        rclk,
+  input logic        wen,
+  input logic [5:0]  waddr,
+  input logic        ren,
+  input logic [63:0] memory [64],
+  input logic        scan_en
+);
+
+  logic [63:0] snapshot [64];
+  logic [63:0] written = '0;
+  bit tracking = 1'b0;
+  bit holding = 1'b0;
+  bit scan_write = 1'b0;
+  bit scan_read = 1'b0;
+  int index = -1;
+  int wen_violations = 0;
+  int ren_violations = 0;
+  int late_writes = 0;
+  int written_words;
+  int changed_words;
+
+  // scan_en counts from the edge after it was first sampled high, to allow for its own propagation
+  always @(posedge wclk) begin
+    if (scan_en && scan_write && wen)
+      wen_violations++;
+    else if (holding && wen)
+      late_writes++;
+    if (tracking && wen)
+      written[waddr] = 1'b1;
+    scan_write = scan_en;
+  end
+
+  always @(posedge rclk) begin
+    if (scan_en && scan_read && ren)
+      ren_violations++;
+    scan_read = scan_en;
+  end
+
+  always @(bf_top_tb.bank_track) begin
+    written = '0;
+    tracking = 1'b1;
+  end
+
+  always @(bf_top_tb.bank_snapshot) begin
+    tracking = 1'b0;
+    holding = 1'b1;
+    snapshot = memory;
+    written_words = $countones(written);
+    index = bf_top_tb.banks_seen;
+    bf_top_tb.banks_seen++;
+    if (index < bf_top_tb.BANKS) begin
+      bf_top_tb.bank_name[index] = $sformatf("%m");
+      bf_top_tb.bank_written[index] = written_words;
+    end
+  end
+
+  always @(bf_top_tb.bank_compare) begin
+    holding = 1'b0;
+    changed_words = 0;
+    for (int a = 0; a < 64; a++)
+      if (memory[a] !== snapshot[a])
+        changed_words++;
+    if (index >= 0 && index < bf_top_tb.BANKS) begin
+      bf_top_tb.bank_changed[index] = changed_words;
+      bf_top_tb.bank_wen_violations[index] = wen_violations;
+      bf_top_tb.bank_ren_violations[index] = ren_violations;
+      bf_top_tb.bank_late_writes[index] = late_writes;
+    end
+  end
+
+endmodule
+
+bind fakeregfile_64x64 bf_bank_monitor u_bank_monitor (
+  .wclk    (wclk),
+  .rclk    (rclk),
+  .wen     (wen_in),
+  .waddr   (waddr_in),
+  .ren     (ren_in),
+  .memory  (memory),
+  .scan_en (bf_top_tb.scan_en)
+);
