@@ -29,8 +29,10 @@ the RTL patch (eco/scan_bank_hold.patch, applied by `make eco-rtl` to a copy,
 rtl/ unchanged), the synthesis of the patched top (`make synth-top-eco`), the
 layout stage flow/bf_top/bank_gate.tcl wired between the top's route and its
 SLVT ECO, the [frozen] table and two planted faults in signoff/bf_top.toml,
-and the Makefile's thread count pinned to 13. Open: the testbench's
-scan-hold test, the design list's switch to the patched RTL, any run of the
+the Makefile's thread count pinned to 13, and the testbench's scan_hold
+test, which fails on the 1.0 RTL and passes on the patched RTL
+(runs/scan_hold_test.rst). Open: the design list's switch to the patched
+RTL, so that the sign-off runs that test and the planted faults, any run of the
 layout stage, and the clean run and release bars of 1.1. Until then a whole
 top sign-off fails frozen and equiv, and the figures below are release 1.0's.
 
