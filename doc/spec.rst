@@ -1027,7 +1027,7 @@ eco/scan_bank_hold.patch holds both enables of every bank low while scan_en is
 high and connects scan_en from the top's pin to the 16 bank wrappers. rtl/
 keeps the frozen RTL, so that the flow rebuilds the routed database of release
 1.0 exactly, and make applies the patch to a copy in build/eco/rtl (make
-eco-rtl). The design list (design.json) still names rtl/ until the
-testbench's scan-hold test is in, so the sign-off and the testbench read the
-RTL of release 1.0. The layout change is a scripted stage on that routed
-database (flow/bf_top/bank_gate.tcl), written but not yet run.
+eco-rtl). The design list (design.json) names the patched wrapper and top in
+build/eco/rtl, so the testbench and the sign-off read the RTL of release 1.1.
+The layout change is a scripted stage on the routed database of release 1.0
+(flow/bf_top/bank_gate.tcl).

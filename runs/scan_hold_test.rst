@@ -2,31 +2,57 @@ Scan-hold test on the RTL of release 1.0 and of the ECO
 =======================================================
 
 The testbench's scan_hold test fills all 16 banks, stops the ring with a
-training arm, snapshots every word, raises scan_en and shifts for 2,000 cycles
-with random scan inputs while training completes and the ring restarts, then
-holds the core reset, lowers scan_en and compares every word. A checker bound
-to every macro counts enable edges while scan_en is high.
+training arm, takes a copy of every word, raises scan_en and shifts for 2,000
+cycles at 10 ns with random scan inputs while training completes and the ring
+restarts, then holds the core reset, lowers scan_en and compares every word
+with the copy.
 
-Run on this machine with Verilator, built as tb/bench.mk builds the top bench,
-once with the frozen RTL (rtl/, release 1.0) and once with the patched copy
-(make eco-rtl). The nine other tests were run on the same 1.0 build and pass.
-The test has not yet run on a netlist, and the sign-off does not run it yet,
-because design.json still names the 1.0 RTL.
+The bench names no path inside the design. The banks' simulation model
+(tb/models/fakeregfile_64x64.sv, the model that the sign-off and every bench
+use for the macro) keeps its own record in the package
+fakeregfile_activity_pkg: the bench announces the phases (track the writes,
+take the copy, shift, compare), and each macro instance counts its own clock
+edges with wen_in or ren_in high while the shift flag has been high at this
+edge and the one before, copies and compares its own contents, and reports
+its totals to the package, which the bench reads. The first edge after
+scan_en rises is not counted, which allows for scan_en's own propagation.
 
-Release 1.0 RTL, the test fails as it must::
+Release 1.0 RTL (rtl/ as frozen, the 1.0 wrapper and top)
+----------------------------------------------------------
 
+Built with the sign-off's own Verilator command line for the top bench, with
+the two patched files replaced by rtl/bf_sram_64x64.sv and rtl/bf_top.sv,
+and run with the sign-off's plusargs (+test=scan_hold, +period_ns=0.8889,
+seed 1). The test fails as it must::
+
+  bank bf_top_tb.dut.u_bank_0.u_macro: 64 words changed, wen high at 824 and ren high at 1056 edges in the shift
+  (the same line for each of the 16 banks)
   ERROR 21357.246 ns: bank enables high in the shift: wen at 13184 edges, ren at 16896 edges
-  CHECK bank enables in the shift: FAIL (1 errors), 2000 cycles, 13184 wen and 16896 ren violations, fft_valid high on 1050 edges
+  CHECK bank enables in the shift: FAIL (1 errors), 2000 cycles, wen high at 13184 and ren high at 16896 macro edges, fft_valid high on 1050 edges
   ERROR 21357.246 ns: 1024 of 1024 words changed in the shift
   CHECK bank contents after the shift: FAIL (1 errors), 1024 words compared, 1024 changed, 0 writes outside the shift
   BENCH FAIL
 
-Patched RTL::
+Patched RTL (make eco-rtl, the files that design.json names)
+------------------------------------------------------------
 
-  CHECK bank enables in the shift: pass, 2000 cycles, 0 wen and 0 ren violations, fft_valid high on 1050 edges
+From ``signoff run signoff/bf_top.toml --only bench``, run test=scan_hold::
+
+  CHECK ring stopped by a training arm: pass, 16 banks, 1024 words written since training, 16 banks full
+  CHECK bank enables in the shift: pass, 2000 cycles, wen high at 0 and ren high at 0 macro edges, fft_valid high on 1050 edges
   CHECK bank contents after the shift: pass, 1024 words compared, 0 changed, 0 writes outside the shift
   BENCH PASS
 
-On RTL the only enable activity during the shift is the ring restarting,
-since the chains exist only in the netlist. Bank contents are checked for
-change, not against the written samples.
+The nine other tests pass in the same sign-off run. The run lasts 0.5 s of
+the bench's time budget.
+
+What the test does not show
+---------------------------
+
+- On RTL the only enable activity in the shift is the ring restarting, since
+  the chains exist only in the netlist; the chains' own effect on the banks is
+  seen only in the run on the final netlist (gatesim).
+- Bank contents are checked for change against the copy, not against the
+  written samples.
+- The capture cycle (scan_en low for one pulse between shifts) is not
+  exercised: the test lowers scan_en only after the core reset is asserted.

@@ -2496,32 +2496,22 @@ module bf_top_tb;
   localparam int SHIFT_PATTERN_BACK = 200;
   localparam int BANKS = 16;
 
-  event bank_track;
-  event bank_snapshot;
-  event bank_compare;
-  int banks_seen = 0;
-  string bank_name [BANKS];
-  int bank_written [BANKS];
-  int bank_changed [BANKS];
-  int bank_wen_violations [BANKS];
-  int bank_ren_violations [BANKS];
-  int bank_late_writes [BANKS];
-
   task automatic run_scan_hold();
     logic [31:0] value;
     int words;
     int changed;
-    int wen_violations;
-    int ren_violations;
+    int wen_edges;
+    int ren_edges;
     int late_writes;
     int full_banks;
+    int banks;
     int output_beats;
     watchdog_ns = 120000.0;
     ports_static(0.25);
     power_up();
     program_pattern();
     train_ok();
-    -> bank_track;
+    fakeregfile_activity_pkg::track_request++;
 
     // fill the ring
     group_begin("ring filled before the shift");
@@ -2545,27 +2535,24 @@ module bf_top_tb;
     cycles(64);
     expect_read(TRAIN, 32'h6, 32'h0, "TRAIN armed without a mark");
     expect_read(LANES, 32'hff, 32'hff, "LANES before the shift");
-    -> bank_snapshot;
+    fakeregfile_activity_pkg::snapshot_request++;
     #0.01;
-    full_banks = 0;
-    words = 0;
-    for (int b = 0; b < banks_seen && b < BANKS; b++) begin
-      words += bank_written[b];
-      if (bank_written[b] == 64)
-        full_banks++;
-    end
-    if (banks_seen != BANKS)
-      fail($sformatf("%0d bank macros found, expected %0d", banks_seen, BANKS));
+    banks = fakeregfile_activity_pkg::models;
+    words = fakeregfile_activity_pkg::words_written;
+    full_banks = fakeregfile_activity_pkg::full_models;
+    if (banks != BANKS)
+      fail($sformatf("%0d bank macros took the snapshot, expected %0d", banks, BANKS));
     if (words != 64 * BANKS)
       fail($sformatf("%0d of %0d words written after training", words, 64 * BANKS));
     cycles(32);
-    group_end($sformatf("%0d banks, %0d words written since training, %0d banks full", banks_seen, words, full_banks));
+    group_end($sformatf("%0d banks, %0d words written since training, %0d banks full", banks, words, full_banks));
 
     // scan shift on every root at 100 MHz
     checking = 1'b0;
     change_period(SHIFT_PERIOD);
     cycles(4);
     scan_en = 1'b1;
+    fakeregfile_activity_pkg::shift = 1'b1;
     output_beats = 0;
     for (int i = 0; i < SHIFT_CYCLES; i++) begin
       scan_port_in = 16'(random_next());
@@ -2583,36 +2570,27 @@ module bf_top_tb;
     // core reset before the shift ends, so the banks see no functional edge
     core_rst_n = 1'b0;
     cycles(16);
+    fakeregfile_activity_pkg::shift = 1'b0;
     scan_en = 1'b0;
     scan_port_in = '0;
     scan_core_in = '0;
     scan_apb_in = 1'b0;
     cycles(8);
-    -> bank_compare;
+    fakeregfile_activity_pkg::compare_request++;
     #0.01;
-
-    words = 0;
-    changed = 0;
-    wen_violations = 0;
-    ren_violations = 0;
-    late_writes = 0;
-    for (int b = 0; b < banks_seen && b < BANKS; b++) begin
-      words += 64;
-      changed += bank_changed[b];
-      wen_violations += bank_wen_violations[b];
-      ren_violations += bank_ren_violations[b];
-      late_writes += bank_late_writes[b];
-      if (bank_changed[b] != 0 || bank_wen_violations[b] != 0 || bank_ren_violations[b] != 0)
-        $display("bank %s: %0d words changed, wen high at %0d and ren high at %0d edges in the shift",
-                 bank_name[b], bank_changed[b], bank_wen_violations[b], bank_ren_violations[b]);
-    end
+    words = fakeregfile_activity_pkg::words_compared;
+    changed = fakeregfile_activity_pkg::words_changed;
+    wen_edges = fakeregfile_activity_pkg::wen_edges;
+    ren_edges = fakeregfile_activity_pkg::ren_edges;
+    late_writes = fakeregfile_activity_pkg::late_writes;
+    if (fakeregfile_activity_pkg::compared_models != BANKS)
+      fail($sformatf("%0d bank macros compared, expected %0d", fakeregfile_activity_pkg::compared_models, BANKS));
 
     group_begin("bank enables in the shift");
-    if (wen_violations != 0 || ren_violations != 0)
-      fail($sformatf("bank enables high in the shift: wen at %0d edges, ren at %0d edges", wen_violations,
-                     ren_violations));
-    group_end($sformatf("%0d cycles, %0d wen and %0d ren violations, fft_valid high on %0d edges", SHIFT_CYCLES,
-                        wen_violations, ren_violations, output_beats));
+    if (wen_edges != 0 || ren_edges != 0)
+      fail($sformatf("bank enables high in the shift: wen at %0d edges, ren at %0d edges", wen_edges, ren_edges));
+    group_end($sformatf("%0d cycles, wen high at %0d and ren high at %0d macro edges, fft_valid high on %0d edges",
+                        SHIFT_CYCLES, wen_edges, ren_edges, output_beats));
 
     group_begin("bank contents after the shift");
     if (late_writes != 0)
@@ -2698,88 +2676,3 @@ module bf_top_tb;
   end
 
 endmodule
-
-// bank macro monitor, bound by module name so that it finds the macros in the netlist as well
-module bf_bank_monitor (
-  input logic        wclk,
-  input logic        rclk,
-  input logic        wen,
-  input logic [5:0]  waddr,
-  input logic        ren,
-  input logic [63:0] memory [64],
-  input logic        scan_en
-);
-
-  logic [63:0] snapshot [64];
-  logic [63:0] written = '0;
-  bit tracking = 1'b0;
-  bit holding = 1'b0;
-  bit scan_write = 1'b0;
-  bit scan_read = 1'b0;
-  int index = -1;
-  int wen_violations = 0;
-  int ren_violations = 0;
-  int late_writes = 0;
-  int written_words;
-  int changed_words;
-
-  // scan_en counts from the edge after it was first sampled high, to allow for its own propagation
-  always @(posedge wclk) begin
-    if (scan_en && scan_write && wen)
-      wen_violations++;
-    else if (holding && wen)
-      late_writes++;
-    if (tracking && wen)
-      written[waddr] = 1'b1;
-    scan_write = scan_en;
-  end
-
-  always @(posedge rclk) begin
-    if (scan_en && scan_read && ren)
-      ren_violations++;
-    scan_read = scan_en;
-  end
-
-  always @(bf_top_tb.bank_track) begin
-    written = '0;
-    tracking = 1'b1;
-  end
-
-  always @(bf_top_tb.bank_snapshot) begin
-    tracking = 1'b0;
-    holding = 1'b1;
-    snapshot = memory;
-    written_words = $countones(written);
-    index = bf_top_tb.banks_seen;
-    bf_top_tb.banks_seen++;
-    if (index < bf_top_tb.BANKS) begin
-      bf_top_tb.bank_name[index] = $sformatf("%m");
-      bf_top_tb.bank_written[index] = written_words;
-    end
-  end
-
-  always @(bf_top_tb.bank_compare) begin
-    holding = 1'b0;
-    changed_words = 0;
-    for (int a = 0; a < 64; a++)
-      if (memory[a] !== snapshot[a])
-        changed_words++;
-    if (index >= 0 && index < bf_top_tb.BANKS) begin
-      bf_top_tb.bank_changed[index] = changed_words;
-      bf_top_tb.bank_wen_violations[index] = wen_violations;
-      bf_top_tb.bank_ren_violations[index] = ren_violations;
-      bf_top_tb.bank_late_writes[index] = late_writes;
-    end
-  end
-
-endmodule
-
-bind fakeregfile_64x64 bf_bank_monitor u_bank_monitor (
-  .wclk    (wclk),
-  .rclk    (rclk),
-  .wen     (wen_in),
-  .waddr   (waddr_in),
-  .ren     (ren_in),
-  .memory  (memory),
-  .scan_en (bf_top_tb.scan_en)
-);

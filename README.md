@@ -26,22 +26,24 @@ Release 1.1 is in progress and not signed off. It is a functional ECO on
 the routed top of release 1.0 that holds the SRAM banks' write and read
 enables low while scan_en is high (doc/spec.rst, RTL freeze). Landed so far:
 the RTL patch (eco/scan_bank_hold.patch, applied by `make eco-rtl` to a copy,
-rtl/ unchanged), the synthesis of the patched top (`make synth-top-eco`), the
+rtl/ unchanged), which the design list (design.json) now names for the
+wrapper and the top, so that the testbench, coverage and mutants run on the
+patched RTL; the synthesis of the patched top (`make synth-top-eco`); the
 layout stage flow/bf_top/bank_gate.tcl wired between the top's route and its
-SLVT ECO, the [frozen] table and two planted faults in signoff/bf_top.toml,
-the Makefile's thread count pinned to 13, and the testbench's scan_hold
+SLVT ECO; the [frozen] table and two planted faults in signoff/bf_top.toml;
+the Makefile's thread count pinned to 13; and the testbench's scan_hold
 test, which fails on the 1.0 RTL and passes on the patched RTL
-(runs/scan_hold_test.rst). Open: the design list's switch to the patched
-RTL, so that the sign-off runs that test and the planted faults, any run of the
-layout stage, and the clean run and release bars of 1.1. Until then a whole
-top sign-off fails frozen and equiv, and the figures below are release 1.0's.
+(runs/scan_hold_test.rst). Open: a run of the layout stage on the rebuilt
+base, the test on the final netlist, and the clean run and release bars of
+1.1. Until then a whole top sign-off fails frozen and equiv, and the
+figures below are release 1.0's.
 
 Release 1.0 (commit fedb870) signs off both levels. Its figures come from clean
 run 3 (runs/clean_run_3.rst): `make signoff THREADS=13` on a clean clone of
 commit 2d69261 with an empty build folder, which built both levels to GDS
 with the ECO stage, ran the sign-off command and the project's own checks
 on them and wrote the hand-off views, followed by `signoff run
-signoff/NAME.toml --release` at each level. The tag v1.0 is the commit that
+signoff/NAME.toml --release` at each level. Commit fedb870 (release 1.0)
 adds this run's records to 2d69261; it changes no file that the build or
 the sign-off reads other than runs/signoff.csv, which the run wrote.
 
