@@ -46,6 +46,25 @@ From ``signoff run signoff/bf_top.toml --only bench``, run test=scan_hold::
 The nine other tests pass in the same sign-off run. The run lasts 0.5 s of
 the bench's time budget.
 
+Mutants of the gating
+---------------------
+
+signoff/bf_top.toml plants two faults, each a patch of the ECO patch that
+leaves one enable ungated (tests/faults/ungated_write_enable.patch,
+tests/faults/ungated_read_enable.patch). ``signoff run signoff/bf_top.toml
+--only faults`` at commit a14fc34 on this machine: faults PASS, 2 of 2, in
+298 s, both caught by the bench's run test=scan_hold::
+
+  ungated_read_enable: caught by bench:run/test=scan_hold: BENCH FAIL, after: ERROR 21357.246 ns: bank enables high in the shift: wen at 0 edges, ren at 16896 edges
+  ungated_write_enable: caught by bench:run/test=scan_hold: BENCH FAIL, after: ERROR 21357.246 ns: bank enables high in the shift: wen at 13184 edges, ren at 0 edges
+
+The sign-off's own mutant check (mutants) draws its mutants itself; its run
+by ``make bench-top`` on this machine, on the RTL and model of commit
+a14fc34, passed with the four survivors of release 1.0 (19, 25, 92 and 106, each
+explained in the Specification, Mutation survivors), none of them in the
+enables' gating: 19 is in the wrapper but inverts a bank's write clock. Whether it drew a mutant of the gating at
+all was not read.
+
 What the test does not show
 ---------------------------
 
