@@ -44,6 +44,7 @@ proc enable_slacks {banks} {
         if {![llength $path]} {
           error "gate: no $corner path to $name"
         }
+        # the path's slack is in the constraints' unit, ps
         set slack [get_property [lindex $path 0] slack]
         if {$slack < $worst} {
           set worst $slack
@@ -51,7 +52,7 @@ proc enable_slacks {banks} {
         }
       }
     }
-    lappend slacks [expr {$worst * 1e12}] $worst_pin
+    lappend slacks $worst $worst_pin
   }
   return $slacks
 }
@@ -296,7 +297,8 @@ foreach net $touched {
   }
 }
 global_route -end_incremental
-note "[llength $touched] nets rerouted: [join [lmap net $touched {$net getName}] { }]"
+note "[llength $touched] nets rerouted"
+puts $report "rerouted: [join [lmap net $touched {$net getName}] { }]"
 
 # the gaps that the new cells left take fill again
 set fill_count [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] FILLER_ECO_*]]
