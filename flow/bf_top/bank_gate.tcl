@@ -10,7 +10,7 @@ source flow/bf_top/figures.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set report [open $::env(REPORT_DIR)/gate.rpt w]
+set report [open $::env(REPORT_DIR)/gate_changes.rpt w]
 
 proc note {text} {
   puts "gate: $text"
