@@ -79,6 +79,8 @@ step abstract-port port
 beside port_checks $(( cores > threads + 2 ? cores - threads : 2 ))
 step check-xstate none
 step gds-top top
+# the top synthesized from the patched RTL, which equiv compares the layout with
+step synth-top-eco top
 wait
 
 # the checks across both levels, with the top's sign-off beside them
