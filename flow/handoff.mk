@@ -195,3 +195,32 @@ release:
 	  signoff run signoff/$$level.toml --release --out build/release/$$level || status=1; \
 	done; \
 	exit $$status
+
+# the partition's views against release 1.0
+# the partition does not change in release 1.1, so its hand-off views must
+# equal those of release 1.0, date stamps aside (scripts/view_digest.py);
+# runs/bf_port_views_1_0.digest holds their digest (see its header)
+PORT_HANDOFF_VIEWS := $(filter $(PORT_HANDOFF)/%,$(HANDOFF_VIEWS))
+VIEWS_DIGEST_SELFTEST := build/selftest/view_digest
+
+.PHONY: port-views check-port-views view-digest-selftest
+port-views: $(PORT_HANDOFF_VIEWS)
+
+check-port-views: $(PORT_HANDOFF_VIEWS)
+	python3 scripts/view_digest.py $(PORT_HANDOFF) runs/bf_port_views_1_0.digest
+
+# the check must pass on a copy whose dates alone changed, and fail on a copy
+# with one coordinate of the GDS moved by one database unit
+view-digest-selftest: $(PORT_HANDOFF_VIEWS)
+	@rm -rf $(VIEWS_DIGEST_SELFTEST) && mkdir -p $(VIEWS_DIGEST_SELFTEST)/dates $(VIEWS_DIGEST_SELFTEST)/moved
+	@python3 scripts/view_digest.py $(PORT_HANDOFF) > $(VIEWS_DIGEST_SELFTEST)/reference.digest
+	@cp $(PORT_HANDOFF_VIEWS) $(VIEWS_DIGEST_SELFTEST)/dates/
+	@cp $(PORT_HANDOFF_VIEWS) $(VIEWS_DIGEST_SELFTEST)/moved/
+	@python3 scripts/view_digest_mutate.py dates $(VIEWS_DIGEST_SELFTEST)/dates/bf_port.gds
+	@python3 scripts/view_digest_mutate.py moved $(VIEWS_DIGEST_SELFTEST)/moved/bf_port.gds
+	@python3 scripts/view_digest.py $(VIEWS_DIGEST_SELFTEST)/dates $(VIEWS_DIGEST_SELFTEST)/reference.digest \
+	  > $(VIEWS_DIGEST_SELFTEST)/dates.log || { echo "view-digest-selftest: a change of dates alone failed"; exit 1; }
+	@if python3 scripts/view_digest.py $(VIEWS_DIGEST_SELFTEST)/moved $(VIEWS_DIGEST_SELFTEST)/reference.digest \
+	  > $(VIEWS_DIGEST_SELFTEST)/moved.log; then echo "view-digest-selftest: a moved coordinate passed"; exit 1; fi
+	@grep -q '^DIGEST bf_port.gds .*FAIL (differs)' $(VIEWS_DIGEST_SELFTEST)/moved.log
+	@echo "view-digest-selftest: dates alone pass, a coordinate moved by one unit fails"
