@@ -92,6 +92,9 @@ done
 wait
 
 step handoff top
+# the partition is unchanged since release 1.0, so its views must equal that release's
+step check-port-views port
+step view-digest-selftest port
 
 echo "make signoff$([ -n "$dry" ] && echo ' (dry run, nothing was judged)'), logs in $logs"
 cat "$summary"
