@@ -288,12 +288,26 @@ Patterns must mask the bank outputs, or the bank registers that capture them,
 in the capture cycle.
 
 Release 1.1 holds both enables of every bank low while scan_en is high, so a
-bank keeps its contents through any shift and draws no access power there. A
-pattern generator can then assume that the banks hold what they held before
-the scan session. It must still mask the bank outputs in the capture cycle,
-because with scan_en low the enables follow the shifted-in state of the
-sequencer and the read data depend on bank contents that the patterns do not
-set. Release 1.1 is not yet built and signed off (README).
+bank is neither written nor read during a shift and draws no access power
+there. On the final netlist of top ECO 1 (runs/top_eco_1.rst), the
+testbench's scan_hold run saw no enable high at any of the 16 macros in
+2,000 shift cycles with random chain data.
+
+The banks do not yet come through a whole scan session unchanged. At the
+first core clock edge after scan_en falls, the bank enable registers still
+hold what the last load shifted into them, and the macro samples them at
+that edge: in the same run, 7 of the 16 banks were written once each (7 of
+1,024 words changed, from each of four start states). A held core reset
+does not prevent it, because the scan flops have no asynchronous reset and
+the reset acts only at that same edge; on RTL and on the synthesized
+netlist, whose flops reset asynchronously, the words stay unchanged. A
+pattern generator may assume that the banks keep their contents through the
+shift. It must assume that each bank may be written once, at an address and
+with data taken from the last load, at the first edge after scan_en falls,
+unless the last load puts 0 into the bank write enable registers; and it must
+still mask the bank outputs in the capture cycle, because the read data
+depend on bank contents that the patterns do not set. Release 1.1 is not yet
+signed off (README).
 
 Estimates
 ---------

@@ -91,7 +91,9 @@ Top-level pins
      - west
      - scan shift enable, 0 in functional mode; from release 1.1 it also
        holds every bank's write and read enables low, so the banks keep their
-       contents through a shift
+       contents through a shift; at the first core clock edge after it
+       falls, a bank whose write enable register the last load left high is
+       written once (doc/integration.rst, scan)
    * - ``scan_port_in[15:0]``, ``scan_port_out[15:0]``
      - in, out
      - west

@@ -11,8 +11,6 @@ gds = "build/flow/bf_top/6_final.gds"
 [frozen]
 start = "build/flow/bf_top/5_2_route.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco_*", "FILLER*"]
-reason = "the eco adds an inverter and two AND gates at each bank (eco_*), and the fill cells that stood where they are placed are removed and placed again"
 
 [[mode]]
 name = "func"
