@@ -101,4 +101,38 @@ clock (release 1.0: 50.5 ps at the same pin).
 Sign-off of the patched top
 ---------------------------
 
-Sign-off results are in the section below, added when the run ended.
+``signoff run signoff/bf_top.toml -j 13 --out build/signoff/bf_top_eco1``
+on these databases, with files.synth the top synthesized from the patched
+RTL (``make synth-top-eco``), 21:47 to 22:26 UTC::
+
+    SIGNOFF FAIL bf_top (not signed off): 30 passed; failed: gatesim, frozen; not applicable: antenna, rebuilt
+
+- equiv PASS (the layout against the patched synthesis, scan_en held at 0),
+  rtl PASS (against the patched RTL), bench 22 of 22, coverage, mutants
+  (survivors 25, 92 and 106), faults 2 of 2 (both planted gating faults
+  caught by the bench's scan_hold run), DRC on 217 windows, LVS, routing,
+  slack, electrical, IR, power, record 81 of 81.
+- Setup +15.13 ps at SS, hold +7.56 ps at FF, die 102,536 um2, power 245.0
+  mW, IR drop 0.90%, wire 644,087 um.
+- frozen failed on its configuration alone: ``except = ["eco_*", "FILLER*"]``
+  matched no change, because the check counts neither added cells nor fill
+  as changes. Without except (the configuration now), ``signoff run
+  signoff/bf_top.toml --only frozen`` passed 6 of 6 on the same databases:
+  ports, pins, pin order, outline, placement and clock tree unchanged, with
+  48 cells added, 0 removed, 3 resized (the SLVT stage), 0 moved and 118
+  nets rerouted.
+- gatesim failed on the final netlist, run test=scan_hold, from all four
+  start states; the same run passed on the synthesized netlist and on RTL::
+
+    CHECK bank enables in the shift: pass, 2000 cycles, wen high at 0 and ren high at 0 macro edges, fft_valid high on 1025 edges
+    ERROR 21357.246 ns: 7 bank writes outside the shift after the snapshot
+    ERROR 21357.246 ns: 7 of 1024 words changed in the shift
+    CHECK bank contents after the shift: FAIL (2 errors), 1024 words compared, 7 changed, 7 writes outside the shift
+
+  The gating holds the enables low through the shift. The seven writes
+  happen at the first core clock edge after scan_en falls: the bank enable
+  registers still hold what the last load shifted into them, and the scan
+  flops have no asynchronous reset, so the core reset that the test holds
+  across that edge acts only at it. The RTL and the synthesized netlist,
+  whose flops take the reset during the shift, do not show it. The miss
+  stands in signoff/pending.

@@ -24,19 +24,38 @@ the power grid left out, and the routed partition of the same run.
 
 Release 1.1 is in progress and not signed off. It is a functional ECO on
 the routed top of release 1.0 that holds the SRAM banks' write and read
-enables low while scan_en is high (doc/spec.rst, RTL freeze). Landed so far:
-the RTL patch (eco/scan_bank_hold.patch, applied by `make eco-rtl` to a copy,
-rtl/ unchanged), which the design list (design.json) now names for the
-wrapper and the top, so that the testbench, coverage and mutants run on the
-patched RTL; the synthesis of the patched top (`make synth-top-eco`); the
-layout stage flow/bf_top/bank_gate.tcl wired between the top's route and its
-SLVT ECO; the [frozen] table and two planted faults in signoff/bf_top.toml;
-the Makefile's thread count pinned to 13; and the testbench's scan_hold
-test, which fails on the 1.0 RTL and passes on the patched RTL
-(runs/scan_hold_test.rst). Open: a run of the layout stage on the rebuilt
-base, the test on the final netlist, and the clean run and release bars of
-1.1. Until then a whole top sign-off fails frozen and equiv, and the
-figures below are release 1.0's.
+enables low while scan_en is high (doc/spec.rst, RTL freeze). The RTL patch
+is eco/scan_bank_hold.patch, applied by `make eco-rtl` to a copy (rtl/ stays
+as frozen, so that the base rebuilds); design.json names the patched wrapper
+and top, so the testbench, coverage, mutants and planted faults run on it.
+
+Top ECO 1 (runs/top_eco_1.rst, a build of the working tree of commits
+313162a to 711f5c3, not a clean run) rebuilt the base and ran the gating
+stage flow/bf_top/bank_gate.tcl on it: 48 cells added at the 16 banks,
+none moved or resized, 94 nets rerouted, enable-pin setup +560.6 to +552.9
+ps at SS and hold +11.4 to +19.4 ps at FF, then the SLVT stage. Its sign-off
+gave setup +15.13 ps at SS, hold +7.56 ps at FF, equiv, rtl, DRC, LVS,
+faults (2 of 2) and record (81 of 81) passing, frozen passing once its
+except list was dropped, and one miss: on the final netlist the scan_hold
+run sees no enable high in 2,000 shift cycles, but the first core clock edge
+after scan_en falls writes 7 of the 16 banks once, from the enable registers'
+last load (signoff/pending; doc/integration.rst, scan). The RTL and the
+synthesized netlist do not show it. Since equiv and rtl compare in
+functional mode, where the change is invisible, the scan_hold run on the
+final netlist (gatesim) is the evidence for shift mode.
+
+The rebuilt base: the partition equals release 1.0 (every stage figure and
+detailed-route pass, all 79 partition figures of runs/signoff.csv, its
+sign-off PASS with record 81 of 81); the top equals release 1.0 up to global
+route and in its cell count (38,583), but its detailed route at 13 threads
+on this machine repeated top route 5's passes (644,034 um of wire) rather
+than those of clean run 3 (644,024 um), so the base is not byte-equal to
+release 1.0's.
+
+Open for 1.1: the capture-edge write (a fix that also holds the enables
+while the core's synchronized reset is low is being prepared), the clean run
+of 1.1 and its release bars, and the release table's 1.1 row
+(runs/releases.rst). The figures below are release 1.0's.
 
 Release 1.0 (commit fedb870) signs off both levels. Its figures come from clean
 run 3 (runs/clean_run_3.rst): `make signoff THREADS=13` on a clean clone of
