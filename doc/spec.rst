@@ -1024,7 +1024,16 @@ notes left the chip a hazard in scan: the banks' write and read enables were
 not blocked while the chains shift, so every shift cycle wrote all 16 banks
 with the shifting registers' contents and read them at random. The patch
 eco/scan_bank_hold.patch holds both enables of every bank low while scan_en is
-high and connects scan_en from the top's pin to the 16 bank wrappers. rtl/
+high and connects scan_en from the top's pin to the 16 bank wrappers. It also
+holds them low while the core's synchronized reset (core_rst_sync_n) is low:
+the first ECO run without that term showed, on the final netlist, that the
+first core clock edge after scan_en falls still writes each bank whose enable
+register the last scan load left high, because the scan flops have no
+asynchronous reset and the core reset acts only at that edge (top ECO 1 in
+the run records). In functional operation the term drops at most the one
+access at the first edge of a core reset, which an enable register set before
+the reset would have made; the ring restarts from its reset, and the testbench's
+runs, core_reset among them, pass on the patched RTL as on release 1.0's. rtl/
 keeps the frozen RTL, so that the flow rebuilds the routed database of release
 1.0 exactly, and make applies the patch to a copy in build/eco/rtl (make
 eco-rtl). The design list (design.json) names the patched wrapper and top in

@@ -1,9 +1,11 @@
 # Functional ECO on the routed top of release 1.0 (eco/scan_bank_hold.patch):
-# each bank macro's write and read enable is ANDed with the inverse of scan_en.
-# The script finds its objects by query, adds one inverter and two AND gates at
-# each bank, legalizes only those with every other cell locked, reroutes only
-# the nets whose pins changed, fills the gaps that it opened, and reports what
-# it changed and the slacks before and after, from extracted wires both times.
+# each bank macro's write and read enable is ANDed with the inverse of scan_en
+# and with the core's synchronized reset. The script finds its objects by
+# query, adds one inverter and two AND3 gates at each bank and a reset buffer
+# in each row of banks, legalizes only
+# those with every other cell locked, reroutes only the nets whose pins
+# changed, fills the gaps that it opened, and reports what it changed and the
+# slacks before and after, from extracted wires both times.
 set ::clock_tree_built 1
 source flow/bf_top/timing.tcl
 source flow/bf_top/figures.tcl
@@ -87,29 +89,42 @@ if {[llength $banks] != 16} {
 }
 set before [report_slacks $banks before]
 
-# scan_en nets: every net that carries scan_en from the pin through buffers and
-# delay cells; inverted branches are left out, so that each bank takes the true signal
-set scan_nets {}
-set queue [list [[$block findBTerm scan_en] getNet]]
-while {[llength $queue]} {
-  set net [lindex $queue 0]
-  set queue [lrange $queue 1 end]
-  lappend scan_nets $net
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach out [$inst getITerms] {
-      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-        lappend queue [$out getNet]
+# nets that carry a signal from NET on through buffers and delay cells;
+# inverted branches are left out, so that each bank takes the true signal
+proc buffered_nets {net} {
+  set nets {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend queue [$out getNet]
+        }
       }
     }
   }
+  return $nets
 }
+
+# scan_en from its pin, and the core's synchronized reset (core_rst_sync_n,
+# the output of u_core_rst_sync in the RTL) from its driver
+set scan_nets [buffered_nets [[$block findBTerm scan_en] getNet]]
+set reset_net [$block findNet core_rst_sync_n]
+if {$reset_net eq "NULL"} {
+  error "gate: no net core_rst_sync_n"
+}
+set reset_nets [buffered_nets $reset_net]
+note "[llength $reset_nets] core_rst_sync_n nets found from its driver through buffers"
 note "[llength $scan_nets] scan_en nets found from the pin through buffers"
 
 # the scan_en net with a pin nearest to a point
@@ -165,23 +180,89 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # gating cells
-# at each bank one inverter on the nearest scan_en net and an AND2 in front of
-# each enable pin; the fill cells nearest the pins make room, widening the
+# at each bank one inverter on the nearest scan_en net and an AND3 in front of
+# each enable pin, whose third input takes the nearest core_rst_sync_n net; the fill cells nearest the pins make room, widening the
 # window until three times the cells' width is free, and the cells start there
 set inverter [$db findMaster INVx2_ASAP7_75t_L]
-set and_gate [$db findMaster AND2x2_ASAP7_75t_L]
+set and_gate [$db findMaster AND3x2_ASAP7_75t_L]
 set needed [expr {3 * ([$inverter getWidth] + 2 * [$and_gate getWidth])}]
 set row_height [[lindex [$block getRows] 0] getSite]
 set row_height [$row_height getHeight]
 set added {}
 set touched {}
 set fills_removed 0
+
+# reset branches
+# core_rst_sync_n has thousands of loads, so the AND3 gates take it through a
+# buffer of their own in each row of banks, which sits beside the bank nearest
+# the row's middle and takes the nearest core_rst_sync_n net
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
+set entries [lsort -real -index 0 [lmap bank $banks {list [lindex [dict get $targets $bank] 1] $bank}]]
+set rows {}
+set row {}
+set row_y ""
+foreach entry $entries {
+  lassign $entry y bank
+  if {$row_y ne "" && abs($y - $row_y) > 10 * $dbu} {
+    lappend rows $row
+    set row {}
+    set row_y ""
+  }
+  if {$row_y eq ""} {
+    set row_y $y
+  }
+  lappend row $bank
+}
+lappend rows $row
+set reset_of {}
+set host_of {}
+set index 0
+foreach row $rows {
+  set sum_x 0
+  set sum_y 0
+  foreach bank $row {
+    lassign [dict get $targets $bank] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set middle_x [expr {$sum_x / [llength $row]}]
+  set middle_y [expr {$sum_y / [llength $row]}]
+  set host ""
+  set best 1e30
+  foreach bank $row {
+    lassign [dict get $targets $bank] x y
+    set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set host $bank
+    }
+  }
+  lassign [dict get $targets $host] hx hy
+  lassign [nearest_net $reset_nets $hx $hy] reset_tap reset_distance
+  set branch [odb::dbNet_create $block eco_reset_${index}]
+  set buffer [odb::dbInst_create $block $buffer_master eco_reset_${index}_buf]
+  [$buffer findITerm A] connect $reset_tap
+  [$buffer findITerm Y] connect $branch
+  lappend touched $reset_tap $branch
+  dict set host_of $host $buffer
+  foreach bank $row {
+    dict set reset_of $bank $branch
+  }
+  puts $report [format "reset branch %d: %s at %s, from %s (nearest pin %.1f um away), to %d banks" $index \
+    [$buffer getName] [$host getName] [$reset_tap getName] [expr {$reset_distance / double($dbu)}] [llength $row]]
+  incr index
+}
+note "[llength $rows] reset branches for [llength $banks] banks"
 foreach bank $banks {
   set name [$bank getName]
   set base [string map {/ _ . _ [ _ ] _} $name]
   lassign [dict get $targets $bank] tx ty
 
   # room
+  set bank_needed $needed
+  if {[dict exists $host_of $bank]} {
+    incr bank_needed [expr {3 * [$buffer_master getWidth]}]
+  }
   set sorted [lsort -real -index 0 [lmap fill $fills {
     lassign $fill inst cx cy width
     list [expr {abs($cx - $tx) + abs($cy - $ty)}] {*}$fill
@@ -201,12 +282,12 @@ foreach bank $banks {
         lappend chosen $inst
       }
     }
-    if {$freed >= $needed || $half_width > 10 * $dbu} {
+    if {$freed >= $bank_needed || $half_width > 10 * $dbu} {
       break
     }
     set half_width [expr {$half_width + $dbu}]
   }
-  if {$freed < $needed} {
+  if {$freed < $bank_needed} {
     error "gate: only [expr {double($freed) / $dbu}] um of fill near $name"
   }
   foreach inst $chosen {
@@ -219,6 +300,14 @@ foreach bank $banks {
   }]
   set x [expr {int($fx)}]
   set y [expr {int($fy - $row_height / 2)}]
+
+  # reset buffer of the row
+  if {[dict exists $host_of $bank]} {
+    set buffer [dict get $host_of $bank]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend added $buffer
+  }
 
   # inverter
   lassign [nearest_net $scan_nets $tx $ty] scan_net scan_distance
@@ -243,6 +332,7 @@ foreach bank $banks {
     $iterm disconnect
     [$gate findITerm A] connect $enable_net
     [$gate findITerm B] connect $hold_net
+    [$gate findITerm C] connect [dict get $reset_of $bank]
     [$gate findITerm Y] connect $gated_net
     $iterm connect $gated_net
     $gate setLocation $x $y
