@@ -287,27 +287,28 @@ registers hold, and their read data are unknown to a pattern generator.
 Patterns must mask the bank outputs, or the bank registers that capture them,
 in the capture cycle.
 
-Release 1.1 holds both enables of every bank low while scan_en is high, so a
-bank is neither written nor read during a shift and draws no access power
-there. On the final netlist of top ECO 1 (runs/top_eco_1.rst), the
-testbench's scan_hold run saw no enable high at any of the 16 macros in
-2,000 shift cycles with random chain data.
+Release 1.1 holds both enables of every bank low while scan_en is high, and
+also while the core's synchronized reset (core_rst_sync_n) is low. A bank is
+then neither written nor read during a shift, draws no access power there,
+and keeps its contents through a scan session that ends with the core reset
+held: core_rst_n low from at least two core clock edges before scan_en falls
+until after the first edge that follows, so that the reset synchronizer's
+output is low at that edge. Without that term, top ECO 1 (in the run
+records) showed the need: on its final netlist the first core clock edge
+after scan_en fell wrote 7 of the 16 banks once, from what the last scan
+load left in their enable registers, because the scan flops have no
+asynchronous reset. On the final netlist of top ECO 2, the testbench's
+scan_hold run sees no enable high at any macro in 2,000 shift cycles with
+random chain data and every one of the 1,024 words unchanged afterwards.
 
-The banks do not yet come through a whole scan session unchanged. At the
-first core clock edge after scan_en falls, the bank enable registers still
-hold what the last load shifted into them, and the macro samples them at
-that edge: in the same run, 7 of the 16 banks were written once each (7 of
-1,024 words changed, from each of four start states). A held core reset
-does not prevent it, because the scan flops have no asynchronous reset and
-the reset acts only at that same edge; on RTL and on the synthesized
-netlist, whose flops reset asynchronously, the words stay unchanged. A
-pattern generator may assume that the banks keep their contents through the
-shift. It must assume that each bank may be written once, at an address and
-with data taken from the last load, at the first edge after scan_en falls,
-unless the last load puts 0 into the bank write enable registers; and it must
-still mask the bank outputs in the capture cycle, because the read data
-depend on bank contents that the patterns do not set. Release 1.1 is not yet
-signed off (README).
+A pattern generator may therefore assume that the banks keep their contents
+through the shift. In a capture cycle with the core reset released, the
+enables follow the shifted-in state of the sequencer: each bank may be
+written once there, at an address and with data from the load, and the read
+data depend on bank contents that the patterns do not set, so the bank
+outputs must still be masked in the capture cycle.
+
+Release 1.1 is not yet signed off from a clean run (README).
 
 Estimates
 ---------

@@ -90,10 +90,10 @@ Top-level pins
      - in
      - west
      - scan shift enable, 0 in functional mode; from release 1.1 it also
-       holds every bank's write and read enables low, so the banks keep their
-       contents through a shift; at the first core clock edge after it
-       falls, a bank whose write enable register the last load left high is
-       written once (doc/integration.rst, scan)
+       holds every bank's write and read enables low, as the core's
+       synchronized reset does, so the banks keep their contents through a
+       shift, and through the first edge after it when the core reset is
+       held across that edge (doc/integration.rst, scan)
    * - ``scan_port_in[15:0]``, ``scan_port_out[15:0]``
      - in, out
      - west

@@ -174,3 +174,21 @@ the core.
      - 0
      - 38,583
      - 52.3%
+   * - `top ECO 1 <top_eco_1.rst>`_, on the rebuilt base
+     - bank gating (scan_en), SLVT ECO, GDS, sign-off
+     - +15.1
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 38,631
+     - 52.3%
+   * - `top ECO 2 <top_eco_2.rst>`_, on the same base
+     - bank gating (scan_en and core reset), SLVT ECO, GDS, sign-off
+     - +15.1
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 38,633
+     - 52.3%

@@ -65,6 +65,23 @@ explained in the Specification, Mutation survivors), none of them in the
 enables' gating: 19 is in the wrapper but inverts a bank's write clock. Whether it drew a mutant of the gating at
 all was not read.
 
+On the final netlists (gatesim)
+-------------------------------
+
+The sign-off's gatesim check runs every bench run on the synthesized and the
+final netlist, from three random start states and from all ones.
+
+- Top ECO 1 (top_eco_1.rst), gating by scan_en alone: passed on the
+  synthesized netlist, failed on the final netlist from all four starts:
+  no enable high in the 2,000 shift cycles, but 7 of 1,024 words changed,
+  written at the first core clock edge after scan_en fell from the enable
+  registers' last load.
+- Top ECO 2 (top_eco_2.rst), gating by scan_en and the core's synchronized
+  reset: passed on both netlists from all four starts::
+
+    CHECK bank enables in the shift: pass, 2000 cycles, wen high at 0 and ren high at 0 macro edges, fft_valid high on 1025 edges
+    CHECK bank contents after the shift: pass, 1024 words compared, 0 changed, 0 writes outside the shift
+
 What the test does not show
 ---------------------------
 
@@ -73,5 +90,7 @@ What the test does not show
   seen only in the run on the final netlist (gatesim).
 - Bank contents are checked for change against the copy, not against the
   written samples.
-- The capture cycle (scan_en low for one pulse between shifts) is not
-  exercised: the test lowers scan_en only after the core reset is asserted.
+- The capture cycle (scan_en low for one pulse between shifts, with the
+  core reset released) is not exercised: the test lowers scan_en only after
+  the core reset is asserted, which is the session ending that
+  doc/integration.rst asks for when the banks must keep their contents.

@@ -31,31 +31,38 @@ and top, so the testbench, coverage, mutants and planted faults run on it.
 
 Top ECO 1 (runs/top_eco_1.rst, a build of the working tree of commits
 313162a to 711f5c3, not a clean run) rebuilt the base and ran the gating
-stage flow/bf_top/bank_gate.tcl on it: 48 cells added at the 16 banks,
-none moved or resized, 94 nets rerouted, enable-pin setup +560.6 to +552.9
-ps at SS and hold +11.4 to +19.4 ps at FF, then the SLVT stage. Its sign-off
-gave setup +15.13 ps at SS, hold +7.56 ps at FF, equiv, rtl, DRC, LVS,
-faults (2 of 2) and record (81 of 81) passing, frozen passing once its
-except list was dropped, and one miss: on the final netlist the scan_hold
-run sees no enable high in 2,000 shift cycles, but the first core clock edge
-after scan_en falls writes 7 of the 16 banks once, from the enable registers'
-last load (signoff/pending; doc/integration.rst, scan). The RTL and the
-synthesized netlist do not show it. Since equiv and rtl compare in
-functional mode, where the change is invisible, the scan_hold run on the
-final netlist (gatesim) is the evidence for shift mode.
+stage flow/bf_top/bank_gate.tcl on it with the scan_en term alone. Its
+sign-off passed equiv, rtl, DRC, LVS and faults, but on the final netlist
+the scan_hold run found that the first core clock edge after scan_en falls
+wrote 7 of the 16 banks once, from the enable registers' last load, since
+the scan flops have no asynchronous reset. The patch therefore also holds
+the enables low while the core's synchronized reset is low (doc/spec.rst,
+RTL freeze).
+
+Top ECO 2 (runs/top_eco_2.rst, on the same base from commit 6ee86ca, not a
+clean run): 50 cells added (an inverter and two AND3 at each bank, a reset
+buffer for each row of banks), none moved or resized, 97 nets rerouted,
+enable-pin setup +560.6 to +282.0 ps at SS and hold +11.4 to +17.7 ps at
+FF, design setup +0.3 ps and hold +6.2 to +7.6 ps before the SLVT stage,
++15.1 ps and +7.6 ps after it. See the status of its sign-off below. Since
+equiv and rtl compare in functional mode, where the change is invisible,
+the scan_hold run on the final netlist (gatesim) is the evidence for shift
+mode: on top ECO 2 it sees no enable high in 2,000 shift cycles and all
+1,024 words unchanged, from all four start states.
 
 The rebuilt base: the partition equals release 1.0 (every stage figure and
 detailed-route pass, all 79 partition figures of runs/signoff.csv, its
-sign-off PASS with record 81 of 81); the top equals release 1.0 up to global
-route and in its cell count (38,583), but its detailed route at 13 threads
-on this machine repeated top route 5's passes (644,034 um of wire) rather
-than those of clean run 3 (644,024 um), so the base is not byte-equal to
-release 1.0's.
+sign-off PASS with record 81 of 81, and the digest of its hand-off views in
+runs/bf_port_views_1_0.digest, which `make signoff` now checks); the top
+equals release 1.0 up to global route and in its cell count (38,583), but
+its detailed route at 13 threads on this machine repeated top route 5's
+passes (644,034 um of wire) rather than those of clean run 3 (644,024 um),
+so the base is not byte-equal to release 1.0's.
 
-Open for 1.1: the capture-edge write (a fix that also holds the enables
-while the core's synchronized reset is low is being prepared), the clean run
-of 1.1 and its release bars, and the release table's 1.1 row
-(runs/releases.rst). The figures below are release 1.0's.
+Open for 1.1: the clean run of 1.1 (`make signoff` from an empty build)
+with its release bars and runs/signoff.csv from its --record, and the
+release table's 1.1 row (runs/releases.rst). The figures below are release
+1.0's.
 
 Release 1.0 (commit fedb870) signs off both levels. Its figures come from clean
 run 3 (runs/clean_run_3.rst): `make signoff THREADS=13` on a clean clone of
@@ -134,11 +141,13 @@ the project's own checks with their failing cases.
 
 Open: no target. These are stated where they matter and left as they are:
 the SRAM figures (power, IR drop, the macros' timing) rest on an abstract,
-typical-only model and are estimates; the bank enables are not blocked
-while the chains shift (doc/integration.rst); 85% of the top's hold buffers
-sit on scan links; and a run repeats exactly only at the same thread count
-(clean run 3's top detailed route at 13 threads differs from top route 5's
-at 8, by 0.5 ps of final setup).
+typical-only model and are estimates; in release 1.0 the bank enables
+are not blocked while the chains shift (doc/integration.rst; release 1.1
+changes this); 85% of the top's hold buffers sit on scan links; and a run
+repeats exactly only at the same thread count on the same machine (clean
+run 3's top detailed route at 13 threads differs from top route 5's at 8,
+by 0.5 ps of final setup, and on the present machine the top's route at 13
+threads repeated top route 5's passes, runs/top_eco_1.rst).
 
 CI (`bash .ci/run`) passed in 21 min 50 s on 2d69261, the commit of clean
 run 3, and in 13 min 45 s on an idle machine (03a9ccc).
