@@ -28,9 +28,12 @@ check out its commit and run the same command.
      - first release
    * - 1.1
      - not yet released
-     - not yet run
-     - none
-     - none
+     - no clean run yet; top ECO 2 (runs/top_eco_2.rst, commit 6ee86ca,
+       not a clean run) is the candidate layout
+     - top ECO 2: bf_top 31 checks passed, gatesim failed on a stale pending
+       row alone (20 of 20 with the row removed); no release bars run
+     - top ECO 2: bf_top setup +15.14 ps SS, hold +7.56 ps FF, die 102,536
+       um2, IR drop 0.90%, wire 644,485 um, 38,633 cells
      - functional ECO on the routed top: the banks' write and read enables
        held low while scan_en is high (doc/spec.rst, RTL freeze); the
        partition unchanged

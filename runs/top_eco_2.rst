@@ -69,3 +69,44 @@ A dry run of the stage on a scratch top placed against early partition views
 bank directly: the 32 long taps added 36 max-slew violations there, so the
 stage takes the reset through one buffer a row; the same dry run then added
 none.
+
+SLVT setup ECO and final
+------------------------
+
+The SLVT stage found one failing endpoint and swapped three cells (218 s):
+setup +15.1 ps at SS, hold +7.6 ps at FF. Final stage 588 s, GDS 29 s; worst
+register clock pin slew at TT 50.5 ps at u_bank_5's read clock.
+
+Sign-off of the patched top
+---------------------------
+
+``signoff run signoff/bf_top.toml -j 13 --out build/signoff/bf_top_eco2``,
+23:32 to 00:15 UTC, with files.synth the top synthesized from this patch::
+
+    SIGNOFF FAIL bf_top (not signed off): 31 passed; failed: gatesim; not applicable: antenna, rebuilt
+
+The one failure was the pending row that top ECO 1 had left: every gatesim
+run passed, scan_hold on the final netlist among them, and the check failed
+only because "nothing fails under the pending row". With the row removed,
+``signoff run signoff/bf_top.toml --only gatesim -j 2`` on the same
+databases passed 20 of 20. The whole configuration has not been run again
+with the row removed, so this run is not a SIGNOFF PASS.
+
+- frozen PASS 6 of 6: ports, pins, pin order, outline, placement and clock
+  tree unchanged against the base; 50 cells added, 0 removed, 3 resized
+  (the SLVT stage), 0 moved, 127 nets rerouted.
+- equiv PASS (layout against the patched synthesis, scan_en held at 0),
+  rtl PASS (against the patched RTL), bench 22 of 22, coverage, mutants
+  (survivors 25, 92 and 106), faults 2 of 2, DRC on 217 windows, LVS,
+  routing, crossings, slack, electrical, IR, power, goals, record 81 of 81.
+- Setup +15.14 ps at SS, hold +7.56 ps at FF, die 102,536 um2, utilization
+  52.3%, 38,633 cells, power 245.0 mW, IR drop 0.90%, wire 644,485 um.
+- gatesim, run test=scan_hold on the final netlist, from each of the four
+  start states::
+
+    CHECK bank enables in the shift: pass, 2000 cycles, wen high at 0 and ren high at 0 macro edges, fft_valid high on 1025 edges
+    CHECK bank contents after the shift: pass, 1024 words compared, 0 changed, 0 writes outside the shift
+
+Not run on these databases: the project's own checks across both levels
+(flat timing, clocks, Gray bus, SLVT share, floorplan, latency, scan shift
+through the chains) and the hand-off views of the top.

@@ -44,7 +44,14 @@ clean run): 50 cells added (an inverter and two AND3 at each bank, a reset
 buffer for each row of banks), none moved or resized, 97 nets rerouted,
 enable-pin setup +560.6 to +282.0 ps at SS and hold +11.4 to +17.7 ps at
 FF, design setup +0.3 ps and hold +6.2 to +7.6 ps before the SLVT stage,
-+15.1 ps and +7.6 ps after it. See the status of its sign-off below. Since
++15.1 ps and +7.6 ps after it. Its sign-off (`signoff run
+signoff/bf_top.toml -j 13`) passed 31 checks, frozen, equiv and rtl among
+them (setup +15.14 ps at SS, hold +7.56 ps at FF, record 81 of 81), and
+failed only gatesim, on the stale pending row that top ECO 1 had left;
+with the row removed, gatesim alone passed 20 of 20 on the same databases.
+The whole configuration was not run again after that, so 1.1 has no SIGNOFF
+PASS yet, and the project's checks across both levels were not run on it.
+Since
 equiv and rtl compare in functional mode, where the change is invisible,
 the scan_hold run on the final netlist (gatesim) is the evidence for shift
 mode: on top ECO 2 it sees no enable high in 2,000 shift cycles and all
