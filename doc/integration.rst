@@ -297,9 +297,10 @@ output is low at that edge. Without that term, top ECO 1 (in the run
 records) showed the need: on its final netlist the first core clock edge
 after scan_en fell wrote 7 of the 16 banks once, from what the last scan
 load left in their enable registers, because the scan flops have no
-asynchronous reset. On the final netlist of top ECO 2, the testbench's
-scan_hold run sees no enable high at any macro in 2,000 shift cycles with
-random chain data and every one of the 1,024 words unchanged afterwards.
+asynchronous reset. On the final netlist of release 1.1 (clean run 4,
+runs/clean_run_4.rst), the testbench's scan_hold run sees no enable high at
+any macro in 2,000 shift cycles with random chain data and every one of the
+1,024 words unchanged afterwards, from all four start states.
 
 A pattern generator may therefore assume that the banks keep their contents
 through the shift. In a capture cycle with the core reset released, the
@@ -308,7 +309,7 @@ written once there, at an address and with data from the load, and the read
 data depend on bank contents that the patterns do not set, so the bank
 outputs must still be masked in the capture cycle.
 
-Release 1.1 is not yet signed off from a clean run (README).
+Release 1.1 is signed off from clean run 4 (runs/clean_run_4.rst).
 
 Estimates
 ---------
@@ -397,18 +398,22 @@ and FF, as the level's constraints do once its clock trees are built.
 views, then builds ``bf_top`` to GDS while ``signoff run`` judges
 ``signoff/bf_port.toml`` and the partition's own checks run beside it on the
 machine's other cores. Once the top is built, ``signoff run`` judges
-``signoff/bf_top.toml`` while the checks across both levels run, and
-``make handoff`` ends the run. A failed step does not stop the later ones,
-but a step that reads a level that did not build is not run and counts as
-failed. The run ends with a list of the steps, each PASS or FAIL, also kept
+``signoff/bf_top.toml`` while the checks across both levels run. The top's
+build includes both ECO stages, and the top is also synthesized from the
+patched RTL for the equivalence check. ``make handoff`` writes the views,
+and the run ends by comparing the partition's views with release 1.0's.
+A failed step does not stop the later ones, but a step that reads a level
+that did not build is not run and counts as failed. The run ends with a list of the steps, each PASS or FAIL, also kept
 in ``build/signoff_steps/summary.txt`` with a log a step, and fails if any
 step failed. A sign-off run counts as passed only with the verdict SIGNOFF
-PASS. Clean run 3 (runs/clean_run_3.rst) ran it in this order from an
-empty build folder.
+PASS. Clean runs 3 and 4 (runs/clean_run_3.rst, runs/clean_run_4.rst) ran
+it in this order from an empty build folder.
 
 ``make handoff`` ran as the last step of clean run 3 (runs/clean_run_3.rst),
-the run of release 1.0, on the databases and layouts that the run built and
-signed off, and wrote every file in the table.
+the run of release 1.0, and of clean run 4 (runs/clean_run_4.rst), the run
+of release 1.1, each time on the databases and layouts that the run built
+and signed off, and wrote every file in the table. The partition's views of
+release 1.1 equal those of release 1.0 (``make check-port-views``).
 
 The Gray-bus skew report is also handed over. For every elastic buffer
 write pointer it gives the bit-to-bit skew (limit 150 ps) and the delay from

@@ -624,7 +624,11 @@ Mutation survivors
 
 The sign-off mutation check runs the top's testbench against mutants of
 both levels. The survivors of the last runs below change nothing that the
-top's testbench can see at the top's pins. Each has its reason.
+top's testbench can see at the top's pins. Each has its reason. The draw of
+the patched top of release 1.1 differs from release 1.0's: it has another change
+under ``bf_top`` 19 (a bit of one partition's offset sum stuck at 1, caught
+by ``test=registers``) and does not draw the inverted bank clock; its
+survivors are 25, 92 and 106 (clean run 4).
 
 .. list-table::
    :header-rows: 1

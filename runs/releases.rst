@@ -27,13 +27,17 @@ check out its commit and run the same command.
        um2, IR drop 0.90%, wire 644,024 um
      - first release
    * - 1.1
-     - not yet released
-     - no clean run yet; top ECO 2 (runs/top_eco_2.rst, commit 6ee86ca,
-       not a clean run) is the candidate layout
-     - top ECO 2: bf_top 31 checks passed, gatesim failed on a stale pending
-       row alone (20 of 20 with the row removed); no release bars run
-     - top ECO 2: bf_top setup +15.14 ps SS, hold +7.56 ps FF, die 102,536
-       um2, IR drop 0.90%, wire 644,485 um, 38,633 cells
-     - functional ECO on the routed top: the banks' write and read enables
-       held low while scan_en is high (doc/spec.rst, RTL freeze); the
-       partition unchanged
+     - the commit that adds clean run 4's records to 76d4bca
+     - clean run 4 (runs/clean_run_4.rst), 2 h 37 min; the ECO's trials
+       on earlier bases are top ECO 1 and 2 (runs/top_eco_1.rst,
+       runs/top_eco_2.rst)
+     - bf_port SIGNOFF PASS 27, release 28, record 81 of 81; bf_top SIGNOFF
+       PASS 31 (frozen, equiv and rtl among them), release 32, record 81 of 81
+     - bf_port: unchanged, its views equal to release 1.0's. bf_top: setup
+       +15.31 ps SS, hold +7.74 ps FF, die 102,536 um2, IR drop 0.90%, wire
+       644,478 um, 38,633 cells, 245.0 mW
+     - functional ECO on the routed top of release 1.0: the banks' write and
+       read enables held low while scan_en is high or the core's
+       synchronized reset is low (doc/spec.rst, RTL freeze); 50 cells
+       added, none moved or resized, 97 nets rerouted; the partition
+       unchanged

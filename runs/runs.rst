@@ -192,3 +192,21 @@ the core.
      - 0
      - 38,633
      - 52.3%
+   * - `clean run 4 <clean_run_4.rst>`_, bf_port
+     - GDS, sign-off, release
+     - +49.8
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0
+     - 20,251
+     - 58.1%
+   * - `clean run 4 <clean_run_4.rst>`_, bf_top
+     - base, bank gating, SLVT ECO, GDS, sign-off, release
+     - +15.3
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 38,633
+     - 52.3%

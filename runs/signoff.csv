@@ -144,16 +144,16 @@ bf_top,bench_wander_start_ps_4,540.5
 bf_top,bench_wander_start_ps_5,492.5
 bf_top,bench_wander_start_ps_6,798.2
 bf_top,bench_wander_start_ps_7,565.3
-bf_top,cell_area_um2,5263.31
+bf_top,cell_area_um2,5267.71
 bf_top,core_area_um2,101796
 bf_top,die_area_um2,102536
 bf_top,excepted_endpoints,384
 bf_top,exceptions,8
-bf_top,hold_slack_ns,0.006341
+bf_top,hold_slack_ns,0.007743
 bf_top,max_delays_ns,0.7
 bf_top,period_ns,0.8889
-bf_top,power_mw,245.018
-bf_top,setup_slack_ns,0.014303
-bf_top,synth_cells,27430
-bf_top,timed_endpoints,32914
-bf_top,wire_length_um,644024
+bf_top,power_mw,245.031
+bf_top,setup_slack_ns,0.015305
+bf_top,synth_cells,27478
+bf_top,timed_endpoints,32882
+bf_top,wire_length_um,644478
