@@ -27,7 +27,7 @@ check out its commit and run the same command.
        um2, IR drop 0.90%, wire 644,024 um
      - first release
    * - 1.1
-     - the commit that adds clean run 4's records to 76d4bca
+     - ad35c36 (records of clean run 4 on 76d4bca)
      - clean run 4 (runs/clean_run_4.rst), 2 h 37 min; the ECO's trials
        on earlier bases are top ECO 1 and 2 (runs/top_eco_1.rst,
        runs/top_eco_2.rst)

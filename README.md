@@ -23,22 +23,23 @@ run 3, which clean run 4 repeated.
 
 ## Status
 
-Release 1.1 signs off both levels. It is a functional ECO on the routed
-top of release 1.0 that holds the SRAM banks' write and read enables low
-while scan_en is high, and while the core's synchronized reset is low (doc/spec.rst, RTL freeze), so that the banks
-keep their contents through a scan session (doc/integration.rst, Scan).
-The partition is unchanged. The RTL patch is eco/scan_bank_hold.patch,
-applied by `make eco-rtl` to a copy (rtl/ stays as frozen, so that the
-base rebuilds), and the layout change is the gating stage
+Release 1.1 (commit ad35c36) signs off both levels. It is a functional
+ECO on the routed top of release 1.0 that holds the SRAM banks' write and
+read enables low while scan_en is high, and while the core's synchronized
+reset is low (doc/spec.rst, RTL freeze), so that the banks keep their
+contents through a scan session (doc/integration.rst, Scan). The partition
+is unchanged. The RTL patch is eco/scan_bank_hold.patch, applied by
+`make eco-rtl` to a copy (rtl/ stays as frozen, so that the base
+rebuilds), and the layout change is the gating stage
 flow/bf_top/bank_gate.tcl on the routed base, ahead of the SLVT setup
 stage.
 
 Its figures come from clean run 4 (runs/clean_run_4.rst): `make signoff`
 (13 threads, the Makefile's default) on a clean clone of commit 76d4bca
 with an empty build folder, followed by `signoff run signoff/NAME.toml
---release` at each level. The release commit adds this run's records to
-76d4bca and changes no file that the build or the sign-off reads other
-than runs/signoff.csv, which the run wrote.
+--release` at each level. Commit ad35c36 (release 1.1) adds this run's
+records to 76d4bca and changes no file that the build or the sign-off
+reads other than runs/signoff.csv, which the run wrote.
 
 - The base repeats release 1.0: the partition gave every stage figure of
   clean run 3, its rows of runs/signoff.csv unchanged, and hand-off views
