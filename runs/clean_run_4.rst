@@ -3,8 +3,8 @@ Clean run 4: release 1.1 from an empty build
 
 ``make signoff`` (13 threads, the Makefile's default) ran on a clean clone
 of commit 76d4bca with an empty build folder, from 00:46 UTC on 23
-December, on a machine of the same kind as earlier runs but not the same
-one. It rebuilt the partition and the top's base of release 1.0 from
+December, on a machine of the same kind as the earlier runs, which ran
+the partition's detailed route 2.6 times as fast as clean run 3's. It rebuilt the partition and the top's base of release 1.0 from
 committed files, applied the functional ECO of release 1.1 (the banks'
 enables held low in shift and in the core reset, eco/scan_bank_hold.patch
 and flow/bf_top/bank_gate.tcl) and the SLVT setup ECO, signed off both
@@ -15,12 +15,12 @@ release bars ran after it in the same clone.
 The partition
 -------------
 
-Every stage of ``bf_port`` gave the figures of clean run 3 (release 1.0):
-placement, tree (setup +89.9 ps at SS, hold +13.5 ps at FF, 20,091 cells),
+Every stage report of ``bf_port`` gave the figures of clean run 3 (release
+1.0): tree (setup +89.9 ps at SS, hold +13.5 ps at FF, 20,091 cells),
 global route (+69.4 ps, +14.2 ps, 20,251 cells, 58.1%) and the final
 extracted report (+49.8 ps, +12.2 ps). Detailed routing went through the
 same passes (8,973, 1,704, 1,227, 45, 8, 8, none) in 3,169 s, against
-8,253 s in clean run 3 on the earlier machine.
+8,253 s in clean run 3.
 
 Its sign-off (``signoff run signoff/bf_port.toml --record -j 2``, beside the
 top's build, 01:48 to 02:24 UTC)::
@@ -45,7 +45,7 @@ The top's base
 The base is the top of release 1.0, built from its committed netlist. Its
 stage reports equal those of clean run 3: tree +15.7 ps and +17.7 ps with
 38,280 cells, global route +9.2 ps and +18.0 ps with 38,583 cells. Unlike
-top ECO 1 and 2 on the earlier machine, the detailed route at 13 threads
+the base of top ECO 1 and 2, the detailed route at 13 threads
 repeated clean run 3's passes (12,328, 1,928, 1,212, 54, 7, 7, none) and
 wire length (644,024 um), in 1,451 s. The gating stage's report of the
 base before its changes reads setup +0.3 ps at SS and hold +6.3 ps at FF
@@ -99,8 +99,8 @@ reset buffer for each row of banks), moved and resized none, removed 178
 fill cells and placed 169, and rerouted 97 nets; its detailed route left
 370, 48, 36, 2, 2 and no violations. These are the cell and net counts of
 top ECO 2; the slacks differ by up to 6 ps from it, since its base had top
-route 5's detailed route. The SLVT stage swapped cells on the one failing
-port-clock endpoint, as in release 1.0.
+route 5's detailed route. The SLVT stage found one failing endpoint and
+swapped three cells to SLVT, as in release 1.0 (build/flow/bf_top/logs/eco.log).
 
 The top's sign-off
 ------------------
