@@ -137,9 +137,10 @@ exactly only at the same thread count, and not always on another machine
 route 5's passes, on clean run 4's it gave clean run 3's,
 runs/top_eco_1.rst and runs/clean_run_4.rst).
 
-CI (`bash .ci/run`) passed in 12 min 2 s on 76d4bca, the commit of clean
-run 4, on a clean clone with an empty home, beside the first hour of that
-run (21 min 50 s on 2d69261 on the earlier machine).
+CI (`bash .ci/run`, on a clean clone with an empty home) passed in 13 min
+3 s on c5ee50c on an otherwise idle machine, and in 12 min 2 s on 76d4bca,
+the commit of clean run 4, beside that run's first hour (21 min 50 s on
+2d69261 on an earlier machine).
 
 The RTL is frozen at commit 8aaa61e (doc/spec.rst, RTL freeze). The
 outline that the routed layouts give at 58% and 52% is derived in
