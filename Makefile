@@ -7,11 +7,6 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 THREADS := 13
 
-# rtl/ stays as frozen at release 1.0, so the base rebuilds exactly; the
-# patched copy is the design that the sign-off, the bench and the eco read
-ECO_RTL := build/eco/rtl
-ECO_PATCHES := eco/scan_bank_hold.patch
-
 include flow/common/asap7.mk
 
 # orfs LEVEL TARGET...
@@ -121,7 +116,7 @@ $(eval $(call stage_rules,bf_port,scan,$(PORT)/2_floorplan.odb,$(PORT)/2_scan.od
   flow/common/scan.tcl))
 $(eval $(call stage_rules,bf_port,pdn,$(PORT)/2_scan.odb,$(PORT)/3_pdn.odb,flow/bf_port/pdn.tcl))
 $(eval $(call stage_rules,bf_port,place,$(PORT)/3_pdn.odb,$(PORT)/4_place.odb,flow/bf_port/place.tcl, \
-  $(PORT_TIMING) flow/common/place_buffers.tcl flow/common/scan.tcl flow/common/place_repair.tcl))
+  $(PORT_TIMING) flow/common/place_buffers.tcl flow/common/scan.tcl flow/bf_port/chains.tcl flow/common/place_repair.tcl))
 $(eval $(call stage_rules,bf_port,report,$(PORT)/4_place.odb,$(PORT)/reports/place.rpt,flow/bf_port/report.tcl, \
   $(PORT_TIMING) flow/common/figures.tcl flow/common/picture.tcl))
 
@@ -129,20 +124,26 @@ clean-port:
 	rm -rf $(PORT)
 
 # bf_port from the placement to the layout
-.PHONY: cts-port grt-port route-port final-port gds-port
+.PHONY: cts-port grt-port route-port eco-port final-port gds-port
 cts-port: $(PORT)/5_cts.odb
 grt-port: $(PORT)/5_1_grt.odb
 route-port: $(PORT)/5_2_route.odb
+eco-port: $(PORT)/5_3_eco.odb
 final-port: $(PORT)/6_final.odb
 gds-port: $(PORT)/6_final.gds
 
 $(eval $(call stage_rules,bf_port,cts,$(PORT)/4_place.odb,$(PORT)/5_cts.odb,flow/bf_port/cts.tcl, \
-  $(PORT_TIMING) $(PORT_FIGURES)))
+  $(PORT_TIMING) $(PORT_FIGURES) flow/common/scan.tcl flow/bf_port/chains.tcl flow/common/hold.tcl))
 $(eval $(call stage_rules,bf_port,grt,$(PORT)/5_cts.odb,$(PORT)/5_1_grt.odb,flow/bf_port/grt.tcl, \
-  $(PORT_TIMING) $(PORT_FIGURES) flow/common/grt.tcl flow/common/congestion.tcl))
+  $(PORT_TIMING) $(PORT_FIGURES) flow/common/grt.tcl flow/common/congestion.tcl flow/common/scan.tcl \
+  flow/common/hold.tcl))
 $(eval $(call stage_rules,bf_port,route,$(PORT)/5_1_grt.odb,$(PORT)/5_2_route.odb,flow/bf_port/route.tcl, \
   $(PORT_TIMING) flow/common/fill.tcl))
-$(eval $(call stage_rules,bf_port,final,$(PORT)/5_2_route.odb,$(PORT)/6_final.odb,flow/common/final.tcl, \
+
+# hold and setup repair by flavour on the extracted wires of the routed database
+$(eval $(call stage_rules,bf_port,eco,$(PORT)/5_2_route.odb,$(PORT)/5_3_eco.odb,flow/common/eco.tcl, \
+  $(PORT_TIMING) $(PORT_FIGURES) flow/common/extract.tcl))
+$(eval $(call stage_rules,bf_port,final,$(PORT)/5_3_eco.odb,$(PORT)/6_final.odb,flow/common/final.tcl, \
   $(PORT_TIMING) $(PORT_FIGURES) flow/bf_port/layout.tcl flow/common/layout.tcl))
 
 $(PORT)/keys/gds.key: $(PORT)/6_final.odb FORCE
@@ -154,6 +155,7 @@ $(PORT)/6_final.gds: $(PORT)/keys/gds.key
 # bf_top
 include flow/bf_top/rules.mk
 include flow/handoff.mk
+include flow/power.mk
 -include tb/bench.mk
 
 # flow gate: no constraint that matches nothing, no unconstrained endpoint,
@@ -241,20 +243,6 @@ scan-selftest: $(PORT)/4_place.odb
 	@grep -q '^SCAN FAIL bf_port: 5 of 6 chains' build/selftest/scan.log
 	@echo "scan-selftest: the simulation fails on the chain with a broken link, and on no other"
 
-# functional eco
-.PHONY: eco-rtl
-eco-rtl: $(ECO_RTL)/.patched
-
-$(ECO_RTL)/.patched: $(wildcard rtl/*.sv) $(ECO_PATCHES)
-	@rm -rf $(ECO_RTL)
-	@mkdir -p $(dir $(ECO_RTL))
-	@cp -r rtl $(ECO_RTL)
-	@for patch_file in $(ECO_PATCHES); do patch -s -p2 -d $(ECO_RTL) < $$patch_file || exit 1; done
-	@touch $@
-
-$(ECO_RTL)/%.sv: $(ECO_RTL)/.patched
-	@test -f $@
-
 # continuous integration
 .PHONY: ci test-model bench-top bench-port early-port early-top
 # CI stops at the partition's placement, so the top's views of it come from there
@@ -268,7 +256,7 @@ ci-steps: test-model bench-top bench-port gate-port gate-selftest check-floorpla
 test-model:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 
-bench-top: eco-rtl
+bench-top:
 	signoff run signoff/bf_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bf_top
 
 bench-port:
@@ -285,7 +273,7 @@ FORCE:
 
 # four-state reset simulation of the control outputs
 .PHONY: check-xstate xstate-selftest
-check-xstate: eco-rtl
+check-xstate:
 	@scripts/check_xstate.sh
 
 # the check must fail on an fft_valid that lost its reset

@@ -19,8 +19,8 @@
     "rtl/bf_ring_rotate.sv",
     "rtl/bf_ring_seq.sv",
     "rtl/bf_ring_write.sv",
-    "build/eco/rtl/bf_sram_64x64.sv",
-    "build/eco/rtl/bf_top.sv",
+    "rtl/bf_sram_64x64.sv",
+    "rtl/bf_top.sv",
     "rtl/bf_top_apb.sv",
     "rtl/bf_top_bridge.sv",
     "rtl/bf_top_join.sv",

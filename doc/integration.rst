@@ -287,13 +287,15 @@ registers hold, and their read data are unknown to a pattern generator.
 Patterns must mask the bank outputs, or the bank registers that capture them,
 in the capture cycle.
 
-Release 1.1 holds both enables of every bank low while scan_en is high, and
-also while the core's synchronized reset (core_rst_sync_n) is low. A bank is
-then neither written nor read during a shift, draws no access power there,
-and keeps its contents through a scan session that ends with the core reset
-held: core_rst_n low from at least two core clock edges before scan_en falls
-until after the first edge that follows, so that the reset synchronizer's
-output is low at that edge. Without that term, top ECO 1 (in the run
+From release 1.1 on, both enables of every bank are held low while scan_en
+is high, and also while the core's synchronized reset (core_rst_sync_n) is
+low. Release 1.1 added this gating as an ECO on the routed top of release
+1.0, and from release 1.2 it is part of the RTL (doc/spec.rst, RTL freeze).
+A bank is then neither written nor read during a shift, draws no access
+power there, and keeps its contents through a scan session that ends with
+the core reset held: core_rst_n low from at least two core clock edges
+before scan_en falls until after the first edge that follows, so that the
+reset synchronizer's output is low at that edge. Without that term, top ECO 1 (in the run
 records) showed the need: on its final netlist the first core clock edge
 after scan_en fell wrote 7 of the 16 banks once, from what the last scan
 load left in their enable registers, because the scan flops have no
@@ -398,9 +400,12 @@ and FF, as the level's constraints do once its clock trees are built.
 views, then builds ``bf_top`` to GDS while ``signoff run`` judges
 ``signoff/bf_port.toml`` and the partition's own checks run beside it on the
 machine's other cores. Once the top is built, ``signoff run`` judges
-``signoff/bf_top.toml`` while the checks across both levels run. The top's
-build includes both ECO stages, and the top is also synthesized from the
-patched RTL for the equivalence check. ``make handoff`` writes the views,
+``signoff/bf_top.toml`` while the checks across both levels run. The top
+is placed from its netlist synthesized from rtl/, and its build ends with the
+eco stage, a setup repair by flavour on the routed database. In clean run 4
+(release 1.1) the build also held a gating stage on the routed top of
+release 1.0, and the top was synthesized a second time from the patched RTL
+for the equivalence check. ``make handoff`` writes the views,
 and the run ends by comparing the partition's views with release 1.0's.
 A failed step does not stop the later ones, but a step that reads a level
 that did not build is not run and counts as failed. The run ends with a list of the steps, each PASS or FAIL, also kept

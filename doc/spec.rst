@@ -574,17 +574,24 @@ Test
 ----
 
 Scan is muxed-D with the kit's scan flops, inserted by the project's own odb
-script after synthesis, with chains stitched inside one clock domain after
-global placement, clock gate by clock gate. A link between two gates sees
-their skew, and at FF that needed a delay cell on nearly every link while
-the chains followed location alone. Each gate's flops form a short path
-from the flop nearest the end of the gate before, each next flop the
-nearest one left, with segments then reversed while that shortens the path.
-The platform marks the scan flops and clock gates as do-not-use, and the
-flow lifts that. Clock gates take ``scan_en`` as their test enable.
-Falling-edge flops stand at the head of their chain, so that no bit passes
-two flops in one shift cycle. The partition's scan ports stand in its RTL
-with the outputs tied low until insertion.
+script after synthesis. The chains are stitched inside one clock domain after
+global placement, clock gate by clock gate, and stitched again once the clock
+trees stand, leaf by leaf. The flops of one leaf buffer then form a contiguous
+run, ordered as a short path from the flop nearest the end of the run before
+(each next flop the nearest one left, with segments then reversed while that
+shortens the path). The next leaf is the one with the lowest cost from there,
+its distance in um plus 10 um for every ps that its clock arrives later at FF
+than the current leaf's. A link inside one leaf shares the whole clock path of
+its two flops, so the analysis removes all of the clock's on-chip variation
+from it. A link to another leaf keeps the variation below their common point,
+and a link to an earlier leaf gains hold. Each link that still needs delay
+gets one delay cell beside its SI pin, grown a size a round while it stays
+short, with a margin for its class (Timing closure). The platform marks the
+scan flops and clock gates as do-not-use, and the flow lifts that. Clock
+gates take ``scan_en`` as their test enable. Falling-edge flops stand at the
+head of their chain, so that no bit passes two flops in one shift cycle. The
+partition's scan ports stand in its RTL with the outputs tied low until
+insertion.
 
 .. list-table::
    :header-rows: 1
@@ -625,10 +632,11 @@ Mutation survivors
 The sign-off mutation check runs the top's testbench against mutants of
 both levels. The survivors of the last runs below change nothing that the
 top's testbench can see at the top's pins. Each has its reason. The draw of
-the patched top of release 1.1 differs from release 1.0's: it has another change
-under ``bf_top`` 19 (a bit of one partition's offset sum stuck at 1, caught
-by ``test=registers``) and does not draw the inverted bank clock; its
-survivors are 25, 92 and 106 (clean run 4).
+the top since release 1.1, whose banks are gated in scan, differs from
+release 1.0's: it has another change under ``bf_top`` 19 (a bit of one
+partition's offset sum stuck at 1, caught by ``test=registers``) and does
+not draw the inverted bank clock; its survivors are 25, 92 and 106 (clean
+run 4).
 
 .. list-table::
    :header-rows: 1
@@ -1016,31 +1024,40 @@ outputs, and the floorplan and scan targets.
 RTL freeze
 ----------
 
-The RTL of both levels is frozen at commit 8aaa61e, the last change to rtl/,
-which widened the top's scan ports for ten top chains. The routed layouts of
-port route 2 and top route 2 and their sign-off runs come from this RTL.
-From here an RTL change needs a reason from a report, a review finding or a
-failing test, and its commit names it.
+The RTL of both levels was frozen at commit 8aaa61e, which widened the top's
+scan ports for ten top chains. The routed layouts of port route 2 and top
+route 2 and their sign-off runs come from this RTL. After the freeze an RTL
+change needs a reason from a report, a review finding or a failing test,
+and its commit names it.
 
-
-The one change since then is a functional ECO for release 1.1. The integration
-notes left the chip a hazard in scan: the banks' write and read enables were
-not blocked while the chains shift, so every shift cycle wrote all 16 banks
-with the shifting registers' contents and read them at random. The patch
-eco/scan_bank_hold.patch holds both enables of every bank low while scan_en is
-high and connects scan_en from the top's pin to the 16 bank wrappers. It also
-holds them low while the core's synchronized reset (core_rst_sync_n) is low:
-the first ECO run without that term showed, on the final netlist, that the
-first core clock edge after scan_en falls still writes each bank whose enable
-register the last scan load left high, because the scan flops have no
-asynchronous reset and the core reset acts only at that edge (top ECO 1 in
+Release 1.1 (commit ad35c36) made one functional change, as an ECO. The
+integration notes left the chip a hazard in scan: the banks' write and read
+enables were not blocked while the chains shift, so every shift cycle wrote
+all 16 banks with the shifting registers' contents and read them at random.
+The change holds both enables of every bank low while scan_en is high and
+connects scan_en from the top's pin to the 16 bank wrappers. It also holds
+them low while the core's synchronized reset (core_rst_sync_n) is low,
+because the first ECO run without that term showed, on the final netlist,
+that the first core clock edge after scan_en falls still writes each bank
+whose enable register the last scan load left high. The scan flops have no
+asynchronous reset, and the core reset acts only at that edge (top ECO 1 in
 the run records). In functional operation the term drops at most the one
-access at the first edge of a core reset, which an enable register set before
-the reset would have made; the ring restarts from its reset, and the testbench's
-runs, core_reset among them, pass on the patched RTL as on release 1.0's. rtl/
-keeps the frozen RTL, so that the flow rebuilds the routed database of release
-1.0 exactly, and make applies the patch to a copy in build/eco/rtl (make
-eco-rtl). The design list (design.json) names the patched wrapper and top in
-build/eco/rtl, so the testbench and the sign-off read the RTL of release 1.1.
-The layout change is a scripted stage on the routed database of release 1.0
-(flow/bf_top/bank_gate.tcl).
+access at the first edge of a core reset, which an enable register set
+before the reset would have made. The ring restarts from its reset, and the
+testbench's runs, core_reset among them, passed on the changed RTL as on
+release 1.0's. For that release rtl/ kept the frozen RTL, so that the flow
+rebuilt the routed database of release 1.0 exactly. The change was a patch
+(eco/scan_bank_hold.patch in that commit) that make applied to a copy of
+rtl/, which the testbench and the sign-off read, and a scripted stage
+(flow/bf_top/bank_gate.tcl) added the gating to the routed top of release
+1.0, which the sign-off held to that database. Release 1.1 is rebuilt from
+its own commit, ad35c36.
+
+Release 1.2 re-implements both levels, so the released RTL is the source
+again. The change of release 1.1 is part of rtl/ (bf_sram_64x64.sv and
+bf_top.sv), both levels are synthesized, placed and routed from rtl/, and
+the flow has no gating stage and no frozen database. The top's eco stage
+(flow/bf_top/eco.tcl) stays as the setup repair by flavour on the routed
+database. The sign-off's planted faults in tests/faults/ apply to
+rtl/bf_sram_64x64.sv, and each leaves one of the two enables ungated while
+scan_en is high.

@@ -196,18 +196,25 @@ release:
 	done; \
 	exit $$status
 
-# the partition's views against release 1.0
-# the partition does not change in release 1.1, so its hand-off views must
-# equal those of release 1.0, date stamps aside (scripts/view_digest.py);
-# runs/bf_port_views_1_0.digest holds their digest (see its header)
+# the partition's views against a release's digest
+# release 1.2 re-implements the partition, so its views differ from those of
+# releases 1.0 and 1.1 and make signoff writes their digest instead
+# (port-views-digest); a later release that keeps the partition compares its
+# views with the digest of the release named in PORT_VIEWS_DIGEST, date stamps
+# aside (scripts/view_digest.py)
 PORT_HANDOFF_VIEWS := $(filter $(PORT_HANDOFF)/%,$(HANDOFF_VIEWS))
+PORT_VIEWS_DIGEST ?= runs/bf_port_views_1_2.digest
 VIEWS_DIGEST_SELFTEST := build/selftest/view_digest
 
-.PHONY: port-views check-port-views view-digest-selftest
+.PHONY: port-views port-views-digest check-port-views view-digest-selftest
 port-views: $(PORT_HANDOFF_VIEWS)
 
+port-views-digest: $(PORT_HANDOFF_VIEWS)
+	python3 scripts/view_digest.py $(PORT_HANDOFF) > $(HANDOFF)/bf_port_views.digest
+	@cat $(HANDOFF)/bf_port_views.digest
+
 check-port-views: $(PORT_HANDOFF_VIEWS)
-	python3 scripts/view_digest.py $(PORT_HANDOFF) runs/bf_port_views_1_0.digest
+	python3 scripts/view_digest.py $(PORT_HANDOFF) $(PORT_VIEWS_DIGEST)
 
 # the check must pass on a copy whose dates alone changed, and fail on a copy
 # with one coordinate of the GDS moved by one database unit

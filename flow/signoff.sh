@@ -79,8 +79,6 @@ step abstract-port port
 beside port_checks $(( cores > threads + 2 ? cores - threads : 2 ))
 step check-xstate none
 step gds-top top
-# the top synthesized from the patched RTL, which equiv compares the layout with
-step synth-top-eco top
 wait
 
 # the checks across both levels, with the top's sign-off beside them
@@ -92,9 +90,17 @@ done
 wait
 
 step handoff top
-# the partition is unchanged since release 1.0, so its views must equal that release's
-step check-port-views port
+# the partition is built anew, so its views get a digest of their own
+step port-views-digest port
 step view-digest-selftest port
+
+# hold buffers by class and the shift power of both levels
+for name in hold-classes-port shift-power-port; do
+  step "$name" port
+done
+for name in hold-classes-top shift-power-top; do
+  step "$name" top
+done
 
 echo "make signoff$([ -n "$dry" ] && echo ' (dry run, nothing was judged)'), logs in $logs"
 cat "$summary"

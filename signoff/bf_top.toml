@@ -3,14 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/bf_top/eco/1_synth.v"
+synth = "build/flow/bf_top/1_synth.v"
 odb = "build/flow/bf_top/6_final.odb"
 gds = "build/flow/bf_top/6_final.gds"
-
-# release 1.1 is a functional eco on the routed database of release 1.0
-[frozen]
-start = "build/flow/bf_top/5_2_route.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
 [[mode]]
 name = "func"
@@ -135,13 +130,11 @@ lef = "build/flow/bf_port/abstract/bf_port.lef"
 gds = "build/flow/bf_port/6_final.gds"
 lib = { slow = "build/flow/bf_port/abstract/bf_port_slow.lib", typical = "build/flow/bf_port/abstract/bf_port_typical.lib", fast = "build/flow/bf_port/abstract/bf_port_fast.lib" }
 
-# scan gating of the banks, planted in the eco's patch
+# scan gating of the banks
 [[fault]]
 patch = "tests/faults/ungated_write_enable.patch"
-build = "make eco-rtl"
 fails = "bench"
 
 [[fault]]
 patch = "tests/faults/ungated_read_enable.patch"
-build = "make eco-rtl"
 fails = "bench"

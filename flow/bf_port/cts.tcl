@@ -1,5 +1,6 @@
 source flow/bf_port/timing.tcl
 source flow/bf_port/figures.tcl
+source flow/common/hold.tcl
 
 # port buffers
 # the scan stitch joins the scan inputs straight to their first flops after placement
@@ -35,21 +36,36 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 timing_figures stdout
 
+# scan chains by clock leaf
+source flow/common/scan.tcl
+source flow/bf_port/chains.tcl
+# at 10 um a ps the links across leaves that fell under an 8 ps margin dropped
+# from 393 to 370 against 1 um a ps, for 4% more chain length (release 1.1's placement)
+set scan_skew_weight 10.0
+scan_restitch $scan_chains $::env(REPORT_DIR)/scan_chains.txt $scan_skew_weight
+estimate_parasitics -placement
+
 # timing repair
 # the margins cover the step from placement estimates to extracted wires, and the
 # few picoseconds of hold that the partition loses in flat timing at the top
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 
-# most hold repairs are scan links between flops of different clock gates, which one
-# small delay cell mends, so the platform's bar on the smallest delay cell is lifted
+# hold repair
+# a scan link on one leaf keeps its whole clock path in common, and on release
+# 1.1's final partition its hold moved at worst -5.1 ps from these estimates to
+# the extracted wires, against -12.3 ps for a link across leaves and -15.2 ps
+# for the functional paths, which keep their 15 ps (runs/scan_link_hold.rst)
 unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 15 -max_buffer_percent 40 -verbose
+set scan_margins {same 6 cross 13}
+scan_hold_repair $scan_margins placement
+repair_functional_hold -hold_margin 15 -max_buffer_percent 40 -verbose
 detailed_placement
 optimize_mirroring
 check_placement
 
 estimate_parasitics -placement
 stage_figures cts
+hold_buffer_classes $::env(REPORT_DIR)/cts_hold.rpt
 report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} -digits 1 \
   > $::env(REPORT_DIR)/cts_paths.rpt
 

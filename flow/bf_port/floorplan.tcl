@@ -2,12 +2,13 @@ read_db $::env(INPUT)
 set block [ord::get_db_block]
 
 # outline
-# 972 sites by 376 rows make the 52.5 x 101.5 um core, which holds the 3,087 um2
-# of cells (taps included) of the routed partition at 1,010 sites at 58%.
+# 944 sites by 376 rows make the 51.0 x 101.5 um core, which holds at 58% the
+# 3,000 um2 of cells (taps included) that the partition had after global route
+# with its chains ordered by clock leaf, on the 972-site core of release 1.1.
 # A margin of two rows and ten sites keeps the edge pins clear of the power straps
 set site_width 0.054
 set row_height 0.27
-set core_width [expr {972 * $site_width}]
+set core_width [expr {944 * $site_width}]
 set core_height [expr {376 * $row_height}]
 set margin_x [expr {10 * $site_width}]
 set margin_y [expr {2 * $row_height}]

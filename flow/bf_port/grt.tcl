@@ -2,6 +2,8 @@ set ::clock_tree_built 1
 source flow/bf_port/timing.tcl
 source flow/bf_port/figures.tcl
 source flow/common/grt.tcl
+source flow/common/scan.tcl
+source flow/common/hold.tcl
 timing_figures stdout
 
 # timing repair on the routed wires
@@ -11,12 +13,20 @@ unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_*]
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 foreach round {1 2} {
-  repair_timing -hold -hold_margin 15 -max_buffer_percent 40 -verbose
+  repair_functional_hold -hold_margin 15 -max_buffer_percent 40 -verbose
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repair.rpt
   estimate_parasitics -global_routing
 }
+
+# scan links
+# they come last, because repair_timing refuses the global-route parasitics
+# (EST-0104) once the delay cells have been added by odb; from the global routes
+# to the extracted wires of release 1.1's final partition a link's hold moved
+# at worst -5.3 ps on one leaf and -13.5 ps across leaves
+set scan_margins {same 6 cross 13}
+scan_hold_repair $scan_margins global_routing
 
 # antennas
 repair_antennas
@@ -25,6 +35,7 @@ check_placement
 
 estimate_parasitics -global_routing
 stage_figures grt
+hold_buffer_classes $::env(REPORT_DIR)/grt_hold.rpt
 
 # congestion map
 gui::show "source flow/common/congestion.tcl; save_image -resolution 0.1 $::env(REPORT_DIR)/congestion.png" false

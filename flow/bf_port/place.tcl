@@ -54,14 +54,10 @@ set lowest [gpl::get_global_placement_uniform_density]
 set density [expr {$lowest + 0.2 * (1.0 - $lowest) + 0.01}]
 global_placement -timing_driven -routability_driven -density $density
 
-# scan chains
-# two port-domain and four core-domain chains, stitched by the placed locations
+# scan chains, stitched by the placed locations until the clock trees stand
 source flow/common/scan.tcl
-scan_stitch {
-  port_clk {scan_port_in[0] scan_port_out[0] scan_port_in[1] scan_port_out[1]}
-  core_clk {scan_core_in[0] scan_core_out[0] scan_core_in[1] scan_core_out[1]
-            scan_core_in[2] scan_core_out[2] scan_core_in[3] scan_core_out[3]}
-} $::env(REPORT_DIR)/scan_chains.txt
+source flow/bf_port/chains.tcl
+scan_stitch $scan_chains $::env(REPORT_DIR)/scan_chains.txt
 
 # global and detailed placement treat every region as a fence, so the regions go before repair,
 # and repair and clock buffers then legalize next to their loads instead of outside the regions

@@ -364,21 +364,32 @@ detailed_placement
 estimate_parasitics -placement
 stage_figures cts_tree
 
+# scan chains by clock leaf
+source flow/common/scan.tcl
+source flow/bf_top/chains.tcl
+set scan_skew_weight 10.0
+scan_restitch $scan_chains $::env(REPORT_DIR)/scan_chains.txt $scan_skew_weight
+estimate_parasitics -placement
+
 # timing repair
 # the margins cover the step from placement estimates to the global routes,
 # where the next stage repairs again
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 
-# hold repair in each mode
-# scan_en takes each of its values in turn, so that the shift paths between
-# neighbouring flops of a chain get their hold repair too; the margin is 20 ps,
-# 2 ps over the next stage's, because the paths repaired here to 15 ps read
-# 15 to 20 ps on the global routes, where 2,273 endpoints fell under a 20 ps
-# margin and the router's repair inserted one buffer an iteration (trials
-# from clean run 2's tree database)
+# hold repair
+# the scan links get the margins of their own class: from these estimates to the
+# extracted wires of release 1.1's final top, 99% of the links on one leaf lost
+# at most 6.3 ps of hold and 99% of those across leaves 9.1 ps, against 27.5 ps
+# for the functional paths (runs/scan_link_hold.rst); the few beyond go to the
+# eco stage. scan_en then takes each of its values in turn for the functional
+# paths, whose margin is 20 ps, 2 ps over the next stage's, because the paths
+# repaired here to 15 ps read 15 to 20 ps on the global routes (trials from
+# clean run 2's tree database)
+set scan_margins {same 6 cross 12}
+scan_hold_repair $scan_margins placement
 foreach value {0 1} {
   set_case_analysis $value [get_ports scan_en]
-  repair_timing -hold -hold_margin 20 -verbose
+  repair_functional_hold -hold_margin 20 -verbose
 }
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement

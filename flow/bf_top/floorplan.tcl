@@ -76,11 +76,12 @@ puts [format "partition row: 8 x %.2f + 7 x %.2f = %.2f um, first slot at x %.2f
 puts [format "core width: %.2f + 2 x %.2f = %.2f um" $row_width $channel $core_width]
 
 # core height from the utilization target
-# the top's own cells grew 17% and 23% from synthesis to the first two routed
-# tops, mostly with hold buffers; 20% gives the outline that the specification
-# derives for 52%
+# the top's own cells grew 21% from synthesis to the routed top of release 1.1,
+# mostly with hold buffers on scan links; with the chains ordered by clock leaf
+# they grew 14% to the global routes (4,340 to 4,941 um2, trial on release 1.1's
+# placement)
 set utilization 0.52
-set growth 1.20
+set growth 1.14
 set planned_area [expr {$hard_area + $growth * $cell_area}]
 set core_area [expr {$planned_area / $utilization}]
 set core_height [ceil_to [expr {$core_area / $core_width}] $row_height]

@@ -3,6 +3,7 @@ source flow/bf_top/timing.tcl
 source flow/bf_top/figures.tcl
 source flow/common/hold.tcl
 source flow/common/grt.tcl
+source flow/common/scan.tcl
 stage_figures grt_routed
 
 # timing repair on the routed wires
@@ -37,7 +38,7 @@ reroute setup
 proc hold_repair {} {
   foreach value {0 1} {
     set_case_analysis $value [get_ports scan_en]
-    repair_timing -hold -hold_margin 18 -verbose
+    repair_functional_hold -hold_margin 18 -verbose
   }
   set_case_analysis 0 [get_ports scan_en]
 }
@@ -56,6 +57,14 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 hold_repair
 electrical_repair
 reroute round_2
+
+# scan links
+# they come last, because repair_timing refuses the global-route parasitics
+# (EST-0104) once the delay cells have been added by odb; from the global routes
+# to the extracted wires of release 1.1's final top, 99% of the links lost at
+# most 6.6 ps of hold on one leaf and 9.6 ps across leaves
+set scan_margins {same 6 cross 12}
+scan_hold_repair $scan_margins global_routing
 
 # antennas
 repair_antennas

@@ -18,14 +18,10 @@ set lowest [gpl::get_global_placement_uniform_density]
 set density [expr {$lowest + 0.2 * (1.0 - $lowest) + 0.01}]
 global_placement -timing_driven -routability_driven -density $density
 
-# scan chains
-# the top's own core flops on scan_core_in[41:32], and its APB flops on one chain
+# scan chains, stitched by the placed locations until the clock trees stand
 source flow/common/scan.tcl
-set core_chains {}
-for {set bit 32} {$bit < 42} {incr bit} {
-  lappend core_chains "scan_core_in\[$bit\]" "scan_core_out\[$bit\]"
-}
-scan_stitch [list core_clk $core_chains apb_clk {scan_apb_in scan_apb_out}] $::env(REPORT_DIR)/scan_chains.txt
+source flow/bf_top/chains.tcl
+scan_stitch $scan_chains $::env(REPORT_DIR)/scan_chains.txt
 
 source flow/common/place_repair.tcl
 

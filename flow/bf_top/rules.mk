@@ -73,22 +73,6 @@ $(TOP)/keys/synth.key: $(TOP)/bf_port_ports.v $(VIEWS)/bf_port.lef FORCE
 $(TOP)/1_synth.odb: $(TOP)/keys/synth.key
 	$(call synth,bf_top)
 
-# the top from the eco's RTL, which the patched layout is compared with
-$(TOP)/eco/keys/synth.key: $(TOP)/bf_port_ports.v $(VIEWS)/bf_port.lef $(ECO_RTL)/.patched FORCE
-	@flow/common/key.sh $@ $(wildcard rtl/*.sv) $(ECO_PATCHES) $(VIEWS)/bf_port.lef \
-	  flow/bf_top/config.mk flow/common/synth.mk flow/common/asap7.mk \
-	  -- '$(ASAP7_DONT_USE)' "$$(yosys -V)" "$$(openroad -version)"
-
-$(TOP)/eco/1_synth.v: $(TOP)/eco/keys/synth.key
-	@mkdir -p $(@D)/logs
-	@echo "bf_top eco synth"
-	@$(call orfs,bf_top) WORK_HOME=$(CURDIR)/$(TOP)/eco/orfs RTL_DIR=$(CURDIR)/$(ECO_RTL) clean_synth synth \
-	  > $(@D)/logs/synth.log 2>&1 || { tail -n 30 $(@D)/logs/synth.log; exit 1; }
-	@cp $(TOP)/eco/orfs/results/asap7/bf_top/base/1_2_yosys.v $@
-
-.PHONY: synth-top-eco
-synth-top-eco: $(TOP)/eco/1_synth.v
-
 # the timing stages read the libraries, the constraints, the level's layers and
 # both corners of the partition views
 TOP_TIMING := flow/bf_top/timing.tcl flow/common/timing.tcl flow/common/libraries.tcl \
@@ -101,7 +85,7 @@ $(eval $(call stage_rules,bf_top,scan,$(TOP)/2_floorplan.odb,$(TOP)/2_scan.odb,f
   flow/common/scan.tcl))
 $(eval $(call stage_rules,bf_top,pdn,$(TOP)/2_scan.odb,$(TOP)/3_pdn.odb,flow/bf_top/pdn.tcl))
 $(eval $(call stage_rules,bf_top,place,$(TOP)/3_pdn.odb,$(TOP)/4_place.odb,flow/bf_top/place.tcl, \
-  $(TOP_TIMING) flow/common/place_buffers.tcl flow/common/scan.tcl flow/common/place_repair.tcl))
+  $(TOP_TIMING) flow/common/place_buffers.tcl flow/common/scan.tcl flow/bf_top/chains.tcl flow/common/place_repair.tcl))
 $(eval $(call stage_rules,bf_top,report,$(TOP)/4_place.odb,$(TOP)/reports/place.rpt,flow/bf_top/report.tcl, \
   $(TOP_TIMING) flow/common/figures.tcl))
 
@@ -112,36 +96,31 @@ clean-top:
 	rm -rf $(TOP) $(VIEWS)
 
 # bf_top from the placement to the layout
-.PHONY: cts-top grt-top route-top gate-top eco-top final-top gds-top
+.PHONY: cts-top grt-top route-top eco-top final-top gds-top
 cts-top: $(TOP)/5_cts.odb
 grt-top: $(TOP)/5_1_grt.odb
 route-top: $(TOP)/5_2_route.odb
-gate-top: $(TOP)/5_2_gate.odb
 eco-top: $(TOP)/5_3_eco.odb
 final-top: $(TOP)/6_final.odb
 gds-top: $(TOP)/6_final.gds $(TOP)/reports/clock_slew.rpt
 
 $(eval $(call stage_rules,bf_top,cts,$(TOP)/4_place.odb,$(TOP)/5_cts.odb,flow/bf_top/cts.tcl, \
-  $(TOP_TIMING) $(TOP_FIGURES) flow/common/hold.tcl))
+  $(TOP_TIMING) $(TOP_FIGURES) flow/common/hold.tcl flow/common/scan.tcl flow/bf_top/chains.tcl))
 $(eval $(call stage_rules,bf_top,grt,$(TOP)/5_cts.odb,$(TOP)/5_1_grt.odb,flow/bf_top/grt.tcl, \
-  $(TOP_TIMING) $(TOP_FIGURES) flow/common/hold.tcl flow/common/grt.tcl flow/common/congestion.tcl))
+  $(TOP_TIMING) $(TOP_FIGURES) flow/common/hold.tcl flow/common/grt.tcl flow/common/congestion.tcl \
+  flow/common/scan.tcl))
 $(eval $(call stage_rules,bf_top,route,$(TOP)/5_1_grt.odb,$(TOP)/5_2_route.odb,flow/bf_top/route.tcl, \
   $(TOP_TIMING) flow/common/fill.tcl))
 
-# functional eco on the routed database of release 1.0: the banks' enables
-# held low while scan_en is high
-$(eval $(call stage_rules,bf_top,gate,$(TOP)/5_2_route.odb,$(TOP)/5_2_gate.odb,flow/bf_top/bank_gate.tcl, \
-  $(TOP_TIMING) $(TOP_FIGURES) flow/bf_top/extract.tcl flow/common/fill.tcl))
-
 # setup repair on the extracted wires of the routed database, by flavour only
-$(eval $(call stage_rules,bf_top,eco,$(TOP)/5_2_gate.odb,$(TOP)/5_3_eco.odb,flow/bf_top/eco.tcl, \
-  $(TOP_TIMING) $(TOP_FIGURES) flow/bf_top/extract.tcl))
+$(eval $(call stage_rules,bf_top,eco,$(TOP)/5_2_route.odb,$(TOP)/5_3_eco.odb,flow/common/eco.tcl, \
+  $(TOP_TIMING) $(TOP_FIGURES) flow/common/extract.tcl))
 $(eval $(call stage_rules,bf_top,final,$(TOP)/5_3_eco.odb,$(TOP)/6_final.odb,flow/common/final.tcl, \
   $(TOP_TIMING) $(TOP_FIGURES) flow/bf_top/layout.tcl flow/common/layout.tcl))
 
 # every stage from placement on reads the partition views
 $(TOP)/4_place.odb $(TOP)/reports/place.rpt $(TOP)/5_cts.odb $(TOP)/5_1_grt.odb $(TOP)/5_2_route.odb \
-  $(TOP)/5_2_gate.odb $(TOP)/5_3_eco.odb $(TOP)/6_final.odb $(TOP)/6_final.gds: export PORT_VIEWS = $(VIEWS)
+  $(TOP)/5_3_eco.odb $(TOP)/6_final.odb $(TOP)/6_final.gds: export PORT_VIEWS = $(VIEWS)
 
 # worst register clock pin slew of every leaf at TT
 $(TOP)/reports/clock_slew.rpt: $(TOP)/6_final.odb flow/bf_top/clock_slew.tcl

@@ -48,47 +48,63 @@ proc hold_start {inst} {
   return [expr {[[$inst getMaster] isBlock] ? "block" : "cell"}]
 }
 
+# the class that a hold buffer counts under
+proc hold_class {inst} {
+  set start [hold_start $inst]
+  foreach load [hold_loads [[$inst getFirstOutput] getNet]] {
+    if {$load eq "port"} {
+      return "output port"
+    }
+    set master [[$load getInst] getMaster]
+    if {[$master isBlock]} {
+      return [expr {[$master getName] eq "bf_port" ? "partition input" : "SRAM input"}]
+    }
+    if {[[$load getMTerm] getName] eq "SI"} {
+      return "scan link"
+    }
+    if {$start eq "port"} {
+      return "input port to register"
+    }
+    if {$start eq "block"} {
+      return "partition output to register"
+    }
+  }
+  return "other register input"
+}
+
+# a buffer on a flop's output that delays a scan link and another input as well
+# counts as a scan link, and this tells it apart
+proc hold_shared {inst} {
+  set scan 0
+  set other 0
+  foreach load [hold_loads [[$inst getFirstOutput] getNet]] {
+    if {$load ne "port" && [[$load getMTerm] getName] eq "SI"} {
+      set scan 1
+    } else {
+      set other 1
+    }
+  }
+  return [expr {$scan && $other}]
+}
+
 proc hold_buffer_classes {file} {
   set classes [dict create]
   set total 0
+  set shared 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![hold_is_buffer $inst]} {
       continue
     }
     incr total
-    set start [hold_start $inst]
-    set class "other register input"
-    foreach load [hold_loads [[$inst getFirstOutput] getNet]] {
-      if {$load eq "port"} {
-        set class "output port"
-        break
-      }
-      set master [[$load getInst] getMaster]
-      set pin [[$load getMTerm] getName]
-      if {[$master isBlock]} {
-        set class [expr {[$master getName] eq "bf_port" ? "partition input" : "SRAM input"}]
-        break
-      }
-      if {$pin eq "SI"} {
-        set class "scan link"
-        break
-      }
-      if {$start eq "port"} {
-        set class "input port to register"
-        break
-      }
-      if {$start eq "block"} {
-        set class "partition output to register"
-        break
-      }
-    }
-    dict incr classes $class
+    dict incr classes [hold_class $inst]
+    incr shared [hold_shared $inst]
   }
   set channel [open $file w]
   puts $channel [format "%6d  hold buffers" $total]
   foreach {class count} [lsort -stride 2 -index 1 -integer -decreasing $classes] {
     puts $channel [format "%6d  %s" $count $class]
   }
+  puts $channel [format "%6d  of the scan link buffers also delay another input" $shared]
   close $channel
   puts "hold buffers: $total, by class in $file"
 }

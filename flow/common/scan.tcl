@@ -265,15 +265,28 @@ proc scan_fanout {net pins size master} {
   return $inputs
 }
 
-# stitches the scan flops of each clock domain into its chains; chains is a list
-# of clock port and pairs of chain ports. Every chain of a domain gets an equal
-# share of its flops, falling-edge flops first along the edge of its ports, then
-# the rising ones in gate order
-proc scan_stitch {chains record} {
-  set block [ord::get_db_block]
-  set scan_en [$block findNet scan_en]
-  set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+# the cell that drives a net, or the port name for a net that a port drives
+proc scan_driver {net} {
+  foreach term [$net getBTerms] {
+    if {[$term getIoType] eq "INPUT"} {
+      return port
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
 
+proc scan_is_buffer {inst} {
+  return [string match {[BH][UB]*} [[$inst getMaster] getName]]
+}
+
+# scan flops of each clock domain and edge, with the checks that the chains rely on
+proc scan_domains {chains} {
+  set block [ord::get_db_block]
   set domains [dict create]
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -300,9 +313,16 @@ proc scan_stitch {chains record} {
       }
     }
   }
+  return $domains
+}
 
-  set file [open $record w]
-  set stitched {}
+# splits each domain's flops between its chains in equal shares, falling-edge
+# flops first along the edge of its ports, then the rising ones in the order that
+# the command prefix rising_order gives; returns {in out root cells falling} a chain
+proc scan_order {chains rising_order} {
+  set block [ord::get_db_block]
+  set domains [scan_domains $chains]
+  set order {}
   dict for {root ports} $chains {
     set count [expr {[llength $ports] / 2}]
     set edge [scan_edge [$block findBTerm [lindex $ports 0]]]
@@ -329,64 +349,82 @@ proc scan_stitch {chains record} {
       lappend bodies [expr {$length - $head}]
     }
     set heads [scan_cut $falling $heads]
-    set rising [scan_by_gate $rising]
-    set pieces {}
+    set rising [{*}$rising_order $rising]
     set first 0
-    foreach size $bodies {
-      lappend pieces [lrange $rising $first [expr {$first + $size - 1}]]
-      incr first $size
-    }
-    set bodies $pieces
-
     set chain 0
     foreach {in out} $ports {
-      # the falling flops run along v, and the rising ones follow the gate order
+      set size [lindex $bodies $chain]
       set head [lsort -integer -index 2 [lindex $heads $chain]]
-      set body [lindex $bodies $chain]
-
-      # chain
-      set net [[$block findBTerm $in] getNet]
-      set links 0
-      set previous ""
-      foreach cell [concat $head $body] {
-        if {$previous ne ""} {
-          incr links [expr {abs([lindex $cell 1] - [lindex $previous 1]) + abs([lindex $cell 2] - [lindex $previous 2])}]
-        }
-        set previous $cell
-        set inst [lindex $cell 0]
-        lappend stitched $inst
-        set si [$inst findITerm SI]
-        $si disconnect
-        $si connect $net
-        set qn [$inst findITerm QN]
-        set net [$qn getNet]
-        if {$net eq "NULL"} {
-          set net [odb::dbNet_create $block "[$inst getName]_scan"]
-          $qn connect $net
-        }
-      }
-
-      # a port buffer at the tail takes the place of the output's tie cell
-      set port_net [[$block findBTerm $out] getNet]
-      foreach iterm [$port_net getITerms] {
-        set inst [$iterm getInst]
-        if {![string match TIELO* [[$inst getMaster] getName]]} {
-          error "$out is driven by [$inst getName], not a tie cell"
-        }
-        odb::dbInst_destroy $inst
-      }
-      set buffer [odb::dbInst_create $block $buffer_master [string map {[ _ ] {}} $out]_buffer]
-      $buffer setLocation {*}[[lindex [concat $head $body] end 0] getLocation]
-      $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $port_net
-
-      set links [ord::dbu_to_microns $links]
-      puts $file [format "%s %s %s %d %d %.0f" $in $out $root [expr {[llength $head] + [llength $body]}] [llength $head] $links]
-      puts [format "scan chain %-18s %-18s %-9s %5d flops, %3d falling, links %.0f um" $in $out $root \
-        [expr {[llength $head] + [llength $body]}] [llength $head] $links]
+      set body [lrange $rising $first [expr {$first + $size - 1}]]
+      lappend order [list $in $out $root [concat $head $body] [llength $head]]
+      incr first $size
       incr chain
     }
+  }
+  return $order
+}
+
+# writes a chain's line of the record and of the log
+proc scan_record {file in out root cells falling} {
+  set links 0
+  set previous ""
+  foreach cell $cells {
+    if {$previous ne ""} {
+      incr links [expr {abs([lindex $cell 1] - [lindex $previous 1]) + abs([lindex $cell 2] - [lindex $previous 2])}]
+    }
+    set previous $cell
+  }
+  set links [ord::dbu_to_microns $links]
+  puts $file [format "%s %s %s %d %d %.0f" $in $out $root [llength $cells] $falling $links]
+  puts [format "scan chain %-18s %-18s %-9s %5d flops, %3d falling, links %.0f um" $in $out $root \
+    [llength $cells] $falling $links]
+}
+
+# stitches the scan flops of each clock domain into its chains after placement;
+# chains is a list of clock port and pairs of chain ports, and the rising flops
+# follow the gate order
+proc scan_stitch {chains record} {
+  set block [ord::get_db_block]
+  set scan_en [$block findNet scan_en]
+  set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
+  set file [open $record w]
+  set stitched {}
+  foreach chain [scan_order $chains scan_by_gate] {
+    lassign $chain in out root cells falling
+
+    # chain
+    set net [[$block findBTerm $in] getNet]
+    foreach cell $cells {
+      set inst [lindex $cell 0]
+      lappend stitched $inst
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $net
+      set qn [$inst findITerm QN]
+      set net [$qn getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan"]
+        $qn connect $net
+      }
+    }
+
+    # a port buffer at the tail takes the place of the output's tie cell
+    set port_net [[$block findBTerm $out] getNet]
+    foreach iterm [$port_net getITerms] {
+      set inst [$iterm getInst]
+      if {![string match TIELO* [[$inst getMaster] getName]]} {
+        error "$out is driven by [$inst getName], not a tie cell"
+      }
+      odb::dbInst_destroy $inst
+    }
+    set buffer [odb::dbInst_create $block $buffer_master [string map {[ _ ] {}} $out]_buffer]
+    $buffer setLocation {*}[[lindex $cells end 0] getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+
+    scan_record $file $in $out $root $cells $falling
   }
   close $file
 
@@ -402,4 +440,287 @@ proc scan_stitch {chains record} {
   set pins [lmap inst $stitched {$inst findITerm SE}]
   set pins [scan_fanout $scan_en $pins 24 $buffer_master]
   scan_fanout $scan_en $pins 16 $buffer_master
+}
+
+# the early clock arrival of a flop at the fast corner, in ps
+proc scan_arrival {inst} {
+  set pin [sta::find_pin "[$inst getName]/CLK"]
+  set times [::clock_arrival::edges [lindex [$pin vertices] 0] rise min]
+  dict for {key time} $times {
+    if {[lindex $key 1] eq "fast"} {
+      return [expr {$time * 1e12}]
+    }
+  }
+  error "no clock arrival at [$inst getName]/CLK at the fast corner"
+}
+
+# orders flops leaf by leaf of the built tree: each leaf's flops as a short path
+# from the last flop of the leaf before, and each next leaf the one with the
+# lowest cost from there, its distance in um plus skew_weight um for every ps
+# that its clock comes later than the current leaf's. A link inside one leaf
+# sees only the skew of its wires, and a link to an earlier leaf gains hold
+proc scan_by_leaf {skew_weight cells} {
+  set leaves [dict create]
+  foreach cell $cells {
+    dict lappend leaves [[[lindex $cell 0] findITerm CLK] getNet] $cell
+  }
+  sta::worst_slack_cmd min
+  set arrivals [dict create]
+  dict for {net members} $leaves {
+    dict set arrivals $net [scan_arrival [lindex $members 0 0]]
+  }
+
+  set order {}
+  set u 0
+  set v [expr {[tcl::mathfunc::min {*}[lmap cell $cells {lindex $cell 2}]]}]
+  set arrival ""
+  while {[dict size $leaves]} {
+    set nearest ""
+    set best 0
+    dict for {net members} $leaves {
+      set distance ""
+      foreach cell $members {
+        set d [expr {abs([lindex $cell 1] - $u) + abs([lindex $cell 2] - $v)}]
+        if {$distance eq "" || $d < $distance} {
+          set distance $d
+        }
+      }
+      set cost [ord::dbu_to_microns $distance]
+      if {$arrival ne ""} {
+        set cost [expr {$cost + $skew_weight * max(0.0, [dict get $arrivals $net] - $arrival)}]
+      }
+      if {$nearest eq "" || $cost < $best} {
+        set nearest $net
+        set best $cost
+      }
+    }
+    set members [scan_path [dict get $leaves $nearest] $u $v]
+    lappend order {*}$members
+    lassign [lrange [lindex $members end] 1 2] u v
+    set arrival [dict get $arrivals $nearest]
+    dict unset leaves $nearest
+  }
+  return $order
+}
+
+# removes the buffers that drove only scan links which a restitch took away,
+# back from a net that is left without loads
+proc scan_prune {net} {
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+    }
+    set driver [scan_driver $net]
+    if {$driver eq "" || $driver eq "port" || ![scan_is_buffer $driver]} {
+      return
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# stitches the chains again once the clock trees stand, leaf by leaf; each chain
+# keeps its ports, its length and its falling-edge head, and the buffer that
+# takes its tail moves beside the new last flop, as the first stitch placed it
+proc scan_restitch {chains record skew_weight} {
+  set block [ord::get_db_block]
+  set order [scan_order $chains [list scan_by_leaf $skew_weight]]
+
+  # the nets that feed each chain's head and the pins that take its tail, before any link moves
+  set heads [dict create]
+  set tails [dict create]
+  foreach chain $order {
+    lassign $chain in out
+    set net [[$block findBTerm $in] getNet]
+    while {![llength [lsearch -all -inline [lmap iterm [$net getITerms] {[$iterm getMTerm] getName}] SI]]} {
+      set next ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [scan_is_buffer [$iterm getInst]]} {
+          set next [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
+      if {$next eq ""} {
+        error "$in reaches no SI pin"
+      }
+      set net $next
+    }
+    dict set heads $in $net
+
+    set pin ""
+    set net [[$block findBTerm $out] getNet]
+    while {1} {
+      set driver [scan_driver $net]
+      if {$driver eq "" || $driver eq "port"} {
+        error "$out is not driven by a flop through buffers"
+      }
+      if {[string match SDF* [[$driver getMaster] getName]]} {
+        break
+      }
+      if {![scan_is_buffer $driver]} {
+        error "$out is driven by [$driver getName]"
+      }
+      set pin [$driver findITerm A]
+      set net [$pin getNet]
+    }
+    dict set tails $in $pin
+  }
+
+  set file [open $record w]
+  set left {}
+  foreach chain $order {
+    lassign $chain in out root cells falling
+    set net [dict get $heads $in]
+    foreach cell $cells {
+      set inst [lindex $cell 0]
+      set si [$inst findITerm SI]
+      set old [$si getNet]
+      if {$old ne $net} {
+        $si disconnect
+        $si connect $net
+        lappend left $old
+      }
+      set net [[$inst findITerm QN] getNet]
+    }
+    set tail [dict get $tails $in]
+    if {[$tail getNet] ne $net} {
+      lappend left [$tail getNet]
+      $tail disconnect
+      $tail connect $net
+      [$tail getInst] setLocation {*}[[lindex $cells end 0] getLocation]
+    }
+    scan_record $file $in $out $root $cells $falling
+  }
+  close $file
+
+  set pruned [llength [$block getInsts]]
+  foreach net [lsort -unique $left] {
+    scan_prune $net
+  }
+  puts "scan restitch: [llength $left] links moved, [expr {$pruned - [llength [$block getInsts]]}] buffers removed"
+}
+
+# scan links
+# {SI pin, class} of every scan flop: same when the flop that drives it through
+# buffers sits on the same clock leaf, cross for another leaf, and port for the
+# link from a chain's scan input
+proc scan_links {} {
+  set links {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set si [$inst findITerm SI]
+    set driver [scan_driver [$si getNet]]
+    while {$driver ne "" && $driver ne "port" && [scan_is_buffer $driver]} {
+      set driver [scan_driver [[$driver findITerm A] getNet]]
+    }
+    if {$driver eq "" || $driver eq "port" || ![string match *DF* [[$driver getMaster] getName]]} {
+      set class port
+    } elseif {[[$driver findITerm CLK] getNet] eq [[$inst findITerm CLK] getNet]} {
+      set class same
+    } else {
+      set class cross
+    }
+    lappend links $si $class
+  }
+  return $links
+}
+
+# mends each link between scan flops whose hold slack at the fast corner lies under its class's
+# margin with one delay cell beside its SI pin, which grows a size a round while
+# the link stays short, and a second cell only past the largest; parasitics names
+# the estimate, placement or global_routing, and on global routes the new cells
+# are legalized and their nets routed before each next round
+proc scan_hold_repair {margins parasitics} {
+  set block [ord::get_db_block]
+  set sizes {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+  set links [scan_links]
+  set classes [dict create]
+  set pins {}
+  foreach {si class} $links {
+    if {$class eq "port"} {
+      continue
+    }
+    set pin [sta::find_pin "[[$si getInst] getName]/SI"]
+    dict set classes $pin [list $si $class]
+    lappend pins $pin
+  }
+  set widest [tcl::mathfunc::max {*}[dict values $margins]]
+  set added 0
+  set grown 0
+  for {set round 1} {$round <= 6} {incr round} {
+    estimate_parasitics -$parasitics
+    set short {}
+    set under [dict create]
+    foreach path [find_timing_paths -path_delay min -to $pins -scenes fast -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max $widest] {
+      lassign [dict get $classes [get_property $path endpoint]] si class
+      if {[get_property $path slack] < [dict get $margins $class]} {
+        lappend short $si
+        dict incr under $class
+      }
+    }
+    puts "scan hold repair, round $round: [llength $short] links under their margin\
+      ([join [lmap {class count} $under {format "%d %s" $count $class}] {, }])"
+    if {![llength $short] || $round == 6} {
+      break
+    }
+    if {$parasitics eq "global_routing"} {
+      global_route -start_incremental
+    }
+    foreach si $short {
+      set driver [scan_driver [$si getNet]]
+      set size [expr {$driver ne "" && $driver ne "port" && [string match hold_scan_* [$driver getName]]
+                      ? [lsearch $sizes [string range [[$driver getMaster] getName] 0 6]] : -1}]
+      if {$size >= 0 && $size < [llength $sizes] - 1} {
+        $driver swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]_ASAP7_75t_R]
+        incr grown
+        continue
+      }
+      set name hold_scan_[incr ::scan_hold_count]
+      while {[$block findInst $name] ne "NULL"} {
+        set name hold_scan_[incr ::scan_hold_count]
+      }
+      set cell [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $sizes 0]_ASAP7_75t_R] $name]
+      $cell setLocation {*}[[$si getInst] getLocation]
+      $cell setPlacementStatus PLACED
+      set net [odb::dbNet_create $block ${name}_net]
+      [$cell findITerm A] connect [$si getNet]
+      $si disconnect
+      $si connect $net
+      [$cell findITerm Y] connect $net
+      incr added
+    }
+    if {$parasitics eq "global_routing"} {
+      detailed_placement
+      global_route -end_incremental
+    }
+  }
+  global_connect
+  estimate_parasitics -$parasitics
+  set counts [dict create]
+  foreach {si class} $links {
+    dict incr counts $class
+  }
+  puts "scan links: [join [lmap {class count} $counts {format "%d %s" $count $class}] {, }]; $added delay cells added, $grown grown"
+}
+
+# functional hold repair
+# repair_timing holds every endpoint to one margin, so the links between flops,
+# which scan_hold_repair mends to their own, leave its view while it runs; the
+# link from a scan input stays, as any other input port's path
+proc repair_functional_hold {args} {
+  set pins {}
+  foreach {si class} [scan_links] {
+    if {$class ne "port"} {
+      lappend pins [sta::find_pin "[[$si getInst] getName]/SI"]
+    }
+  }
+  set_false_path -hold -to $pins
+  repair_timing -hold {*}$args
+  unset_path_exceptions -hold -to $pins
 }
