@@ -249,7 +249,12 @@ Every chain stays inside one clock domain and shifts on the rising edge of
 its own clock, but for the falling-edge ADC capture flops at the head of
 each port chain, which take the falling edge so that no bit passes two
 flops in one shift cycle. The flops' scan output is the inverted QN, so a
-chain inverts at every flop. Lengths are those of clean run 1.
+chain inverts at every flop. The lengths have stayed those of clean run 1.
+From release 1.2 the order inside a chain follows the clock leaves of the
+built tree, so it differs from release 1.1's. The order of each chain is
+that of the hand-off netlist, from the scan input through QN to SI, and
+the final layout's report (reports/scan_chains.txt of each level's build)
+lists each chain with its length, its falling-edge head and its link length.
 
 .. list-table::
    :header-rows: 1
@@ -295,8 +300,8 @@ A bank is then neither written nor read during a shift, draws no access
 power there, and keeps its contents through a scan session that ends with
 the core reset held: core_rst_n low from at least two core clock edges
 before scan_en falls until after the first edge that follows, so that the
-reset synchronizer's output is low at that edge. Without that term, top ECO 1 (in the run
-records) showed the need: on its final netlist the first core clock edge
+reset synchronizer's output is low at that edge. Without that term, top
+ECO 1 (in the run records) showed the need: on its final netlist the first core clock edge
 after scan_en fell wrote 7 of the 16 banks once, from what the last scan
 load left in their enable registers, because the scan flops have no
 asynchronous reset. On the final netlist of release 1.1 (clean run 4,

@@ -586,7 +586,7 @@ its two flops, so the analysis removes all of the clock's on-chip variation
 from it. A link to another leaf keeps the variation below their common point,
 and a link to an earlier leaf gains hold. Each link that still needs delay
 gets one delay cell beside its SI pin, grown a size a round while it stays
-short, with a margin for its class (Timing closure). The platform marks the
+short, with a margin for its class (Hold margins). The platform marks the
 scan flops and clock gates as do-not-use, and the flow lifts that. Clock
 gates take ``scan_en`` as their test enable. Falling-edge flops stand at the
 head of their chain, so that no bit passes two flops in one shift cycle. The
@@ -912,6 +912,62 @@ sinks do not share costs about 10 ps of timing margin between them. The
 shared spine to the die centre keeps that part short for paths between the
 partitions and the top.
 
+Hold margins
+~~~~~~~~~~~~
+
+Each hold repair holds its endpoints to a margin over the fast corner's
+slack, to cover the step from the stage's estimated wires to the extracted
+ones. The margins come from that step on the final databases of release
+1.1, measured for each class of endpoint (runs/scan_link_hold.rst). A scan
+link on one clock leaf shares its whole clock path, so the analysis removes
+the clock's on-chip variation from it, and its hold moved far less than a
+functional path's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - level
+     - class
+     - worst and 1st percentile step, from placement estimates / global routes
+     - margin at the tree / global route
+   * - ``bf_port``
+     - scan link, one leaf
+     - -5.1 and -1.9 / -5.3 and -2.9 ps
+     - 6 / 6 ps
+   * - ``bf_port``
+     - scan link, two leaves
+     - -12.3 and -5.3 / -13.5 and -6.5 ps
+     - 13 / 13 ps
+   * - ``bf_port``
+     - functional
+     - -15.2 and -9.2 / -20.3 and -12.9 ps
+     - 15 / 15 ps
+   * - ``bf_top``
+     - scan link, one leaf
+     - -12.7 and -6.3 / -16.2 and -6.6 ps
+     - 6 / 6 ps
+   * - ``bf_top``
+     - scan link, two leaves
+     - -21.1 and -9.1 / -39.6 and -9.6 ps
+     - 12 / 12 ps
+   * - ``bf_top``
+     - functional
+     - -256.3 and -27.5 / -119.4 and -34.3 ps
+     - 20 / 18 ps
+
+At the top the scan-link margins cover 99% of the measured steps, and the
+few links beyond them are left to the eco stage on the extracted wires. At
+both levels that stage swaps each flop that launches a path with under
+1 ps of hold at FF to its RVT twin, whose clock-to-QN is slower and whose
+outline and pins are the same, and then swaps the logic of each path
+within 10 ps of failing setup at SS to SLVT. A scan link that still needs
+delay gets one HB delay cell beside its SI pin, which grows a size a round
+while the link stays short. The functional repair runs with the links
+between scan flops out of its view, at its own margin. The functional
+margins stay those of release 1.1, which signed off with +12.2 ps and
++7.7 ps of hold at FF (clean run 4).
+
 Read latency
 ~~~~~~~~~~~~
 
@@ -1005,6 +1061,37 @@ below. The partition holds 3,086.8 um2 of cells, taps included, and the top
 
 The die at the targets keeps 113.4 um of top region above the partitions,
 more than the 80 um that the read path needs.
+
+Release 1.2 removes most of the hold buffers on scan links (Hold margins),
+and the partition's cells then took 56.3% of the 972-site core, more than a
+point under 58%. Its outline was derived again in the same way. The
+partition held 3,000 um2 of cells with taps after global route, so the core
+became 944 sites (50.98 x 101.52 um, 58.0% at the tree stage and 58.1% at
+global route in the trial of the release flow). The top's cells grew 14%
+from synthesis to the global routes instead of 21%, and the floorplan
+script's growth factor became 1.14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - release 1.1
+     - release 1.2
+   * - partition core
+     - 972 sites x 376 rows, 52.49 x 101.52 um
+     - 944 sites x 376 rows, 50.98 x 101.52 um
+   * - partition outline
+     - 53.57 x 102.60 um, 5,496.1 um2
+     - 52.06 x 102.60 um, 5,340.9 um2
+   * - partition row
+     - 8 x 53.57 + 7 x 4.03 = 456.77 um
+     - 8 x 52.06 + 7 x 4.01 = 444.50 um
+   * - die
+     - 465.97 x 220.05 um, 102,536 um2
+     - 453.65 x 219.78 um, 99,704 um2
+
+The die of release 1.2 keeps 112.6 um of top region above the partitions.
 
 Other limits
 ------------
