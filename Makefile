@@ -257,7 +257,7 @@ test-model:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 
 bench-top:
-	signoff run signoff/bf_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bf_top
+	signoff run signoff/bf_top.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff/ci_bf_top
 
 bench-port:
 	signoff run signoff/bf_port.toml --only lock,design,bench --out build/signoff/ci_bf_port
