@@ -301,8 +301,8 @@ power there, and keeps its contents through a scan session that ends with
 the core reset held: core_rst_n low from at least two core clock edges
 before scan_en falls until after the first edge that follows, so that the
 reset synchronizer's output is low at that edge. Without that term, top
-ECO 1 (in the run records) showed the need: on its final netlist the first core clock edge
-after scan_en fell wrote 7 of the 16 banks once, from what the last scan
+ECO 1 (in the run records) showed the need: on its final netlist the first
+core clock edge after scan_en fell wrote 7 of the 16 banks once, from what the last scan
 load left in their enable registers, because the scan flops have no
 asynchronous reset. On the final netlist of release 1.1 (clean run 4,
 runs/clean_run_4.rst), the testbench's scan_hold run sees no enable high at
@@ -316,7 +316,9 @@ written once there, at an address and with data from the load, and the read
 data depend on bank contents that the patterns do not set, so the bank
 outputs must still be masked in the capture cycle.
 
-Release 1.1 is signed off from clean run 4 (runs/clean_run_4.rst).
+Release 1.1 is signed off from clean run 4 (runs/clean_run_4.rst), and
+release 1.2, whose RTL holds the same gating, from clean run 5
+(runs/clean_run_5.rst).
 
 Estimates
 ---------
@@ -405,15 +407,18 @@ and FF, as the level's constraints do once its clock trees are built.
 views, then builds ``bf_top`` to GDS while ``signoff run`` judges
 ``signoff/bf_port.toml`` and the partition's own checks run beside it on the
 machine's other cores. Once the top is built, ``signoff run`` judges
-``signoff/bf_top.toml`` while the checks across both levels run. The top
-is placed from its netlist synthesized from rtl/, and its build ends with the
-eco stage, a setup repair by flavour on the routed database. In clean run 4
-(release 1.1) the build also held a gating stage on the routed top of
-release 1.0, and the top was synthesized a second time from the patched RTL
-for the equivalence check. ``make handoff`` writes the views,
-and the run ends by comparing the partition's views with release 1.0's.
-A failed step does not stop the later ones, but a step that reads a level
-that did not build is not run and counts as failed. The run ends with a list of the steps, each PASS or FAIL, also kept
+``signoff/bf_top.toml`` while the checks across both levels run. Each
+level is placed from its netlist synthesized from rtl/, and its build ends
+with the eco stage, a hold and setup repair by flavour on the extracted
+wires of the routed database. In clean run 4 (release 1.1) the build also
+held a gating stage on the routed top of release 1.0, and the top was
+synthesized a second time from the patched RTL for the equivalence check.
+``make handoff`` writes the views, and the run then writes the digest of the
+partition's views (``make port-views-digest``), the hold buffers by class
+(``make hold-classes-port``, ``hold-classes-top``) and the shift power of
+both levels (``make shift-power-port``, ``shift-power-top``). A failed step
+does not stop the later ones, but a step that reads a level that did not
+build is not run and counts as failed. The run ends with a list of the steps, each PASS or FAIL, also kept
 in ``build/signoff_steps/summary.txt`` with a log a step, and fails if any
 step failed. A sign-off run counts as passed only with the verdict SIGNOFF
 PASS. Clean runs 3 and 4 (runs/clean_run_3.rst, runs/clean_run_4.rst) ran
@@ -423,7 +428,10 @@ it in this order from an empty build folder.
 the run of release 1.0, and of clean run 4 (runs/clean_run_4.rst), the run
 of release 1.1, each time on the databases and layouts that the run built
 and signed off, and wrote every file in the table. The partition's views of
-release 1.1 equal those of release 1.0 (``make check-port-views``).
+release 1.1 equal those of release 1.0. In clean run 5 (runs/clean_run_5.rst),
+the run of release 1.2, it wrote the views of both re-implemented levels,
+and the digest of the partition's views is kept in
+runs/bf_port_views_1_2.digest for ``make check-port-views``.
 
 The Gray-bus skew report is also handed over. For every elastic buffer
 write pointer it gives the bit-to-bit skew (limit 150 ps) and the delay from

@@ -636,7 +636,7 @@ the top since release 1.1, whose banks are gated in scan, differs from
 release 1.0's: it has another change under ``bf_top`` 19 (a bit of one
 partition's offset sum stuck at 1, caught by ``test=registers``) and does
 not draw the inverted bank clock; its survivors are 25, 92 and 106 (clean
-run 4).
+runs 4 and 5).
 
 .. list-table::
    :header-rows: 1
@@ -1066,10 +1066,10 @@ Release 1.2 removes most of the hold buffers on scan links (Hold margins),
 and the partition's cells then took 56.3% of the 972-site core, more than a
 point under 58%. Its outline was derived again in the same way. The
 partition held 3,000 um2 of cells with taps after global route, so the core
-became 944 sites (50.98 x 101.52 um, 58.0% at the tree stage and 58.1% at
-global route in the trial of the release flow). The top's cells grew 14%
-from synthesis to the global routes instead of 21%, and the floorplan
-script's growth factor became 1.14.
+became 944 sites (50.98 x 101.52 um), which the final partition of clean
+run 5 fills to 58.1%. The top's cells grew 14% from synthesis to the global
+routes instead of 21%, and the floorplan script's growth factor became
+1.14, which gave the top 52.2% in clean run 5.
 
 .. list-table::
    :header-rows: 1
@@ -1143,8 +1143,8 @@ its own commit, ad35c36.
 Release 1.2 re-implements both levels, so the released RTL is the source
 again. The change of release 1.1 is part of rtl/ (bf_sram_64x64.sv and
 bf_top.sv), both levels are synthesized, placed and routed from rtl/, and
-the flow has no gating stage and no frozen database. The top's eco stage
-(flow/bf_top/eco.tcl) stays as the setup repair by flavour on the routed
-database. The sign-off's planted faults in tests/faults/ apply to
+the flow has no gating stage and no frozen database. The eco stage
+(flow/common/eco.tcl), now at both levels, repairs hold and setup by
+flavour on the extracted wires of the routed database. The sign-off's planted faults in tests/faults/ apply to
 rtl/bf_sram_64x64.sv, and each leaves one of the two enables ungated while
 scan_en is high.

@@ -41,3 +41,20 @@ check out its commit and run the same command.
        synchronized reset is low (doc/spec.rst, RTL freeze); 50 cells
        added, none moved or resized, 97 nets rerouted; the partition
        unchanged
+   * - 1.2
+     - the commit that adds the records of clean run 5 (on 713eb2f, the top's sign-off
+       run again at 658ad17)
+     - clean run 5 (runs/clean_run_5.rst), 2 h 19 min; the cause and the
+       trials of the fix are in runs/scan_link_hold.rst
+     - bf_port SIGNOFF PASS 27, release 28, record 81 of 81; bf_top SIGNOFF FAIL in
+       make signoff (faults: a planted-fault patch did not apply), then
+       SIGNOFF PASS 30 on the same build, release 31, record 81 of 81
+     - bf_port: setup +76.2 ps SS, hold +9.54 ps FF, die 5,340.9 um2, wire
+       118,010 um, 18,654 cells, 440 scan-link hold buffers. bf_top: setup
+       +12.59 ps SS, hold +8.79 ps FF, die 99,704 um2, wire 617,680 um,
+       34,376 cells, 215 scan-link hold buffers, 244.4 mW
+     - both levels re-implemented from rtl/ with release 1.1's gating
+       folded in; scan chains stitched again by clock leaf after the tree,
+       scan-link hold repaired per class with one delay cell, eco stage of
+       hold and setup by flavour at both levels; partition outline 944
+       sites and the die 99,704 um2

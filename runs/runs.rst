@@ -210,3 +210,39 @@ the core.
      - 0
      - 38,633
      - 52.3%
+   * - `scan-link trials <scan_link_hold.rst>`_, bf_port
+     - tree and global route from release 1.1's placement
+     - +53.9
+     - 0
+     - +6.4 (FF)
+     - 0
+     - not routed
+     - 18,556
+     - 56.3% of the 972-site core
+   * - `scan-link trials <scan_link_hold.rst>`_, bf_top
+     - tree and global route from release 1.1's placement
+     - +9.2
+     - 0
+     - +5.6 (FF)
+     - 0
+     - not routed
+     - 34,060
+     - 51.9%
+   * - `clean run 5 <clean_run_5.rst>`_, bf_port
+     - GDS, sign-off, release
+     - +80.4
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 18,654
+     - 58.1%
+   * - `clean run 5 <clean_run_5.rst>`_, bf_top
+     - GDS, sign-off (again after the fault patches), release
+     - +12.6
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 34,376
+     - 52.2%

@@ -16,65 +16,81 @@ hardened once and placed eight times under the top `bf_top`.
 
 The pictures are written by the flow's final stage (flow/common/picture.tcl,
 reports/final.png of each level) and reduced to 64 colours with
-ImageMagick's `convert -colors 64`: the routed top of release 1.1 from
-clean run 4 (runs/clean_run_4.rst), with the partitions drawn as their
-abstracts and the power grid left out, and the routed partition of clean
-run 3, which clean run 4 repeated.
+ImageMagick's `convert -colors 64`: the routed top and partition of release
+1.2 from clean run 5 (runs/clean_run_5.rst), with the partitions drawn as
+their abstracts at the top and the power grid left out.
 
 ## Status
 
-Release 1.1 (commit ad35c36) signs off both levels. It is a functional
-ECO on the routed top of release 1.0 that holds the SRAM banks' write and
-read enables low while scan_en is high, and while the core's synchronized
-reset is low (doc/spec.rst, RTL freeze), so that the banks keep their
-contents through a scan session (doc/integration.rst, Scan). The partition
-is unchanged. The RTL patch is eco/scan_bank_hold.patch, applied by
-`make eco-rtl` to a copy (rtl/ stays as frozen, so that the base
-rebuilds), and the layout change is the gating stage
-flow/bf_top/bank_gate.tcl on the routed base, ahead of the SLVT setup
-stage.
+Release 1.2 (the commit that adds clean run 5's records to 658ad17)
+re-implements both levels from rtl/, into which release 1.1's gating of
+the bank enables in scan is now folded (doc/spec.rst, RTL freeze). Once the clock trees stand, the scan chains are
+stitched again leaf by leaf, and each scan link's hold is repaired with a
+margin for its class and one delay cell (runs/scan_link_hold.rst,
+doc/spec.rst, Test and Hold margins). Both levels have an eco stage that
+repairs hold and setup by flavour on the extracted wires. The hold buffers
+on scan links fell from 2,086 to 440 in each partition and from 5,986 to
+215 at the top, and the partition's outline shrank to 944 sites, so the die
+shrank from 102,536 to 99,704 um2.
 
-Its figures come from clean run 4 (runs/clean_run_4.rst): `make signoff`
-(13 threads, the Makefile's default) on a clean clone of commit 76d4bca
-with an empty build folder, followed by `signoff run signoff/NAME.toml
---release` at each level. Commit ad35c36 (release 1.1) adds this run's
-records to 76d4bca and changes no file that the build or the sign-off
+Its figures come from clean run 5 (runs/clean_run_5.rst): `make signoff`
+(13 threads, the Makefile's default) on a clean clone of commit 713eb2f
+with an empty build folder, then `signoff run signoff/NAME.toml --release`
+at each level. Every step of that `make signoff` passed but the top's
+sign-off, which stopped on its faults check because one planted-fault patch
+no longer applied to the RTL. Commit 658ad17 wrote the patches again
+(tests/faults/ only, which no stage of the build reads), and the top's
+sign-off then ran again on the same build and passed. The release commit
+adds the run's records and changes no file that the build or the sign-off
 reads other than runs/signoff.csv, which the run wrote.
 
-- The base repeats release 1.0: the partition gave every stage figure of
-  clean run 3, its rows of runs/signoff.csv unchanged, and hand-off views
-  equal to release 1.0's digest (`make check-port-views`, DIGEST PASS);
-  the top's base gave clean run 3's stage reports, detailed-route passes,
-  wire length (644,024 um) and cell count (38,583).
-- The gating stage added 50 cells, moved and resized none and rerouted 97
-  nets; enable-pin setup went from +558.3 to +275.8 ps at SS and hold from
-  +11.6 to +18.0 ps at FF.
-- `bf_port`: SIGNOFF PASS, 27 checks passed (`--record`); release bars
-  SIGNOFF PASS, 28 passed, the record 81 of 81.
-- `bf_top`: SIGNOFF PASS, 31 checks passed (`--record`), frozen, equiv and
-  rtl among them; release bars
-  SIGNOFF PASS, 32 passed, the record 81 of 81. Setup +15.31 ps at SS,
-  hold +7.74 ps at FF, die 102,536 um2, IR drop 0.90%.
-- Since equiv and rtl compare in functional mode, where the change is
-  invisible, the testbench's `test=scan_hold` on the final netlist
-  (gatesim) is the evidence for shift mode: no macro enable high in 2,000
-  shift cycles with random chain data and all 1,024 words unchanged, from
-  all four start states. The same test fails on the RTL of release 1.0
-  (runs/scan_hold_test.rst), and the sign-off's planted faults, either
-  enable left ungated, are both caught by it.
-- Every step of `make signoff` passed, the project's checks across both
-  levels on the patched top among them. It took 2 h 37 min on this
-  machine, against 5 h 30 min for clean run 3 on an earlier one.
+- `bf_port`: SIGNOFF PASS, 27 checks passed (`--record`, in `make
+  signoff`); release bars SIGNOFF PASS, 28 passed, the record 81 of 81.
+  Setup +76.2 ps at SS, hold +9.54 ps at FF, die 5,340.9 um2, IR drop
+  0.31%.
+- `bf_top`: in `make signoff` SIGNOFF FAIL on faults alone (29 passed);
+  on the same build after 658ad17 SIGNOFF PASS, 30 checks passed
+  (`--record`, faults 2 of 2, equiv, rtl and gatesim 20 of 20 among
+  them); release bars SIGNOFF PASS, 31 passed, the record 81 of 81. Setup
+  +12.59 ps at SS, hold +8.79 ps at FF, die 99,704 um2, IR drop 0.90%.
+- The project's checks across both levels passed: flat timing (setup
+  +20.9 ps at SS, hold +8.8 ps at FF), core_clk insertion 511.2 ps and skew
+  56.1 ps at SS and 71.3 ps at FF, port_clk 188.8 and 24.5 ps, view clock
+  arcs, Gray buses, SLVT, latency, four-state, and the scan shift through
+  6 of 6 and 59 of 59 chains in their new order.
 
-Release 1.0 (commit fedb870) is the first release, from clean run 3
-(runs/clean_run_3.rst) on commit 2d69261. To rebuild it, check out
-fedb870 and run `make signoff THREADS=13` (its Makefile's default is 8
-threads, and the top's detailed route depends on the count) and then
-`make release`. Both releases with
-their runs, verdicts and main figures are in runs/releases.rst.
+| figure | bf_port 1.1 | bf_port 1.2 | bf_top 1.1 | bf_top 1.2 |
+|---|---|---|---|---|
+| hold buffers, all | 2,275 | 639 | 7,053 | 3,055 |
+| on scan links | 2,086 | 440 | 5,986 | 215 |
+| on other register inputs | 66 | 74 | 424 (1,912 more shared with a scan link) | 1,925 |
+| on input ports to registers | 123 | 125 | 45 | 43 |
+| on SRAM inputs | | | 538 | 657 |
+| on partition outputs to registers | | | 60 | 215 |
+| cells | 20,251 | 18,654 | 38,633 | 34,376 |
+| cell area | 3,063.7 um2 | 2,974.7 um2 | 5,267.7 um2 | 4,942.1 um2 |
+| utilization | 58.1% | 58.1% | 52.3% | 52.2% |
+| die | 5,496.1 um2 | 5,340.9 um2 | 102,536 um2 | 99,704 um2 |
+| wire length | 118,969 um | 118,010 um | 644,478 um | 617,680 um |
+| functional power, sign-off at TT | 8.870 mW | 8.877 mW | 245.03 mW with the partitions | 244.43 mW with the partitions |
+| shift power at 100 MHz, estimate | 2.847 mW | 2.823 mW | 38.86 mW for the block | 38.44 mW for the block |
 
-Every figure below comes from clean run 4 (commit 76d4bca, release 1.1)
-unless the row says otherwise; runs/runs.rst has the table of runs.
+The 1.1 columns come from clean run 4's final databases, the 1.2 columns
+from clean run 5's, with the same scripts (flow/common/hold.tcl by
+`make hold-classes-port` and `hold-classes-top`, scripts/shift_power.tcl by
+`make shift-power-port` and `shift-power-top`, which states the random scan
+pattern that it assumes). The block now holds 183,608 cells, against
+200,641 in release 1.1 and the statement's estimate of 186,000.
+
+Release 1.1 (commit ad35c36) and release 1.0 (commit fedb870) rebuild from
+their own commits: check out the commit and run `make signoff THREADS=13`
+(release 1.0's Makefile defaults to 8 threads, and the detailed route
+depends on the count), then `make release`. The releases with their runs,
+verdicts and main figures are in runs/releases.rst, and runs/runs.rst has
+the table of runs.
+
+Every figure below comes from clean run 5 (release 1.2) unless the row
+says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -82,67 +98,88 @@ unless the row says otherwise; runs/runs.rst has the table of runs.
 | elastic-buffer slips in the sustained run | 0 | 0 | same |
 | misaligned blocks in the sustained run | 0 | 0 of 500 | same |
 | sample errors in the sustained run | 0 | 0 of 128,000 checked | same |
-| setup slack, bf_port, extracted | 0 or more | +49.85 ps at SS | signoff |
-| hold slack, bf_port, extracted | 0 or more | +12.23 ps at FF | signoff |
-| die, bf_port | at most 5,500 um2 | 5,496.1 um2 | signoff goals |
-| power, bf_port | | 8.87 mW | signoff |
-| setup slack, bf_top, extracted, partition views | 0 or more | +15.31 ps at SS (release 1.0: +14.30) | signoff |
-| hold slack, bf_top, extracted, partition views | 0 or more | +7.74 ps at FF (release 1.0: +6.34) | signoff |
-| die, bf_top | at most 103,000 um2 | 102,536 um2 | signoff goals |
-| power, bf_top | | 245.0 mW with the eight partitions at 8.87 mW and the 16 SRAMs at 9.2 mW each (an estimate) | signoff |
-| flat timing across both levels | 0 or more | setup +12.5 ps at SS, hold +7.7 ps at FF, in func and shift | `make check-flat-timing` |
-| core_clk insertion, both levels | at most 600 ps | 493.9 ps at SS | `make check-clocks` |
-| core_clk skew, both levels | at most 100 ps | 61.5 ps at SS, 58.2 ps at FF | `make check-clocks` |
-| port_clk insertion and skew | 350 ps, 80 ps | 187.5 ps and 24.0 ps at SS | `make check-clocks` |
+| setup slack, bf_port, extracted | 0 or more | +76.2 ps at SS (release 1.1: +49.85) | signoff |
+| hold slack, bf_port, extracted | 0 or more | +9.54 ps at FF (release 1.1: +12.23) | signoff |
+| die, bf_port | at most 5,500 um2 | 5,340.9 um2 | signoff goals |
+| power, bf_port | | 8.88 mW | signoff |
+| setup slack, bf_top, extracted, partition views | 0 or more | +12.59 ps at SS (release 1.1: +15.31) | signoff |
+| hold slack, bf_top, extracted, partition views | 0 or more | +8.79 ps at FF (release 1.1: +7.74) | signoff |
+| die, bf_top | at most 103,000 um2 | 99,704 um2 | signoff goals |
+| power, bf_top | | 244.4 mW with the eight partitions at 8.88 mW and the 16 SRAMs at about 9.2 mW each (an estimate) | signoff |
+| flat timing across both levels | 0 or more | setup +20.9 ps at SS, hold +8.8 ps at FF, in func and shift | `make check-flat-timing` |
+| core_clk insertion, both levels | at most 600 ps | 511.2 ps at SS | `make check-clocks` |
+| core_clk skew, both levels | at most 100 ps | 56.1 ps at SS, 71.3 ps at FF | `make check-clocks` |
+| port_clk insertion and skew | 350 ps, 80 ps | 188.8 ps and 24.5 ps at SS | `make check-clocks` |
 | partition view clock arcs against the routed partition | within 5 ps | 0.0 ps at SS, TT and FF | `make check-clocks` |
-| clock slew at the register clock pins at TT | 60 ps | within at both levels; top worst 39.8 ps | signoff clocks |
-| Gray pointer skew and delay | 150 ps, 700 ps | 72.0 ps and 107.9 ps at SS, 35.6 and 54.1 ps at FF, each copy flat (doc/gray_bus_report.rst, the same in clean runs 3 and 4) | `make gray-report` |
-| static IR drop | 0.5% partition, 1.5% top | 0.32% partition, 0.90% top (SRAMs estimated) | signoff |
-| DRC, LVS, routing | clean | partition clean (36 of 66 DRC windows), top clean (217 of 1,081 DRC windows) | signoff |
-| utilization | 58% partition, 52% top, within a point | 58.1% partition, 52.3% top | `make check-final-port`, `check-final-top` |
-| SLVT share | at most 28% | 21.4% bf_port, 19.6% bf_top, counted without taps | `make check-slvt` |
+| clock slew at the register clock pins at TT | 60 ps | within at both levels; partition worst 27.8 ps, top worst 41.6 ps | signoff clocks |
+| Gray pointer skew and delay | 150 ps, 700 ps | 59.8 ps and 101.3 ps at SS, 27.8 and 51.2 ps at FF, each copy flat (doc/gray_bus_report.rst) | `make gray-report` |
+| static IR drop | 0.5% partition, 1.5% top | 0.31% partition, 0.90% top (SRAMs estimated) | signoff |
+| DRC, LVS, routing | clean | partition clean (36 of 66 DRC windows), top clean (203 of 1,012 DRC windows) | signoff |
+| utilization | 58% partition, 52% top, within a point | 58.1% partition, 52.2% top | `make check-final-port`, `check-final-top` |
+| SLVT share | at most 28% | 23.2% bf_port, 22.3% bf_top, counted without taps | `make check-slvt` |
 | read latency, SRAM address to output register | 5 cycles | 5 (6 through the kept word) | `make check-latency` |
 | control outputs known after reset (four-state) | none unknown | none unknown | `make check-xstate` |
 | scan shift through every chain | every chain | 6 of 6 (bf_port), 59 of 59 (bf_top with partitions) | `make scan-shift-port`, `make scan-shift-top` |
 | scan chain length | about 700 flops | 585 and 714 (bf_port), 650 (bf_top) | scan stitch |
-| mutants | 85% of 30, 70% of 20 | bf_port 30 of 30 and 19 of 20 with its pin bench (survivor 95), 90.0% and 90.0% by the top's bench alone, which binds at a release; bf_top 29 of 30 and 18 of 20 (survivors 25, 92 and 106, each explained in doc/spec.rst) | signoff mutants |
+| scan-link hold buffers | a quarter of release 1.1's | 440 of 2,086 (21.1%) bf_port, 215 of 5,986 (3.6%) bf_top | `make hold-classes-port`, `hold-classes-top` |
+| mutants | 85% of 30, 70% of 20 | bf_port 27 of 30 and 18 of 20 by the top's bench alone, which binds at a release (survivors 11, 14, 20, 95 and 104); bf_top 29 of 30 and 18 of 20 (survivors 25, 92 and 106); each explained in doc/spec.rst | signoff mutants |
 | coverage, lines and branches | 90% | 100% and 100% (bf_port), 99.7% and 99.6% (bf_top) | signoff coverage |
-| cells, bf_port | 21,000 planned | 17,334 synthesized, 20,251 final | flow reports |
-| cells, bf_top | 18,000 planned | 27,430 synthesized for the base (27,478 from the patched RTL, for equiv), 38,633 final (7,053 of them hold buffers, 50 of them the ECO's gating) | flow reports |
+| cells, bf_port | 21,000 planned | 17,334 synthesized, 18,654 final | flow reports |
+| cells, bf_top | 18,000 planned | 27,478 synthesized, 34,376 final (3,055 of them hold buffers) | flow reports |
 
 Closed: the specification (doc/spec.rst, doc/interface.rst, the review
 table doc/design_review.rst with DR-1 to DR-21), the reference model and its
-tests, the RTL of both levels, frozen, with the release 1.1 patch in eco/,
-the testbench with all ten runs passing (scan_hold among them), the
-partition's pin bench, constraints for `func` and `shift` at both levels,
-scan at both levels with its shift simulation, the sign-off of both levels
-at the specified outline from one clean `make signoff` for each release,
-the functional ECO of release 1.1 with frozen, equiv and rtl passing on the
-patched top, flat timing and the core clock across both levels, the
-Gray-bus report (doc/gray_bus_report.rst, generated by `make gray-report`
-from clean run 3 and written unchanged by clean run 4), the wander results
-(doc/wander.rst), the hand-off views (`make handoff`, in clean runs 3 and
-4), the integration notes (doc/integration.rst), and the project's own
-checks with their failing cases.
+tests, the RTL of both levels with release 1.1's change folded in, the
+testbench with all ten runs passing (scan_hold among them), the partition's
+pin bench, constraints for `func` and `shift` at both levels, scan at both
+levels with its shift simulation and its chains ordered by clock leaf, the
+sign-off of both levels at the re-derived outline, flat timing and the core
+clock across both levels, the Gray-bus report (doc/gray_bus_report.rst,
+generated by `make gray-report`), the wander results (doc/wander.rst), the
+hand-off views (`make handoff`, in clean run 5, with their digest in
+runs/bf_port_views_1_2.digest), the integration notes (doc/integration.rst),
+the scan-link recovery with its cause and margins (runs/scan_link_hold.rst),
+and the project's own checks with their failing cases.
 
-Open: no target, and signoff/pending is empty. These are stated where they
-matter and left as they are: the SRAM figures (power, IR drop, the macros'
-timing) rest on an abstract, typical-only model and are estimates; in a
-capture cycle with the core reset released a bank may still be written
-once from the loaded state, so the bank outputs must be masked there
-(doc/integration.rst, Scan), and no test runs that capture cycle; 85% of
-the top's hold buffers sit on scan links; and a detailed route repeats
-exactly only at the same thread count, and not always on another machine
-(on the machine of top ECO 1 and 2 the top's route at 13 threads gave top
-route 5's passes, on clean run 4's it gave clean run 3's,
-runs/top_eco_1.rst and runs/clean_run_4.rst).
+Open, and stated where they matter:
+
+- The top's sign-off in clean run 5's `make signoff` failed on its faults
+  check (a test input that no longer applied), and passed only when run
+  again on the same build after the patches were written again. No
+  `make signoff` of the final commit has run from an empty build.
+- Of the hold-buffer classes other than scan links, the top's SRAM inputs
+  (538 to 657) and partition outputs to registers (60 to 215), and the
+  partition's input ports (123 to 125) and other register inputs (66 to
+  74), rose against release 1.1, against this release's aim of none
+  higher. The top's other register inputs rose from 424 to 1,925, where
+  release 1.1 counted 1,912 buffers shared with a scan link as scan links.
+  The partition outputs follow the top's tree balance, which now clocks the
+  top's registers 8.4 ps after the partitions' (6.2 ps before in release
+  1.1), because the partition view's mean insertion grew by 9.4 ps with one
+  late branch of the partition's core tree (runs/clean_run_5.rst); the
+  other classes' paths were not traced.
+- Hold at FF in the partition fell from +12.2 to +9.5 ps (a scan link
+  across clock gates mended to its 13 ps class margin), and setup at SS at
+  the top from +15.3 to +12.6 ps (a scan output's functional budget through
+  the partition's new chain end). The partition's core tree has one branch
+  (deskew entry 10) about 30 ps late on the global routes, which was not
+  traced.
+- The SRAM figures (power, IR drop, the macros' timing) rest on an
+  abstract, typical-only model and are estimates. In a capture cycle with
+  the core reset released a bank may still be written once from the
+  loaded state, so the bank outputs must be masked there (doc/integration.rst,
+  Scan), and no test runs that capture cycle.
+- A detailed route repeats exactly only at the same thread count, and not
+  always on another machine (runs/top_eco_1.rst, runs/clean_run_4.rst).
+
+signoff/pending is empty.
 
 CI (`bash .ci/run`, on a clean clone with an empty home) passed in 13 min
-3 s on c5ee50c on an otherwise idle machine, and in 12 min 2 s on 76d4bca,
-the commit of clean run 4, beside that run's first hour (21 min 50 s on
-2d69261 on an earlier machine).
+9 s on 658ad17, beside the top's release run of clean run 5. It now runs
+the sign-off's planted faults too.
 
-The RTL is frozen at commit 8aaa61e (doc/spec.rst, RTL freeze). The
+The RTL was frozen at commit 8aaa61e and changed once since, for release
+1.1's gating, which release 1.2 folds in (doc/spec.rst, RTL freeze). The
 outline that the routed layouts give at 58% and 52% is derived in
 doc/spec.rst under Area and outline.
 
@@ -161,6 +198,9 @@ flow. The sign-off verdict is only that of `signoff`.
 | `make handoff` | GDS, LEF, Liberty (one corner a session), netlist, SPEF and SDC (one a mode) of both levels, in build/handoff |
 | `make signoff` | both levels to GDS, `signoff run` on each, the project's own checks and the hand-off views; it takes hours |
 | `make release` | the release bars of both levels (`signoff run ... --release`) on the databases that `make signoff` built |
+| `make hold-classes-port`, `make hold-classes-top` | hold buffers by class on a level's final database |
+| `make shift-power-port`, `make shift-power-top` | the estimated power while the chains shift at 100 MHz, with the activity that it assumes |
+| `make check-port-views` | the partition's hand-off views against a release's digest (`PORT_VIEWS_DIGEST`, release 1.2's by default) |
 | `signoff run signoff/bf_top.toml` | the sign-off of the top; `signoff/bf_port.toml` for the partition, which must pass first |
 
 Builds go to `build/`. A stage runs again only when the content of one of
