@@ -42,7 +42,7 @@ check out its commit and run the same command.
        added, none moved or resized, 97 nets rerouted; the partition
        unchanged
    * - 1.2
-     - the commit that adds the records of clean run 5 (on 713eb2f, the top's sign-off
+     - 232fb06 (records of clean run 5 on 713eb2f, the top's sign-off
        run again at 658ad17)
      - clean run 5 (runs/clean_run_5.rst), 2 h 19 min; the cause and the
        trials of the fix are in runs/scan_link_hold.rst

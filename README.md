@@ -22,7 +22,7 @@ their abstracts at the top and the power grid left out.
 
 ## Status
 
-Release 1.2 (the commit that adds clean run 5's records to 658ad17)
+Release 1.2 (commit 232fb06, which adds clean run 5's records to 658ad17)
 re-implements both levels from rtl/, into which release 1.1's gating of
 the bank enables in scan is now folded (doc/spec.rst, RTL freeze). Once the clock trees stand, the scan chains are
 stitched again leaf by leaf, and each scan link's hold is repaired with a
@@ -40,7 +40,7 @@ at each level. Every step of that `make signoff` passed but the top's
 sign-off, which stopped on its faults check because one planted-fault patch
 no longer applied to the RTL. Commit 658ad17 wrote the patches again
 (tests/faults/ only, which no stage of the build reads), and the top's
-sign-off then ran again on the same build and passed. The release commit
+sign-off then ran again on the same build and passed. Commit 232fb06
 adds the run's records and changes no file that the build or the sign-off
 reads other than runs/signoff.csv, which the run wrote.
 
