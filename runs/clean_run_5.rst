@@ -323,6 +323,16 @@ Other figures
      - 0.014 mW
      - 0.288 mW
      - 0.137 mW
+   * - scan chain links, by placed location
+     - 15,436 um
+     - 15,215 um
+     - 13,828 um
+     - 19,126 um
+
+The chain links are the Manhattan lengths between the placed flops that
+reports/scan_chains.txt sums. At the top the leaf order made them 38%
+longer, since the next leaf is chosen by clock arrival as well as
+distance, while the routed wire of the whole top fell by 4%.
 
 The block holds 8 x 18,654 + 34,376 = 183,608 cells against 200,641. The
 shift power comes from scripts/shift_power.tcl, which assumes a random scan

@@ -24,8 +24,135 @@ uncertainty and the SI hold time of about 5 ps, so about 15 ps before any
 skew. The wire from QN to SI is at most 0.4 ps. On one leaf the analysis
 removes the whole on-chip variation of the clock (skew after reconvergence
 0.0 to 0.6 ps). Across leaves it keeps the part below their common point,
-typically 3 to 8 ps. With every scan-link buffer removed from the tree
-databases, the links fall under each limit as follows.
+typically 3 to 8 ps. A sample of buffered links, in ps at FF, with the
+launch clock's early and the capture clock's late arrival at the clock
+pins (from the falling edge for the capture flops), and the slack with
+every scan-link buffer of the level removed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 10 10 8 8 7 7
+
+   * - level
+     - link (launch, capture)
+     - leaf
+     - launch clock
+     - capture clock
+     - CRPR
+     - SI hold
+     - QN to SI
+     - slack
+   * - ``bf_port``
+     - ``u_capture/captured[9]$_DFF_N_``, ``u_capture/captured[10]$_DFF_N_``
+     - one
+     - 95.3
+     - 111.0
+     - 15.6
+     - 8.9
+     - 0.0
+     - 13.7
+   * - ``bf_port``
+     - ``u_deskew/g_entry[12].data[4]$_DFF_P_``, ``u_deskew/g_entry[12].data[5]$_DFF_P_``
+     - one
+     - 104.2
+     - 122.6
+     - 18.0
+     - 5.1
+     - 0.1
+     - 14.9
+   * - ``bf_port``
+     - ``u_deskew/g_entry[19].data[8]$_DFF_P_``, ``u_deskew/g_entry[19].data[1]$_DFF_P_``
+     - one
+     - 103.6
+     - 122.2
+     - 18.2
+     - 5.1
+     - 0.0
+     - 14.0
+   * - ``bf_port``
+     - ``u_capture/captured[11]$_DFF_N_``, ``u_capture/captured[12]$_DFF_N_``
+     - two
+     - 95.3
+     - 110.7
+     - 13.5
+     - 9.0
+     - 0.0
+     - 11.9
+   * - ``bf_port``
+     - ``u_deskew/g_entry[13].data[14]$_DFF_P_``, ``u_deskew/g_entry[13].data[4]$_DFF_P_``
+     - two
+     - 103.5
+     - 122.3
+     - 14.6
+     - 5.0
+     - 0.3
+     - 14.1
+   * - ``bf_port``
+     - ``u_deskew/g_entry[1].data[30]$_DFF_P_``, ``u_deskew/g_entry[1].data[47]$_DFF_P_``
+     - two
+     - 102.7
+     - 120.9
+     - 14.5
+     - 5.2
+     - 0.4
+     - 14.6
+   * - ``bf_top``
+     - ``u_apb/apb_prdata[7]$_SDFFE_PP0P_``, ``u_apb/apb_prdata[0]$_SDFFE_PP0P_``
+     - one
+     - 34.2
+     - 40.3
+     - 5.9
+     - 4.0
+     - 0.2
+     - 18.7
+   * - ``bf_top``
+     - ``u_join/ring_words[469]$_DFF_P_``, ``u_join/ring_words[471]$_DFF_P_``
+     - one
+     - 267.9
+     - 307.4
+     - 39.1
+     - 7.0
+     - 0.1
+     - 14.9
+   * - ``bf_top``
+     - ``u_ring/u_rotate/bank_word[536]$_DFF_P_``, ``u_ring/u_rotate/bank_word[517]$_DFF_P_``
+     - one
+     - 245.0
+     - 281.4
+     - 36.2
+     - 5.4
+     - 0.0
+     - 13.1
+   * - ``bf_top``
+     - ``u_join/ring_words[250]$_DFF_P_``, ``cmd_advance$_SDFF_PN0_``
+     - two
+     - 251.0
+     - 287.8
+     - 30.6
+     - 5.3
+     - 0.1
+     - 8.9
+   * - ``bf_top``
+     - ``u_regs/response_rdata[22]$_DFFE_PP_``, ``u_regs/response_rdata[7]$_DFFE_PP_``
+     - two
+     - 267.7
+     - 304.9
+     - 33.5
+     - 5.1
+     - 0.1
+     - 11.3
+   * - ``bf_top``
+     - ``u_ring/u_write/g_bank[10].enable$_DFF_P_``, ``u_ring/u_rotate/bank_word[693]$_DFF_P_``
+     - two
+     - 256.1
+     - 293.4
+     - 34.1
+     - 5.7
+     - 0.1
+     - 11.8
+
+With every scan-link buffer removed from the tree databases, the links
+fall under each limit as follows.
 
 .. list-table::
    :header-rows: 1
