@@ -266,10 +266,14 @@ other classes did not all stay at release 1.1's counts:
   them 6.2 ps before (407.6 and 401.4 ps). Each path from a partition
   output to a top register lost that much hold. This was read from the
   logs and the stage reports, not from the paths one by one.
-- The top's SRAM inputs rose from 538 to 657, and the partition's input
-  ports (123 to 125) and other register inputs (66 to 74) rose slightly.
-  The functional margins are unchanged, so these follow the new placements
-  and outlines; their paths were not traced in this run.
+- The top's SRAM inputs rose from 538 to 657. By the macro pins that they
+  delay, they now reach 514 write data pins (440 in release 1.1), 90 write
+  and 42 read address pins (77 and 21), and 7 write and 4 read enables,
+  whose gating is now part of the synthesized netlist, where release 1.1
+  added it after hold repair. The partition's input ports (123 to 125) and
+  other register inputs (66 to 74) rose slightly. The functional margins
+  are unchanged, so these follow the new placements and outlines; their
+  paths were not traced in this run.
 
 Other figures
 -------------
