@@ -111,10 +111,14 @@ register ``u_deskew/out_data[4]`` to ``u_deskew/g_entry[24].data[4]``,
 clocked 94.9 and 120.7 ps at FF with no common clock path below the root,
 and mended with one HB1xp67 (17.9 ps) to its class margin of 13 ps at
 global route; it lost 3.5 ps to the extracted wires. Setup rose from
-+49.8 to +80.4 ps. The core tree's skew at SS is 41.8 ps against 23.9 ps,
-because the branch of one deskew entry (``u_deskew/g_entry[10]``) arrives
-about 30 ps after the mean on the global routes; that was not traced
-further.
++49.8 to +80.4 ps. The core tree's skew at SS is 41.8 ps against 23.9 ps.
+On the global routes the branch of deskew entry 10 arrived about 30 ps
+after the mean. On the extracted wires of the final database the latest
+registers are those of deskew entries 6 and 0 (218.0 and 217.2 ps at SS,
+against a mean of 189.8 ps), and on entry 6 the second level of the gated
+tree (``clkbuf_3_3_0_u_deskew/entry_clk[6]``, with the wire to it) takes
+57.0 ps where the same stage of entries 10 and 11 takes 31.4 and 27.8 ps.
+The wires of that stage were not traced further.
 
 Its sign-off (``signoff run signoff/bf_port.toml --record``, beside the
 top's build)::
@@ -257,8 +261,8 @@ other classes did not all stay at release 1.1's counts:
 - The top's partition outputs to registers rose from 60 to 215. The top's
   tree balances the partition pins against its registers by the mean
   insertion that the partition's view gives, and that grew by 9.4 ps (176.2
-  to 218.0 ps at SS against 175.7 to 199.6 ps), because one branch of the
-  partition's core tree, that of deskew entry 10, arrives late. The balance
+  to 218.0 ps at SS against 175.7 to 199.6 ps), because the branches of
+  deskew entries 6 and 0 in the partition's core tree arrive late. The balance
   loop then put its one 18 ps delay step at the root of the register tree
   (partition registers 413.7 ps, top registers 397.0 ps, then 413.2 and
   421.6 ps, in the tree stage's log), so the top's registers are now
@@ -429,10 +433,10 @@ placement estimate / extracted minus global routes:
      - -11.7 / -12.3
 
 The worst 1% of the links across leaves and of the functional endpoints
-stepped by about 28 ps, far more than in release 1.1. This fits the one
-branch of the core tree, that of deskew entry 10, whose global routes put
-it about 30 ps after the mean: every path launched from it loses that much
-on the extracted wires. The final hold still held +9.5 ps; the branch was
+stepped by about 28 ps, far more than in release 1.1. This fits the late
+branches of the core tree above, whose arrivals differ by about 30 ps
+between the global routes and the extracted wires, so that a path launched
+from one of them loses that much. The final hold still held +9.5 ps; the branch was
 not traced further, and the top's links were not measured this way.
 
 The partition's views, written by ``make handoff``, have the digest in

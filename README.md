@@ -155,15 +155,16 @@ Open, and stated where they matter:
   release 1.1 counted 1,912 buffers shared with a scan link as scan links.
   The partition outputs follow the top's tree balance, which now clocks the
   top's registers 8.4 ps after the partitions' (6.2 ps before in release
-  1.1), because the partition view's mean insertion grew by 9.4 ps with one
-  late branch of the partition's core tree (runs/clean_run_5.rst); the
+  1.1), because the partition view's mean insertion grew by 9.4 ps with the
+  late branches of the partition's core tree (runs/clean_run_5.rst); the
   other classes' paths were not traced.
 - Hold at FF in the partition fell from +12.2 to +9.5 ps (a scan link
   across clock gates mended to its 13 ps class margin), and setup at SS at
   the top from +15.3 to +12.6 ps (a scan output's functional budget through
-  the partition's new chain end). The partition's core tree has one branch
-  (deskew entry 10) about 30 ps late on the global routes, which was not
-  traced.
+  the partition's new chain end). The partition's core tree has late
+  branches under the deskew entries' clock gates (entry 10 on the global
+  routes, entries 6 and 0 on the extracted wires, up to 28 ps after the
+  mean), whose wires were not traced.
 - The SRAM figures (power, IR drop, the macros' timing) rest on an
   abstract, typical-only model and are estimates. In a capture cycle with
   the core reset released a bank may still be written once from the
