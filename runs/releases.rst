@@ -42,17 +42,18 @@ check out its commit and run the same command.
        added, none moved or resized, 97 nets rerouted; the partition
        unchanged
    * - 1.2
-     - 232fb06 (records of clean run 5 on 713eb2f, the top's sign-off
-       run again at 658ad17)
-     - clean run 5 (runs/clean_run_5.rst), 2 h 19 min; the cause and the
-       trials of the fix are in runs/scan_link_hold.rst
-     - bf_port SIGNOFF PASS 27, release 28, record 81 of 81; bf_top SIGNOFF FAIL in
-       make signoff (faults: a planted-fault patch did not apply), then
-       SIGNOFF PASS 30 on the same build, release 31, record 81 of 81
-     - bf_port: setup +76.2 ps SS, hold +9.54 ps FF, die 5,340.9 um2, wire
-       118,010 um, 18,654 cells, 440 scan-link hold buffers. bf_top: setup
-       +12.59 ps SS, hold +8.79 ps FF, die 99,704 um2, wire 617,680 um,
-       34,376 cells, 215 scan-link hold buffers, 244.4 mW
+     - the commit that adds clean run 6's records to c41b7eb (its
+       hash is in the README's status); clean run 5's records were
+       232fb06
+     - clean run 6 (runs/clean_run_6.rst), 2 h 1 min, every step PASS;
+       clean run 5 (runs/clean_run_5.rst) built the same flow first; the
+       cause and the trials of the fix are in runs/scan_link_hold.rst
+     - bf_port SIGNOFF PASS 27, release 28, record 81 of 81; bf_top SIGNOFF
+       PASS 30, release 31, record 81 of 81
+     - bf_port: setup +82.9 ps SS, hold +9.89 ps FF, die 5,340.9 um2, wire
+       117,878 um, 18,654 cells, 440 scan-link hold buffers. bf_top: setup
+       +16.54 ps SS, hold +7.98 ps FF, die 99,704 um2, IR drop 0.90%, wire
+       621,285 um, 34,501 cells, 226 scan-link hold buffers, 244.5 mW
      - both levels re-implemented from rtl/ with release 1.1's gating
        folded in; scan chains stitched again by clock leaf after the tree,
        scan-link hold repaired per class with one delay cell, eco stage of

@@ -246,3 +246,21 @@ the core.
      - 0
      - 34,376
      - 52.2%
+   * - `clean run 6 <clean_run_6.rst>`_, bf_port
+     - GDS, sign-off, release
+     - +85.1
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 18,654
+     - 58.1%
+   * - `clean run 6 <clean_run_6.rst>`_, bf_top
+     - GDS, sign-off, release
+     - +16.5
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 34,501
+     - 52.2%
