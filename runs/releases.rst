@@ -42,9 +42,8 @@ check out its commit and run the same command.
        added, none moved or resized, 97 nets rerouted; the partition
        unchanged
    * - 1.2
-     - the commit that adds clean run 6's records to c41b7eb (its
-       hash is in the README's status); clean run 5's records were
-       232fb06
+     - 66d338a (records of clean run 6 on c41b7eb); clean run 5's
+       records were 232fb06
      - clean run 6 (runs/clean_run_6.rst), 2 h 1 min, every step PASS;
        clean run 5 (runs/clean_run_5.rst) built the same flow first; the
        cause and the trials of the fix are in runs/scan_link_hold.rst

@@ -22,8 +22,7 @@ their abstracts at the top and the power grid left out.
 
 ## Status
 
-Release 1.2 (the commit that adds clean run 6's records to c41b7eb, named
-in runs/releases.rst)
+Release 1.2 (commit 66d338a, which adds clean run 6's records to c41b7eb)
 re-implements both levels from rtl/, into which release 1.1's gating of
 the bank enables in scan is now folded (doc/spec.rst, RTL freeze). Once the clock trees stand, the scan chains are
 stitched again leaf by leaf, and each scan link's hold is repaired with a
