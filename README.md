@@ -174,9 +174,9 @@ Open, and stated where they matter:
 
 signoff/pending is empty.
 
-CI (`bash .ci/run`, on a clean clone with an empty home) passed in 11 min
-34 s on 9dffdc3 on an otherwise idle machine, and in 13 min 9 s on 658ad17
-beside the top's release run of clean run 5. It now runs the sign-off's
+CI (`bash .ci/run`, on a clean clone with an empty home) passed in 10 min
+57 s on d08c67b, the release 1.2 records of clean run 6, and before that in
+11 min 34 s on 9dffdc3 on an otherwise idle machine. It now runs the sign-off's
 planted faults too.
 
 The RTL was frozen at commit 8aaa61e and changed once since, for release
