@@ -6,6 +6,10 @@ SHELL := /usr/bin/env bash
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 THREADS := 13
+# the partition's tree stage runs on one thread: at 13 it gave two layouts
+# from one placement, and at one thread two runs gave one database byte for
+# byte (runs/clean_run_6.rst)
+STAGE_THREADS_bf_port_cts := 1
 
 include flow/common/asap7.mk
 
@@ -25,7 +29,7 @@ define stage
   SDC_FILE=constraints/$(1).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
   ASAP7_VT='$(ASAP7_VT)' DONT_USE='$(ASAP7_DONT_USE)' QT_QPA_PLATFORM=offscreen \
   /usr/bin/time -f %e -o build/flow/$(1)/logs/$(2).seconds \
-  openroad -exit -no_init -threads $(THREADS) $(4) > build/flow/$(1)/logs/$(2).log 2>&1 \
+  openroad -exit -no_init -threads $(or $(STAGE_THREADS_$(1)_$(2)),$(THREADS)) $(4) > build/flow/$(1)/logs/$(2).log 2>&1 \
   || { tail -n 30 build/flow/$(1)/logs/$(2).log; exit 1; }
 @mv $@.new $@
 @echo "$(1) $(2): $$(cat build/flow/$(1)/logs/$(2).seconds) s"
@@ -36,7 +40,7 @@ endef
 # and RESULT is made again whenever the key changes
 define stage_rules
 build/flow/$(1)/keys/$(2).key: $(3) FORCE
-	@flow/common/key.sh $$@ $(3) $(5) $(6) -- "$$$$(openroad -version)"
+	@flow/common/key.sh $$@ $(3) $(5) $(6) -- "$$$$(openroad -version)" "threads $(or $(STAGE_THREADS_$(1)_$(2)),$(THREADS))"
 
 $(4): build/flow/$(1)/keys/$(2).key
 	$$(call stage,$(1),$(2),$(3),$(5))

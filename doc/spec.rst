@@ -943,6 +943,14 @@ functional path's.
      - functional
      - -15.2 and -9.2 / -20.3 and -12.9 ps
      - 15 / 15 ps
+   * - ``bf_port``
+     - functional input ports to registers (since clean run 7)
+     - -2.9 and -2.6 / -5.5 and -4.7 ps
+     - 10 / 10 ps
+   * - ``bf_port``
+     - register to register, one leaf (since clean run 7)
+     - -6.9 and -3.5 / -7.0 and -4.8 ps
+     - 8 / 8 ps
    * - ``bf_top``
      - scan link, one leaf
      - -12.7 and -6.3 / -16.2 and -6.6 ps
@@ -955,6 +963,14 @@ functional path's.
      - functional
      - -256.3 and -27.5 / -119.4 and -34.3 ps
      - 20 / 18 ps
+   * - ``bf_top``
+     - SRAM inputs (since clean run 7)
+     - -14.6 and -10.9 / -25.1 and -14.5 ps
+     - 15 / 15 ps
+   * - ``bf_top``
+     - partition outputs to registers (since clean run 7)
+     - -21.3 and -10.9 / -18.8 and -11.3 ps
+     - 20 / 12 ps
 
 At the top the scan-link margins cover 99% of the measured steps, and the
 few links beyond them are left to the eco stage on the extracted wires. At
@@ -966,7 +982,17 @@ delay gets one HB delay cell beside its SI pin, which grows a size a round
 while the link stays short. The functional repair runs with the links
 between scan flops out of its view, at its own margin. The functional
 margins stay those of release 1.1, which signed off with +12.2 ps and
-+7.7 ps of hold at FF (clean run 4).
++7.7 ps of hold at FF (clean run 4), except for four classes whose steps
+were measured apart on clean run 6's final databases
+(runs/hold_class_margins.rst). The partition's functional input ports and
+its register paths on one clock leaf move little from the estimates; the
+scan inputs keep 15 ps, since their paths into the first flops of the
+chains set the flat hold. At the top, the SRAM inputs take the worst step
+from the tree stage's estimates, and the partition outputs the 1st
+percentile of theirs at global route, which reads them 6.4 ps worse than
+the extracted wires on average. The functional repair runs once for each
+margin, from the highest down, with the classes of lower margin out of its
+view (``repair_class_hold`` in flow/common/scan.tcl).
 
 Read latency
 ~~~~~~~~~~~~

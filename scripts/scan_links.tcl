@@ -317,14 +317,52 @@ if {$measure eq "links"} {
 }
 
 # endpoint_slacks
-# hold slack at FF of every timed endpoint, by pin name
+# hold slack at FF of every timed endpoint, by pin name; the startpoint of
+# each endpoint's worst path goes to ::endpoint_starts
 proc endpoint_slacks {} {
   set slacks [dict create]
   foreach end [find_timing_paths -path_delay min -scenes fast -group_path_count 10000000 \
       -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    dict set slacks [get_full_name [get_property $end endpoint]] [get_property $end slack]
+    set name [get_full_name [get_property $end endpoint]]
+    dict set slacks $name [get_property $end slack]
+    dict set ::endpoint_starts $name [get_full_name [get_property $end startpoint]]
   }
   return $slacks
+}
+
+# functional_class ENDPOINT
+# the class of a functional endpoint, named as flow/common/hold.tcl names the
+# hold buffers' classes: by the block that the endpoint sits on, else by the
+# startpoint of its worst hold path
+proc functional_class {name} {
+  set pin [sta::sta_to_db_pin [sta::find_pin $name]]
+  if {$pin eq "NULL"} {
+    return "output port"
+  }
+  set master [[$pin getInst] getMaster]
+  if {[$master isBlock]} {
+    return [expr {[$master getName] eq "bf_port" ? "partition input" : "SRAM input"}]
+  }
+  set start [sta::find_pin [dict get $::endpoint_starts $name]]
+  if {$start eq "NULL" || [sta::sta_to_db_pin $start] eq "NULL"} {
+    return "input port to register"
+  }
+  if {[[[[sta::sta_to_db_pin $start] getInst] getMaster] isBlock]} {
+    return "partition output to register"
+  }
+  return "other register input"
+}
+
+# functional_leaf ENDPOINT
+# whether the flop that launches the endpoint's worst hold path and the flop
+# that captures it hang on one clock leaf
+proc functional_leaf {name} {
+  set end [[sta::sta_to_db_pin [sta::find_pin $name]] getInst]
+  set start [[sta::sta_to_db_pin [sta::find_pin [dict get $::endpoint_starts $name]]] getInst]
+  if {[$end findITerm CLK] eq "NULL" || [$start findITerm CLK] eq "NULL"} {
+    return 0
+  }
+  return [expr {[leaf [$start getName]] eq [leaf [$end getName]]}]
 }
 
 # wires
@@ -357,7 +395,9 @@ if {$measure eq "wires"} {
   }
   set extracted [endpoint_slacks]
 
-  set classes {"same-leaf SI" "cross-leaf SI" "other SI" "functional"}
+  set classes {"same-leaf SI" "cross-leaf SI" "other SI" "functional" "SRAM input"
+    "partition input" "partition output to register" "input port to register"
+    "other register input" "same-leaf register" "cross-leaf register" "output port"}
   foreach class $classes {
     set steps($class,a) {}
     set steps($class,b) {}
@@ -378,6 +418,18 @@ if {$measure eq "wires"} {
     }
     lappend steps($class,a) [expr {$slack - [dict get $estimate $name]}]
     lappend steps($class,b) [expr {$slack - [dict get $routes $name]}]
+    # the functional endpoints again by the class of hold buffer that they take
+    if {$class eq "functional"} {
+      set class [functional_class $name]
+      lappend steps($class,a) [expr {$slack - [dict get $estimate $name]}]
+      lappend steps($class,b) [expr {$slack - [dict get $routes $name]}]
+      # and the paths between two flops by whether both flops share a clock leaf
+      if {$class eq "other register input"} {
+        set class [expr {[functional_leaf $name] ? "same-leaf register" : "cross-leaf register"}]
+        lappend steps($class,a) [expr {$slack - [dict get $estimate $name]}]
+        lappend steps($class,b) [expr {$slack - [dict get $routes $name]}]
+      }
+    }
   }
   say "endpoints: [dict size $extracted] extracted, [dict size $estimate] estimated, [dict size $routes] on global routes, $missing not in all three"
   say ""

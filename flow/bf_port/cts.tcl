@@ -54,11 +54,27 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 # a scan link on one leaf keeps its whole clock path in common, and on release
 # 1.1's final partition its hold moved at worst -5.1 ps from these estimates to
 # the extracted wires, against -12.3 ps for a link across leaves and -15.2 ps
-# for the functional paths, which keep their 15 ps (runs/scan_link_hold.rst)
+# for the functional paths, which keep their 15 ps (runs/scan_link_hold.rst).
+# The paths from the functional input ports take 10 ps: on clean run 6's final
+# partition the paths from input ports moved at worst -2.9 ps from these
+# estimates to the extracted wires and -5.5 ps from the global routes (109
+# endpoints, scripts/scan_links.tcl, SCAN_MEASURE=wires), and the rest is kept
+# for flat timing at the top, where these paths start at the top's registers
+# instead of the budget. The scan inputs keep 15 ps, since their paths into the
+# chains' first flops were the worst hold in that run's flat timing (+6.9 ps
+# in shift, scan_core_in[2] of u_port_0). A path
+# between two flops of one clock leaf takes 8 ps, as a scan link on one leaf
+# does: its hold moved at worst -6.9 ps to the extracted wires from these
+# estimates and -7.0 ps from the global routes (325 endpoints, same run), and
+# flat timing leaves it alone, since the two flops share their whole clock path
 unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_*]
 set scan_margins {same 6 cross 13}
 scan_hold_repair $scan_margins placement
-repair_functional_hold -hold_margin 15 -max_buffer_percent 40 -verbose
+proc port_hold_classes {} {
+  set inputs [lmap port [all_inputs -no_clocks] {expr {[string match scan_* [get_name $port]] ? [continue] : $port}}]
+  return [list [list [list [list -from $inputs]] 10] [list [same_leaf_paths 15] 8]]
+}
+repair_class_hold 15 [port_hold_classes] -max_buffer_percent 40 -verbose
 detailed_placement
 optimize_mirroring
 check_placement

@@ -12,8 +12,14 @@ timing_figures stdout
 unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_*]
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+# the paths from the functional input ports and those on one clock leaf keep
+# the margins of their classes, as in the tree stage
+proc port_hold_classes {} {
+  set inputs [lmap port [all_inputs -no_clocks] {expr {[string match scan_* [get_name $port]] ? [continue] : $port}}]
+  return [list [list [list [list -from $inputs]] 10] [list [same_leaf_paths 15] 8]]
+}
 foreach round {1 2} {
-  repair_functional_hold -hold_margin 15 -max_buffer_percent 40 -verbose
+  repair_class_hold 15 [port_hold_classes] -max_buffer_percent 40 -verbose
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repair.rpt

@@ -183,8 +183,14 @@ proc delay_pin {iterm name} {
 # partition pins against the registers
 # a partition pin is due ahead of the registers' mean at the slow corner by the
 # partition's own mean insertion from its view, and the side that comes early
-# gets delay buffers at its root until the two stand within half a buffer or
-# it passes the other; a buffer then on the other side would only add insertion
+# gets delay buffers at its root until the two stand within reach or it passes
+# the other; a buffer then on the other side would only add insertion. The top
+# registers may stand up to one step ahead of the partitions but only half a
+# step after them, since registers that come late take hold buffers on the
+# partitions' outputs: clean run 6 read them 16.8 ps early, its buffer at the
+# register root moved them by 24.5 ps to 8.3 ps late, and that class grew from
+# 60 in release 1.1 (registers 6.2 ps early) to 396; left 16.8 ps early in a
+# trial on clean run 5's placement, it fell from 215 to 72 (runs/top_trial_2.rst)
 set delay_cell BUFx2_ASAP7_75t_L
 set delay_step 18e-12
 set inside [partition_insertion slow core_clk]
@@ -201,7 +207,7 @@ for {set pass 1} {$pass <= 8} {incr pass} {
   set error [expr {[register_mean] - $partition_mean}]
   puts [format "partition registers %.1f ps, top registers %.1f ps at the slow corner" \
     [expr {$partition_mean * 1e12}] [expr {($partition_mean + $error) * 1e12}]]
-  if {abs($error) <= $delay_step / 2 || ($pass > 1 && $error * $first_error < 0)} {
+  if {($error >= -$delay_step && $error <= $delay_step / 2) || ($pass > 1 && $error * $first_error < 0)} {
     break
   }
   if {$pass == 1} {
@@ -384,12 +390,16 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 # eco stage. scan_en then takes each of its values in turn for the functional
 # paths, whose margin is 20 ps, 2 ps over the next stage's, because the paths
 # repaired here to 15 ps read 15 to 20 ps on the global routes (trials from
-# clean run 2's tree database)
+# clean run 2's tree database). The SRAM inputs take 15 ps: on clean run 6's
+# final top their hold moved at worst -14.6 ps from these estimates to the
+# extracted wires (1,248 pins, scripts/scan_links.tcl, SCAN_MEASURE=wires),
+# and all 619 of their hold buffers in that run came from this stage
 set scan_margins {same 6 cross 12}
 scan_hold_repair $scan_margins placement
+set top_hold_classes [list [list [list [list -to [block_pins SRAM input]]] 15]]
 foreach value {0 1} {
   set_case_analysis $value [get_ports scan_en]
-  repair_functional_hold -hold_margin 20 -verbose
+  repair_class_hold 20 $top_hold_classes -verbose
 }
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement

@@ -34,11 +34,21 @@ reroute setup
 # hold repair too, and the slews are repaired again for the load that the hold
 # buffers add; the margin is 18 ps, because the step from these estimated
 # wires to the extracted routed ones took 14 ps of hold at FF in top route 3
-# (+15.0 ps here, +1.0 ps on the final database)
+# (+15.0 ps here, +1.0 ps on the final database). Two classes take margins of
+# their own, from the step of their hold from these global routes to the
+# extracted wires of clean run 6's final top (scripts/scan_links.tcl,
+# SCAN_MEASURE=wires), each covering 99% of its endpoints: the SRAM inputs
+# 15 ps (1,248 pins, 1st percentile -14.5 ps), and the paths from the
+# partitions' outputs to top registers 12 ps (1,555 endpoints, 1st percentile
+# -11.3 ps; these read 6.4 ps worse here than extracted, on average). The eco
+# stage can slow the top flop that launches an SRAM input, but not a
+# partition's output, so a path of that class beyond its step fails sign-off
 proc hold_repair {} {
+  set classes [list [list [list [list -to [block_pins SRAM input]]] 15] \
+    [list [list [list -through [block_pins partition output]]] 12]]
   foreach value {0 1} {
     set_case_analysis $value [get_ports scan_en]
-    repair_functional_hold -hold_margin 18 -verbose
+    repair_class_hold 18 $classes -verbose
   }
   set_case_analysis 0 [get_ports scan_en]
 }

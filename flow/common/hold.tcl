@@ -108,3 +108,29 @@ proc hold_buffer_classes {file} {
   close $channel
   puts "hold buffers: $total, by class in $file"
 }
+
+# block_pins KIND DIRECTION
+# the timing pins of the SRAMs (KIND SRAM) or the partitions (KIND partition)
+# in one direction, input or output, their clock pins left out
+proc block_pins {kind direction} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || ([$master getName] eq "bf_port") != ($kind eq "partition")} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}
+          || $name in {rclk wclk core_clk} || [string match port_clk* $name]
+          || ($direction eq "input" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal])} {
+        continue
+      }
+      lappend pins [sta::find_pin [$inst getName]/$name]
+    }
+  }
+  if {![llength $pins]} {
+    error "no $direction pins of the ${kind}s"
+  }
+  return $pins
+}

@@ -724,3 +724,48 @@ proc repair_functional_hold {args} {
   repair_timing -hold {*}$args
   unset_path_exceptions -hold -to $pins
 }
+
+# repair_class_hold MARGIN CLASSES ARGS
+# functional hold repair with a margin of its own for some classes of path,
+# each {exceptions margin} with a margin under MARGIN, where exceptions is a
+# list of the arguments that name the class's paths to set_false_path, such
+# as {{-to pins}} or {{-from pin -to pin} ...}: the paths of every class leave
+# the repair's view while it runs at a margin above their own, so that the
+# pass at MARGIN leaves them alone and the pass at their margin finds only them
+# under it
+proc repair_class_hold {margin classes args} {
+  set passes [lsort -real -decreasing -unique [concat $margin [lmap class $classes {lindex $class 1}]]]
+  foreach pass $passes {
+    set hidden [concat {*}[lmap class $classes {expr {[lindex $class 1] < $pass ? [lindex $class 0] : [continue]}}]]
+    foreach exception $hidden {
+      set_false_path -hold {*}$exception
+    }
+    repair_functional_hold -hold_margin $pass {*}$args
+    foreach exception $hidden {
+      unset_path_exceptions -hold {*}$exception
+    }
+  }
+}
+
+# same_leaf_paths MARGIN
+# the worst hold path at FF of each endpoint under MARGIN whose launching and
+# capturing flops hang on one clock net, as exceptions {-from CLK -to D} for
+# repair_class_hold; scan links are left out, since scan_hold_repair mends them
+proc same_leaf_paths {margin} {
+  set pairs {}
+  foreach path [find_timing_paths -path_delay min -scenes fast -slack_max $margin \
+                  -group_path_count 1000000 -endpoint_path_count 1] {
+    set start [sta::sta_to_db_pin [get_property $path startpoint]]
+    set end [sta::sta_to_db_pin [get_property $path endpoint]]
+    if {$start eq "NULL" || $end eq "NULL" || [[$end getMTerm] getName] eq "SI"} {
+      continue
+    }
+    set launch [[$start getInst] findITerm CLK]
+    set capture [[$end getInst] findITerm CLK]
+    if {$launch eq "NULL" || $capture eq "NULL" || [$launch getNet] ne [$capture getNet]} {
+      continue
+    }
+    lappend pairs [list -from [sta::find_pin "[[$start getInst] getName]/CLK"] -to [get_property $path endpoint]]
+  }
+  return $pairs
+}
