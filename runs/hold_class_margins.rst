@@ -184,3 +184,14 @@ In top trial 3 the balance loop read the partitions at 413.3 ps and the top
 registers at 396.5 ps and put no buffer at the register root; at global
 route the core clock spread over 67.7 ps at SS (registers 408.9 to 459.3,
 SRAM 399.4 to 418.9, partition 402.2 to 467.1 ps) and 75.5 ps at FF.
+
+Top trial 3 was then taken through detailed route, the eco stage and the
+final stage at 10 threads. The eco stage swapped no cell, so the classes
+stayed those of global route. The flow's final report gave setup +11.0 ps
+at SS (worst on the port clocks; +51.8 ps on core_clk) and hold +6.2 ps at
+FF (``u_bank_14/u_macro/wdata_in[60]``). Its core clock spread was 87.0 ps
+at SS and 82.1 ps at FF, against 63.2 and 64.1 ps in clean run 6's report:
+registers 391.4 to 434.2, SRAM 385.0 to 411.8 and partition 407.4 to
+471.9 ps at SS. On the extracted wires no path through a partition output
+had under 15 ps of hold, and the SRAM inputs' worst was +6.2 ps. Sign-off,
+flat timing and ``make check-clocks`` were not run on this trial.
