@@ -264,3 +264,21 @@ the core.
      - 0
      - 34,501
      - 52.2%
+   * - `hold-class trials <hold_class_margins.rst>`_, bf_port D
+     - global route
+     - +78.9
+     - 0
+     - +11.8 (FF)
+     - not read
+     - not routed
+     - 18,628
+     - 58.1%
+   * - `hold-class trials <hold_class_margins.rst>`_, bf_top 3
+     - final, no sign-off
+     - +11.0
+     - 0
+     - +6.2 (FF)
+     - 0
+     - not read
+     - 33,610
+     - 52.1%
