@@ -317,8 +317,8 @@ data depend on bank contents that the patterns do not set, so the bank
 outputs must still be masked in the capture cycle.
 
 Release 1.1 is signed off from clean run 4 (runs/clean_run_4.rst), and
-release 1.2, whose RTL holds the same gating, from clean run 6
-(runs/clean_run_6.rst).
+release 1.2, whose RTL holds the same gating, from clean run 7
+(runs/clean_run_7.rst).
 
 Estimates
 ---------
@@ -428,13 +428,12 @@ it in this order from an empty build folder.
 the run of release 1.0, and of clean run 4 (runs/clean_run_4.rst), the run
 of release 1.1, each time on the databases and layouts that the run built
 and signed off, and wrote every file in the table. The partition's views of
-release 1.1 equal those of release 1.0. In clean run 6 (runs/clean_run_6.rst),
+release 1.1 equal those of release 1.0. In clean run 7 (runs/clean_run_7.rst),
 the run of release 1.2, it wrote the views of both re-implemented levels,
 and the digest of the partition's views is kept in
-runs/bf_port_views_1_2.digest for ``make check-port-views``. Clean run 5
-built the same flow from the same sources but not the same partition (the
-tree stage is not repeatable at 13 threads, runs/clean_run_6.rst), so its
-views differ from these.
+runs/bf_port_views_1_2.digest for ``make check-port-views``. Clean runs 5
+and 6 built release 1.2 before the hold margins by class, so their views
+differ from these.
 
 The Gray-bus skew report is also handed over. For every elastic buffer
 write pointer it gives the bit-to-bit skew (limit 150 ps) and the delay from

@@ -994,6 +994,12 @@ the extracted wires on average. The functional repair runs once for each
 margin, from the highest down, with the classes of lower margin out of its
 view (``repair_class_hold`` in flow/common/scan.tcl).
 
+At global route the SRAM inputs' 15 ps covers the 1st percentile of that
+class's step from global routes (-14.5 ps), not its worst (-25.1 ps). In
+clean run 7, release 1.2's build, one SRAM input stood at +17.9 ps on the
+global routes, took no buffer, and ended at +1.5 ps, the top's worst hold
+(runs/clean_run_7.rst).
+
 Read latency
 ~~~~~~~~~~~~
 

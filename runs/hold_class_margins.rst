@@ -195,3 +195,13 @@ registers 391.4 to 434.2, SRAM 385.0 to 411.8 and partition 407.4 to
 471.9 ps at SS. On the extracted wires no path through a partition output
 had under 15 ps of hold, and the SRAM inputs' worst was +6.2 ps. Sign-off,
 flat timing and ``make check-clocks`` were not run on this trial.
+
+Release build
+-------------
+
+Clean run 7 (runs/clean_run_7.rst) built this flow from an empty build
+folder and signed off both levels. On its final databases the partition's
+input ports took 113 hold buffers and its other register inputs 64, the
+top's SRAM inputs 464 and its partition outputs to registers 57, each
+under release 1.1's count. The top's hold at FF came out at +1.5 ps, on an
+SRAM input that stood 2.9 ps above its 15 ps margin at global route.

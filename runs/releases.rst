@@ -42,19 +42,21 @@ check out its commit and run the same command.
        added, none moved or resized, 97 nets rerouted; the partition
        unchanged
    * - 1.2
-     - 66d338a (records of clean run 6 on c41b7eb); clean run 5's
-       records were 232fb06
-     - clean run 6 (runs/clean_run_6.rst), 2 h 1 min, every step PASS;
-       clean run 5 (runs/clean_run_5.rst) built the same flow first; the
-       cause and the trials of the fix are in runs/scan_link_hold.rst
-     - bf_port SIGNOFF PASS 27, release 28, record 81 of 81; bf_top SIGNOFF
-       PASS 30, release 31, record 81 of 81
-     - bf_port: setup +82.9 ps SS, hold +9.89 ps FF, die 5,340.9 um2, wire
-       117,878 um, 18,654 cells, 440 scan-link hold buffers. bf_top: setup
-       +16.54 ps SS, hold +7.98 ps FF, die 99,704 um2, IR drop 0.90%, wire
-       621,285 um, 34,501 cells, 226 scan-link hold buffers, 244.5 mW
+     - the records of clean run 7 on 37ea83d; clean run 6's
+       records were 66d338a, clean run 5's 232fb06
+     - clean run 7 (runs/clean_run_7.rst), 4 h 56 min on a slower
+       machine, every step PASS; clean runs 5 and 6
+       (runs/clean_run_5.rst, runs/clean_run_6.rst) built the release
+       before the hold margins by class; the cause and the trials of the
+       fixes are in runs/scan_link_hold.rst and runs/hold_class_margins.rst
+     - bf_port SIGNOFF PASS 27, release 28, record 81 of 81; bf_top
+       SIGNOFF PASS 30, release 31, record 81 of 81
+     - bf_port: setup +82.86 ps SS, hold +9.96 ps FF, die 5,340.9 um2, wire
+       117,860 um, 18,628 cells, 436 scan-link hold buffers. bf_top: setup
+       +32.10 ps SS, hold +1.50 ps FF, die 99,704 um2, IR drop 0.90%, wire
+       619,670 um, 33,719 cells, 223 scan-link hold buffers, 244.2 mW
      - both levels re-implemented from rtl/ with release 1.1's gating
        folded in; scan chains stitched again by clock leaf after the tree,
-       scan-link hold repaired per class with one delay cell, eco stage of
-       hold and setup by flavour at both levels; partition outline 944
-       sites and the die 99,704 um2
+       scan-link hold repaired per class with one delay cell, functional
+       hold margins by class, eco stage of hold and setup by flavour at
+       both levels; partition outline 944 sites and the die 99,704 um2

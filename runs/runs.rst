@@ -282,3 +282,21 @@ the core.
      - not read
      - 33,610
      - 52.1%
+   * - `clean run 7 <clean_run_7.rst>`_, bf_port
+     - GDS, sign-off, release
+     - +86.2
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 18,628
+     - 58.1%
+   * - `clean run 7 <clean_run_7.rst>`_, bf_top
+     - GDS, sign-off, release
+     - +32.1
+     - 0
+     - +1.5 (FF)
+     - 0
+     - 0
+     - 33,719
+     - 52.1%

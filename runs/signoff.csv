@@ -65,19 +65,19 @@ bf_port,bench_wander_start_ps_4,540.5
 bf_port,bench_wander_start_ps_5,492.5
 bf_port,bench_wander_start_ps_6,798.2
 bf_port,bench_wander_start_ps_7,565.3
-bf_port,cell_area_um2,2974.54
+bf_port,cell_area_um2,2972.93
 bf_port,core_area_um2,5175.08
 bf_port,die_area_um2,5340.95
 bf_port,excepted_endpoints,290
 bf_port,exceptions,6
-bf_port,hold_slack_ns,0.009892
+bf_port,hold_slack_ns,0.009958
 bf_port,max_delays_ns,0.7
 bf_port,period_ns,0.8889
-bf_port,power_mw,8.87461
-bf_port,setup_slack_ns,0.082923
+bf_port,power_mw,8.87232
+bf_port,setup_slack_ns,0.082862
 bf_port,synth_cells,17334
 bf_port,timed_endpoints,16424
-bf_port,wire_length_um,117878
+bf_port,wire_length_um,117861
 bf_top,bench_block_interval_cycles,6
 bf_top,bench_blocks_checked,500
 bf_top,bench_cycles,6898
@@ -144,16 +144,16 @@ bf_top,bench_wander_start_ps_4,540.5
 bf_top,bench_wander_start_ps_5,492.5
 bf_top,bench_wander_start_ps_6,798.2
 bf_top,bench_wander_start_ps_7,565.3
-bf_top,cell_area_um2,4956.78
+bf_top,cell_area_um2,4893.7
 bf_top,core_area_um2,98977.9
 bf_top,die_area_um2,99704.1
 bf_top,excepted_endpoints,384
 bf_top,exceptions,8
-bf_top,hold_slack_ns,0.007977
+bf_top,hold_slack_ns,0.001496
 bf_top,max_delays_ns,0.7
 bf_top,period_ns,0.8889
-bf_top,power_mw,244.514
-bf_top,setup_slack_ns,0.016544
+bf_top,power_mw,244.194
+bf_top,setup_slack_ns,0.032101
 bf_top,synth_cells,27478
 bf_top,timed_endpoints,32882
-bf_top,wire_length_um,621285
+bf_top,wire_length_um,619667

@@ -17,68 +17,73 @@ hardened once and placed eight times under the top `bf_top`.
 The pictures are written by the flow's final stage (flow/common/picture.tcl,
 reports/final.png of each level) and reduced to 64 colours with
 ImageMagick's `convert -colors 64`: the routed top and partition of release
-1.2 from clean run 6 (runs/clean_run_6.rst), with the partitions drawn as
+1.2 from clean run 7 (runs/clean_run_7.rst), with the partitions drawn as
 their abstracts at the top and the power grid left out.
 
 ## Status
 
-Release 1.2 (commit 66d338a, which adds clean run 6's records to c41b7eb)
+Release 1.2 (the commit that adds clean run 7's records to 37ea83d)
 re-implements both levels from rtl/, into which release 1.1's gating of
-the bank enables in scan is now folded (doc/spec.rst, RTL freeze). Once the clock trees stand, the scan chains are
-stitched again leaf by leaf, and each scan link's hold is repaired with a
-margin for its class and one delay cell (runs/scan_link_hold.rst,
-doc/spec.rst, Test and Hold margins). Both levels have an eco stage that
+the bank enables in scan is now folded (doc/spec.rst, RTL freeze). Once
+the clock trees stand, the scan chains are stitched again leaf by leaf,
+and each scan link's hold is repaired with a margin for its class and one
+delay cell (runs/scan_link_hold.rst, doc/spec.rst, Test and Hold margins).
+The functional hold repair also has a margin for each class of path,
+measured on the extracted wires of the release's first build
+(runs/hold_class_margins.rst), and the top's registers may stand one step
+ahead of the partitions in the tree. Both levels have an eco stage that
 repairs hold and setup by flavour on the extracted wires. The hold buffers
-on scan links fell from 2,086 to 440 in each partition and from 5,986 to
-226 at the top, and the partition's outline shrank to 944 sites, so the die
+on scan links fell from 2,086 to 436 in each partition and from 5,986 to
+223 at the top, and the partition's outline shrank to 944 sites, so the die
 shrank from 102,536 to 99,704 um2.
 
-Its figures come from clean run 6 (runs/clean_run_6.rst): `make signoff`
-(13 threads, the Makefile's default) on a clean clone of commit c41b7eb
-with an empty build folder, 2 h 1 min with every step PASS, then `signoff
-run signoff/NAME.toml --release` at each level. The records commit changes
-no file that the build or the sign-off reads other than runs/signoff.csv,
-which the run wrote. Clean run 5 (runs/clean_run_5.rst, the same flow on
-713eb2f) was the first build of this release; its top sign-off passed only
-when run again after the fault patches were rewritten. The two runs did not
-give the same layout: the partition's tree stage does not repeat at 13
-threads (it does at one), so the partition, its views and the top differ.
+Its figures come from clean run 7 (runs/clean_run_7.rst): `make signoff`
+(13 threads, the Makefile's default) on a clean clone of commit 37ea83d
+with an empty build folder, 4 h 56 min with every step PASS on a slower
+machine than earlier runs, then `signoff run signoff/NAME.toml --release`
+at each level. The records commit changes no file that the build or the
+sign-off reads other than runs/signoff.csv, which the run wrote. Clean run
+6 (runs/clean_run_6.rst, commit 66d338a) was the first build of this
+release, before the hold margins by class; it stays as a record. The
+partition of clean run 7 came out with the same flow-report figures on two machines
+(an earlier start on another machine was cut off by its shutdown during
+the top's placement).
 
 - `bf_port`: SIGNOFF PASS, 27 checks passed (`--record`, in `make
   signoff`); release bars SIGNOFF PASS, 28 passed, the record 81 of 81.
-  Setup +82.9 ps at SS, hold +9.89 ps at FF, die 5,340.9 um2, IR drop
+  Setup +82.86 ps at SS, hold +9.96 ps at FF, die 5,340.9 um2, IR drop
   0.31%.
 - `bf_top`: SIGNOFF PASS, 30 checks passed (`--record`, in `make
-  signoff`; faults 2 of 2, equiv, rtl and gatesim 20 of 20 among them);
-  release bars SIGNOFF PASS, 31 passed, the record 81 of 81. Setup
-  +16.54 ps at SS, hold +7.98 ps at FF, die 99,704 um2, IR drop 0.90%.
+  signoff`; faults, equiv, rtl and gatesim among them); release bars
+  SIGNOFF PASS, 31 passed, the record 81 of 81. Setup +32.10 ps at SS, hold +1.50 ps at FF, die 99,704 um2,
+  IR drop 0.90%.
 - The project's checks across both levels passed: flat timing (setup
-  +37.7 ps at SS, hold +6.9 ps at FF), core_clk insertion 502.5 ps and skew
-  56.1 ps at SS and 62.4 ps at FF, port_clk 188.7 and 24.9 ps, view clock
-  arcs, Gray buses, SLVT, latency, four-state, and the scan shift through
-  6 of 6 and 59 of 59 chains in their new order.
+  +39.6 ps at SS, hold +1.5 ps at FF, in func and shift), core_clk
+  insertion 499.0 ps and skew 81.4 ps at SS and 76.2 ps at FF, port_clk
+  188.7 and 24.8 ps, view clock arcs, Gray buses, SLVT, latency,
+  four-state, and the scan shift through 6 of 6 and 59 of 59 chains.
 
 | figure | bf_port 1.1 | bf_port 1.2 | bf_top 1.1 | bf_top 1.2 |
 |---|---|---|---|---|
-| hold buffers, all | 2,275 | 639 | 7,053 | 3,169 |
-| on scan links | 2,086 | 440 | 5,986 | 226 |
-| on other register inputs | 66 | 74 | 424 (1,912 more shared with a scan link) | 1,887 |
-| on input ports to registers | 123 | 125 | 45 | 41 |
-| on SRAM inputs | | | 538 | 619 |
-| on partition outputs to registers | | | 60 | 396 |
-| cells | 20,251 | 18,654 | 38,633 | 34,501 |
-| cell area | 3,063.7 um2 | 2,974.5 um2 | 5,267.7 um2 | 4,956.8 um2 |
-| utilization | 58.1% | 58.1% | 52.3% | 52.2% |
+| hold buffers, all | 2,275 | 613 | 7,053 | 2,377 |
+| on scan links | 2,086 | 436 | 5,986 | 223 |
+| on other register inputs | 66 | 64 | 424 (1,912 more shared with a scan link) | 1,587 (none shared) |
+| on input ports to registers | 123 | 113 | 45 | 46 |
+| on SRAM inputs | | | 538 | 464 |
+| on partition outputs to registers | | | 60 | 57 |
+| cells | 20,251 | 18,628 | 38,633 | 33,719 |
+| cell area | 3,063.7 um2 | 2,972.9 um2 | 5,267.7 um2 | 4,893.7 um2 |
+| utilization | 58.1% | 58.1% | 52.3% | 52.1% |
 | die | 5,496.1 um2 | 5,340.9 um2 | 102,536 um2 | 99,704 um2 |
-| wire length | 118,969 um | 117,878 um | 644,478 um | 621,285 um |
-| functional power, sign-off at TT | 8.870 mW | 8.875 mW | 245.03 mW with the partitions | 244.51 mW with the partitions |
+| wire length | 118,969 um | 117,860 um | 644,478 um | 619,670 um |
+| functional power, sign-off at TT | 8.870 mW | 8.872 mW | 245.03 mW with the partitions | 244.19 mW with the partitions |
 | shift power at 100 MHz, estimate | 2.847 mW | 2.822 mW | 38.86 mW for the block | 38.43 mW for the block |
 
 The 1.1 columns come from clean run 4's final databases, the 1.2 columns
-from clean run 6's, with the same scripts (flow/common/hold.tcl by
+from clean run 7's, with the same scripts (flow/common/hold.tcl by
 `make hold-classes-port` and `hold-classes-top`, scripts/shift_power.tcl by
 `make shift-power-port` and `shift-power-top`, which states the random scan
-pattern that it assumes). The block now holds 183,733 cells, against
+pattern that it assumes). The block now holds 182,743 cells, against
 200,641 in release 1.1 and the statement's estimate of 186,000.
 
 Release 1.1 (commit ad35c36) and release 1.0 (commit fedb870) rebuild from
@@ -88,7 +93,7 @@ depends on the count), then `make release`. The releases with their runs,
 verdicts and main figures are in runs/releases.rst, and runs/runs.rst has
 the table of runs.
 
-Every figure below comes from clean run 6 (release 1.2) unless the row
+Every figure below comes from clean run 7 (release 1.2) unless the row
 says otherwise.
 
 | target | limit | measured | run |
@@ -97,34 +102,34 @@ says otherwise.
 | elastic-buffer slips in the sustained run | 0 | 0 | same |
 | misaligned blocks in the sustained run | 0 | 0 of 500 | same |
 | sample errors in the sustained run | 0 | 0 of 128,000 checked | same |
-| setup slack, bf_port, extracted | 0 or more | +82.9 ps at SS (release 1.1: +49.85) | signoff |
-| hold slack, bf_port, extracted | 0 or more | +9.89 ps at FF (release 1.1: +12.23) | signoff |
+| setup slack, bf_port, extracted | 0 or more | +82.86 ps at SS (release 1.1: +49.85) | signoff |
+| hold slack, bf_port, extracted | 0 or more | +9.96 ps at FF (release 1.1: +12.23; why in runs/clean_run_7.rst) | signoff |
 | die, bf_port | at most 5,500 um2 | 5,340.9 um2 | signoff goals |
-| power, bf_port | | 8.88 mW | signoff |
-| setup slack, bf_top, extracted, partition views | 0 or more | +16.54 ps at SS (release 1.1: +15.31) | signoff |
-| hold slack, bf_top, extracted, partition views | 0 or more | +7.98 ps at FF (release 1.1: +7.74) | signoff |
+| power, bf_port | | 8.87 mW | signoff |
+| setup slack, bf_top, extracted, partition views | 0 or more | +32.10 ps at SS (release 1.1: +15.31) | signoff |
+| hold slack, bf_top, extracted, partition views | 0 or more | +1.50 ps at FF (release 1.1: +7.74; an SRAM input at its 15 ps class margin, runs/clean_run_7.rst) | signoff |
 | die, bf_top | at most 103,000 um2 | 99,704 um2 | signoff goals |
-| power, bf_top | | 244.5 mW with the eight partitions at 8.88 mW and the 16 SRAMs at about 9.2 mW each (an estimate) | signoff |
-| flat timing across both levels | 0 or more | setup +37.7 ps at SS, hold +6.9 ps at FF, in func and shift | `make check-flat-timing` |
-| core_clk insertion, both levels | at most 600 ps | 502.5 ps at SS | `make check-clocks` |
-| core_clk skew, both levels | at most 100 ps | 56.1 ps at SS, 62.4 ps at FF | `make check-clocks` |
-| port_clk insertion and skew | 350 ps, 80 ps | 188.7 ps and 24.9 ps at SS | `make check-clocks` |
+| power, bf_top | | 244.2 mW with the eight partitions at 8.87 mW and the 16 SRAMs at about 9.2 mW each (an estimate) | signoff |
+| flat timing across both levels | 0 or more | setup +39.6 ps at SS, hold +1.5 ps at FF, in func and shift | `make check-flat-timing` |
+| core_clk insertion, both levels | at most 600 ps | 499.0 ps at SS | `make check-clocks` |
+| core_clk skew, both levels | at most 100 ps | 81.4 ps at SS, 76.2 ps at FF | `make check-clocks` |
+| port_clk insertion and skew | 350 ps, 80 ps | 188.7 ps and 24.8 ps at SS | `make check-clocks` |
 | partition view clock arcs against the routed partition | within 5 ps | 0.0 ps at SS, TT and FF | `make check-clocks` |
 | clock slew at the register clock pins at TT | 60 ps | within at both levels (signoff clocks PASS; the figures of clean run 5 were 27.8 and 41.6 ps, not read again for this run) | signoff clocks |
-| Gray pointer skew and delay | 150 ps, 700 ps | 59.7 ps and 99.4 ps at SS, 28.3 and 50.2 ps at FF, each copy flat (doc/gray_bus_report.rst) | `make gray-report` |
+| Gray pointer skew and delay | 150 ps, 700 ps | 63.4 ps and 102.4 ps at SS, 30.3 and 51.8 ps at FF, each copy flat (doc/gray_bus_report.rst) | `make gray-report` |
 | static IR drop | 0.5% partition, 1.5% top | 0.31% partition, 0.90% top (SRAMs estimated) | signoff |
 | DRC, LVS, routing | clean | partition clean (36 of 66 DRC windows), top clean (203 of 1,012 DRC windows) | signoff |
-| utilization | 58% partition, 52% top, within a point | 58.1% partition, 52.2% top | `make check-final-port`, `check-final-top` |
-| SLVT share | at most 28% | 23.2% bf_port, 22.2% bf_top, counted without taps | `make check-slvt` |
+| utilization | 58% partition, 52% top, within a point | 58.1% partition, 52.1% top | `make check-final-port`, `check-final-top` |
+| SLVT share | at most 28% | 23.3% bf_port, 22.7% bf_top, counted without taps | `make check-slvt` |
 | read latency, SRAM address to output register | 5 cycles | 5 (6 through the kept word) | `make check-latency` |
 | control outputs known after reset (four-state) | none unknown | none unknown | `make check-xstate` |
 | scan shift through every chain | every chain | 6 of 6 (bf_port), 59 of 59 (bf_top with partitions) | `make scan-shift-port`, `make scan-shift-top` |
 | scan chain length | about 700 flops | 585 and 714 (bf_port), 650 (bf_top) | scan stitch |
-| scan-link hold buffers | a quarter of release 1.1's | 440 of 2,086 (21.1%) bf_port, 226 of 5,986 (3.8%) bf_top | `make hold-classes-port`, `hold-classes-top` |
+| scan-link hold buffers | a quarter of release 1.1's | 436 of 2,086 (20.9%) bf_port, 223 of 5,986 (3.7%) bf_top | `make hold-classes-port`, `hold-classes-top` |
 | mutants | 85% of 30, 70% of 20 | bf_port 27 of 30 and 18 of 20 by the top's bench alone, which binds at a release (survivors 11, 14, 20, 95 and 104); bf_top 29 of 30 and 18 of 20 (survivors 25, 92 and 106); each explained in doc/spec.rst | signoff mutants |
 | coverage, lines and branches | 90% | 100% and 100% (bf_port), 99.7% and 99.6% (bf_top) | signoff coverage |
-| cells, bf_port | 21,000 planned | 17,334 synthesized, 18,654 final | flow reports |
-| cells, bf_top | 18,000 planned | 27,478 synthesized, 34,501 final (3,169 of them hold buffers) | flow reports |
+| cells, bf_port | 21,000 planned | 17,334 synthesized, 18,628 final | flow reports |
+| cells, bf_top | 18,000 planned | 27,478 synthesized, 33,719 final (2,377 of them hold buffers) | flow reports |
 
 Closed: the specification (doc/spec.rst, doc/interface.rst, the review
 table doc/design_review.rst with DR-1 to DR-21), the reference model and its
@@ -135,49 +140,63 @@ levels with its shift simulation and its chains ordered by clock leaf, the
 sign-off of both levels at the re-derived outline, flat timing and the core
 clock across both levels, the Gray-bus report (doc/gray_bus_report.rst,
 generated by `make gray-report`), the wander results (doc/wander.rst), the
-hand-off views (`make handoff`, in clean run 6, with their digest in
+hand-off views (`make handoff`, in clean run 7, with their digest in
 runs/bf_port_views_1_2.digest), the integration notes (doc/integration.rst),
 the scan-link recovery with its cause and margins (runs/scan_link_hold.rst),
-and the project's own checks with their failing cases.
+the functional hold margins by class (runs/hold_class_margins.rst), which
+brought the partition's input ports and other register inputs and the
+top's SRAM inputs and partition outputs under release 1.1's counts, and
+the project's own checks with their failing cases.
 
 Open, and stated where they matter:
 
-- Of the hold-buffer classes other than scan links, the top's partition
-  outputs to registers (60 to 396) and SRAM inputs (538 to 619), and the
-  partition's input ports (123 to 125) and other register inputs (66 to
-  74), rose against release 1.1, against this release's aim of none
-  higher. The top's other register inputs rose from 424 to 1,887, where
-  release 1.1 counted 1,912 buffers shared with a scan link as scan links.
-  The partition outputs follow the top's tree balance, which put one delay
-  buffer at the register root and so clocks the top's registers 8.3 ps
-  after the partitions' (6.2 ps before in release 1.1). A trial that keeps
-  the registers ahead (runs/top_trial_2.rst, not in the flow, not signed
-  off) brought that class from 215 to 72 on clean run 5's partition and
-  raised the skew across both levels to 80.1 ps; the SRAM inputs and the
-  partition's classes were not traced.
-- Hold at FF in the partition fell from +12.2 to +9.9 ps (a scan link
+- Hold at FF at the top fell from +7.74 ps in release 1.1 to +1.50 ps,
+  on an SRAM input (``u_bank_8/u_macro/wdata_in[11]``) that stood at
+  +17.9 ps on the global routes, above its class margin of 15 ps, and
+  lost 16.4 ps to the extracted wires (runs/clean_run_7.rst). The margin
+  came from the steps of clean run 6, whose worst for that class was
+  -25.1 ps from global routes, so it leaves a few SRAM inputs with almost
+  nothing. Flat timing's worst hold is also +1.5 ps. The margin was not
+  raised after the release build.
+- Two hold-buffer classes are not under release 1.1's count as the
+  release aimed: the top's input ports to registers (46 against 45: 43
+  APB inputs and three scan inputs, their margin unchanged, not traced
+  against release 1.1), and the top's other register inputs, 1,587
+  against 424 counted the way release 1.1 counted (a buffer shared with a
+  scan link went to the scan links), though under release 1.1's 2,336 that
+  delay such an input. The top's partition-output paths beyond their
+  12 ps margin can't be repaired by the eco stage, which sees only the
+  partition's views.
+- Hold at FF in the partition fell from +12.2 to +9.96 ps (a scan link
   across two leaves, at its 13 ps class margin at global route). The
   partition's core tree has late branches under the deskew entries' clock
-  gates (entries 6 and 0 on the extracted wires, up to 28 ps after the
-  mean), whose wires were not traced.
-- The partition's tree stage does not repeat at 13 threads: from equal
-  placements, clean runs 5 and 6 differ from that stage on, while two runs
-  of it at one thread gave clean run 5's database byte for byte
-  (runs/clean_run_6.rst). Which command races was not isolated.
+  gates, whose wires were not traced. The core clock's skew across both
+  levels rose to 81.4 ps at SS (56.1 in clean run 6), within 100 ps, now
+  that the top's registers stand ahead of the partitions.
+- The delay cells HB2 to HB4 are used only on scan links: a trial that let
+  the functional repair use them broke setup (runs/hold_class_margins.rst).
+- The partition's tree stage runs at one thread, since at 13 it did not
+  repeat (runs/clean_run_6.rst); which command races was not isolated.
+  The top's tree stage at 13 threads was not tested for repeatability.
 - The SRAM figures (power, IR drop, the macros' timing) rest on an
   abstract, typical-only model and are estimates. In a capture cycle with
   the core reset released a bank may still be written once from the
   loaded state, so the bank outputs must be masked there (doc/integration.rst,
   Scan), and no test runs that capture cycle.
 - A detailed route repeats exactly only at the same thread count, and not
-  always on another machine (runs/top_eco_1.rst, runs/clean_run_4.rst).
+  always on another machine (runs/top_eco_1.rst, runs/clean_run_4.rst);
+  clean run 7's partition gave the same flow-report figures on two
+  machines (its databases were not compared).
 
 signoff/pending is empty.
 
-CI (`bash .ci/run`, on a clean clone with an empty home) passed in 10 min
-57 s on d08c67b, the release 1.2 records of clean run 6, and before that in
-11 min 34 s on 9dffdc3 on an otherwise idle machine. It now runs the sign-off's
-planted faults too.
+CI (`bash .ci/run`, on a clean clone with an empty home) passed in 38 min
+4 s on 37ea83d, the commit that clean run 7 built, on the slower machine
+of that run and beside both release bars, with the load average between
+21 and 42 on 15 cores. Its time alone on that machine was not measured; on
+the earlier machine it passed in 10 min 57 s on d08c67b and in 11 min 34 s
+on 9dffdc3 when idle, within the 20 minutes that it is kept to. It runs
+the sign-off's planted faults too.
 
 The RTL was frozen at commit 8aaa61e and changed once since, for release
 1.1's gating, which release 1.2 folds in (doc/spec.rst, RTL freeze). The
