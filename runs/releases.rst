@@ -42,7 +42,7 @@ check out its commit and run the same command.
        added, none moved or resized, 97 nets rerouted; the partition
        unchanged
    * - 1.2
-     - the records of clean run 7 on 37ea83d; clean run 6's
+     - b4d2771 (records of clean run 7 on 37ea83d); clean run 6's
        records were 66d338a, clean run 5's 232fb06
      - clean run 7 (runs/clean_run_7.rst), 4 h 56 min on a slower
        machine, every step PASS; clean runs 5 and 6

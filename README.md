@@ -22,7 +22,7 @@ their abstracts at the top and the power grid left out.
 
 ## Status
 
-Release 1.2 (the commit that adds clean run 7's records to 37ea83d)
+Release 1.2 (commit b4d2771, which adds clean run 7's records to 37ea83d)
 re-implements both levels from rtl/, into which release 1.1's gating of
 the bank enables in scan is now folded (doc/spec.rst, RTL freeze). Once
 the clock trees stand, the scan chains are stitched again leaf by leaf,
