@@ -229,13 +229,19 @@ estimate_parasitics -placement
 # register tree nearby and, where that branch is too early, through delay
 # buffers, so that the pins stand the given time ahead of the registers' mean
 # at the slow corner; the bank's 50 ps hold would otherwise need delay cells
-# on most of its inputs. 20 ps keeps the banks inside the partitions' own spread
-# of about 50 ps, where 40 ps set the cross-level skew. The bank's buffer is
+# on most of its inputs. 25 ps keeps the banks near the partitions' own spread
+# of about 50 ps, where 40 ps set the cross-level skew; it was 20 ps until the
+# flavour repair, after which, on the tree database of top trial 4
+# (runs/hold_flavour_trials.rst) with the SRAM inputs' hold buffers taken
+# out, 636 of the 2,272 SRAM inputs stood under
+# their margin of 15 ps and 399 under 10 ps, so 5 ps more takes a delay cell
+# off about 240 of them; the SRAM clock pins, the earliest sinks of core_clk,
+# stood 81.4 ps from the latest partition register there. The bank's buffer is
 # SLVT, since in LVT it gave 60.0 ps at TT on the clock pin of u_bank_10 in
 # top route 3, on the clock slew limit of 60 ps
 set bank_cell BUFx6f_ASAP7_75t_SL
 set tap_cell BUFx4f_ASAP7_75t_L
-set bank_early 20e-12
+set bank_early 25e-12
 set reach_radius 60.0
 set target [expr {[register_mean] - $bank_early}]
 
@@ -387,19 +393,33 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 # extracted wires of release 1.1's final top, 99% of the links on one leaf lost
 # at most 6.3 ps of hold and 99% of those across leaves 9.1 ps, against 27.5 ps
 # for the functional paths (runs/scan_link_hold.rst); the few beyond go to the
-# eco stage. scan_en then takes each of its values in turn for the functional
-# paths, whose margin is 20 ps, 2 ps over the next stage's, because the paths
-# repaired here to 15 ps read 15 to 20 ps on the global routes (trials from
-# clean run 2's tree database). The SRAM inputs take 15 ps: on clean run 6's
-# final top their hold moved at worst -14.6 ps from these estimates to the
-# extracted wires (1,248 pins, scripts/scan_links.tcl, SCAN_MEASURE=wires),
-# and all 619 of their hold buffers in that run came from this stage
+# eco stage.
+#
+# Then the flops that launch functional paths under the margin swap to RVT
+# where their setup allows (flow/common/flavour.tcl): on clean run 7's tree
+# database an RVT launching flop gave u_join/ring_words[227] to
+# u_ring/u_write/g_bank[3].data[35] 7.3 ps more hold at FF and took 28.6 ps of
+# its setup at SS, and an RVT capturing flop gave 2.8 ps and took 9.7 ps; the
+# floor of 60 ps keeps a swapped flop's paths 31 ps clear, over this stage's
+# setup margin of 10 ps and the step of -11.0 ps to the global routes there.
+#
+# The SRAM inputs still under their margin of 15 ps (flow/bf_top/hold.tcl) take
+# a delay cell each beside the pin. scan_en then takes each of its values in
+# turn for the other functional paths, whose margin is 20 ps, 2 ps over the
+# next stage's, because the paths repaired here to 15 ps read 15 to 20 ps on
+# the global routes (trials from clean run 2's tree database), with the classes
+# of flow/bf_top/hold.tcl at margins of their own
+set flavour_floor 60
 set scan_margins {same 6 cross 12}
 scan_hold_repair $scan_margins placement
-set top_hold_classes [list [list [list [list -to [block_pins SRAM input]]] 15]]
+source flow/common/flavour.tcl
+source flow/bf_top/hold.tcl
+set_case_analysis 0 [get_ports scan_en]
+hold_by_flavour 20 $flavour_floor placement
+sram_hold_repair 15 placement
 foreach value {0 1} {
   set_case_analysis $value [get_ports scan_en]
-  repair_class_hold 20 $top_hold_classes -verbose
+  repair_class_hold 20 [top_hold_classes 20 15] -verbose
 }
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement

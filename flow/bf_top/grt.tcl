@@ -34,21 +34,28 @@ reroute setup
 # hold repair too, and the slews are repaired again for the load that the hold
 # buffers add; the margin is 18 ps, because the step from these estimated
 # wires to the extracted routed ones took 14 ps of hold at FF in top route 3
-# (+15.0 ps here, +1.0 ps on the final database). Two classes take margins of
-# their own, from the step of their hold from these global routes to the
-# extracted wires of clean run 6's final top (scripts/scan_links.tcl,
-# SCAN_MEASURE=wires), each covering 99% of its endpoints: the SRAM inputs
-# 15 ps (1,248 pins, 1st percentile -14.5 ps), and the paths from the
-# partitions' outputs to top registers 12 ps (1,555 endpoints, 1st percentile
-# -11.3 ps; these read 6.4 ps worse here than extracted, on average). The eco
-# stage can slow the top flop that launches an SRAM input, but not a
-# partition's output, so a path of that class beyond its step fails sign-off
+# (+15.0 ps here, +1.0 ps on the final database). The paths from the
+# partitions' outputs to top registers take 12 ps, from the step of their hold
+# from these global routes to the extracted wires of clean run 6's final top
+# (scripts/scan_links.tcl, SCAN_MEASURE=wires: 1,555 endpoints, 1st percentile
+# -11.3 ps; these read 6.4 ps worse here than extracted, on average); the eco
+# stage can slow a top flop, but not a partition's output, so a path of that
+# class beyond its step fails sign-off. The functional input ports and the
+# register paths on one clock leaf take the margins of flow/bf_top/hold.tcl;
+# the SRAM inputs leave this repair for sram_hold_repair below, and only those
+# under 0 ps take buffers here.
+#
+# The flavour repair of the tree stage does not run here: a flop swapped on
+# these routes leaves the estimate that repair_timing reads inconsistent
+# (EST-0104), as the delay cells added by odb do, and in top trial 5 it found
+# 158 flops under 18 ps here and could have swapped 20
+# (runs/hold_flavour_trials.rst).
+source flow/bf_top/hold.tcl
 proc hold_repair {} {
-  set classes [list [list [list [list -to [block_pins SRAM input]]] 15] \
-    [list [list [list -through [block_pins partition output]]] 12]]
   foreach value {0 1} {
     set_case_analysis $value [get_ports scan_en]
-    repair_class_hold 18 $classes -verbose
+    repair_class_hold 18 [concat [top_hold_classes 18 0] \
+      [list [list [list [list -through [block_pins partition output]]] 12]]] -verbose
   }
   set_case_analysis 0 [get_ports scan_en]
 }
@@ -68,13 +75,16 @@ hold_repair
 electrical_repair
 reroute round_2
 
-# scan links
+# scan links and SRAM inputs
 # they come last, because repair_timing refuses the global-route parasitics
 # (EST-0104) once the delay cells have been added by odb; from the global routes
 # to the extracted wires of release 1.1's final top, 99% of the links lost at
-# most 6.6 ps of hold on one leaf and 9.6 ps across leaves
+# most 6.6 ps of hold on one leaf and 9.6 ps across leaves. The SRAM inputs
+# take the margin of flow/bf_top/hold.tcl
 set scan_margins {same 6 cross 12}
 scan_hold_repair $scan_margins global_routing
+set_case_analysis 0 [get_ports scan_en]
+sram_hold_repair 15 global_routing
 
 # antennas
 repair_antennas

@@ -630,14 +630,42 @@ proc scan_links {} {
   return $links
 }
 
+# delay_cell_step ITERM PREFIX X Y
+# one step of a repair by delay cells at the input ITERM: the cell named
+# PREFIX_N that drives it grows a size, or, past the largest size or where no
+# such cell drives it, a new cell of the smallest size goes in front of it at
+# X Y (dbu); returns grown or added
+proc delay_cell_step {iterm prefix x y} {
+  set block [ord::get_db_block]
+  set sizes {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+  set driver [scan_driver [$iterm getNet]]
+  set size [expr {$driver ne "" && $driver ne "port" && [string match ${prefix}_* [$driver getName]]
+                  ? [lsearch $sizes [string range [[$driver getMaster] getName] 0 6]] : -1}]
+  if {$size >= 0 && $size < [llength $sizes] - 1} {
+    $driver swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]_ASAP7_75t_R]
+    return grown
+  }
+  set name ${prefix}_[incr ::delay_cell_count($prefix)]
+  while {[$block findInst $name] ne "NULL"} {
+    set name ${prefix}_[incr ::delay_cell_count($prefix)]
+  }
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $sizes 0]_ASAP7_75t_R] $name]
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  [$cell findITerm A] connect [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  [$cell findITerm Y] connect $net
+  return added
+}
+
 # mends each link between scan flops whose hold slack at the fast corner lies under its class's
 # margin with one delay cell beside its SI pin, which grows a size a round while
 # the link stays short, and a second cell only past the largest; parasitics names
 # the estimate, placement or global_routing, and on global routes the new cells
 # are legalized and their nets routed before each next round
 proc scan_hold_repair {margins parasitics} {
-  set block [ord::get_db_block]
-  set sizes {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
   set links [scan_links]
   set classes [dict create]
   set pins {}
@@ -673,27 +701,7 @@ proc scan_hold_repair {margins parasitics} {
       global_route -start_incremental
     }
     foreach si $short {
-      set driver [scan_driver [$si getNet]]
-      set size [expr {$driver ne "" && $driver ne "port" && [string match hold_scan_* [$driver getName]]
-                      ? [lsearch $sizes [string range [[$driver getMaster] getName] 0 6]] : -1}]
-      if {$size >= 0 && $size < [llength $sizes] - 1} {
-        $driver swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]_ASAP7_75t_R]
-        incr grown
-        continue
-      }
-      set name hold_scan_[incr ::scan_hold_count]
-      while {[$block findInst $name] ne "NULL"} {
-        set name hold_scan_[incr ::scan_hold_count]
-      }
-      set cell [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $sizes 0]_ASAP7_75t_R] $name]
-      $cell setLocation {*}[[$si getInst] getLocation]
-      $cell setPlacementStatus PLACED
-      set net [odb::dbNet_create $block ${name}_net]
-      [$cell findITerm A] connect [$si getNet]
-      $si disconnect
-      $si connect $net
-      [$cell findITerm Y] connect $net
-      incr added
+      incr [delay_cell_step $si hold_scan {*}[[$si getInst] getLocation]]
     }
     if {$parasitics eq "global_routing"} {
       detailed_placement
