@@ -300,3 +300,21 @@ the core.
      - 0
      - 33,719
      - 52.1%
+   * - `hold by flavour <hold_flavour_trials.rst>`_, bf_top 4
+     - tree stage
+     - +18.3
+     - 0
+     - +10.3 (FF)
+     - not routed
+     - not routed
+     - 32,226
+     - 52.0%
+   * - `hold by flavour <hold_flavour_trials.rst>`_, bf_top 5
+     - global route
+     - +11.6
+     - 0
+     - +11.7 (FF)
+     - 0 (first route)
+     - not routed
+     - 32,056
+     - 52.0%
