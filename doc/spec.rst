@@ -534,9 +534,12 @@ registers. The SRAM clock pins are balanced with the register tree, not
 built as a separate macro tree. They may be tapped up to 40 ps early,
 inside the skew budget, because the SRAM's 50 ps hold at every corner would
 otherwise need delay cells on about 1,250 input pins (16 banks of 78
-address, enable and data pins). They are tapped 20 ps early, which keeps
-them inside the spread of the partitions' own registers (about 50 ps at
-SS).
+address, enable and data pins). They are tapped 25 ps early, near the
+spread of the partitions' own registers (about 50 ps at SS); until the hold
+repair by flavour (Hold margins) they were tapped 20 ps early, and 5 ps
+more took the delay cells off about 240 SRAM inputs in a trial
+(runs/hold_flavour_trials.rst), where the SRAM clock pins were already the
+earliest sinks, 81.4 ps from the latest partition register in clean run 7.
 
 Each port tree is built inside its partition from the south pin, and the top
 adds only a short segment through its port buffer rows. The capture flops
@@ -971,6 +974,14 @@ functional path's.
      - partition outputs to registers (since clean run 7)
      - -21.3 and -10.9 / -18.8 and -11.3 ps
      - 20 / 12 ps
+   * - ``bf_top``
+     - functional input ports to registers (since clean run 8)
+     - -1.3 and -1.3 / -8.3 and -8.3 ps
+     - 10 / 10 ps
+   * - ``bf_top``
+     - register to register, one leaf (since clean run 8)
+     - -7.2 and -4.1 / -9.5 and -6.7 ps
+     - 10 / 10 ps
 
 At the top the scan-link margins cover 99% of the measured steps, and the
 few links beyond them are left to the eco stage on the extracted wires. At
@@ -999,6 +1010,21 @@ class's step from global routes (-14.5 ps), not its worst (-25.1 ps). In
 clean run 7, release 1.2's build, one SRAM input stood at +17.9 ps on the
 global routes, took no buffer, and ended at +1.5 ps, the top's worst hold
 (runs/clean_run_7.rst).
+
+Since clean run 8 the top's tree stage repairs hold by flavour before any
+buffer: each flop that launches a functional path under the margin at FF
+swaps to its RVT twin where every setup path that it launches or captures
+keeps 60 ps at SS (flow/common/flavour.tcl); on clean run 7's tree database
+such a swap gave a flop-and-inverter path 7.3 ps of hold for 28.6 ps of
+setup. The synchronizers keep their flavour. The SRAM inputs still under
+their 15 ps then take one HB delay cell each beside the SRAM's pin, as the
+scan links do (``sram_hold_repair`` in flow/bf_top/hold.tcl), since the
+buffers of the functional repair sat at the write registers' outputs ahead
+of their QN inverters, about 1.4 a pin, and counted as other register
+inputs. At global route the SRAM inputs take only that repair, at the end
+of the stage, and the flavour repair does not run there
+(runs/hold_flavour_trials.rst, the numbers of the new top rows from clean
+run 7's final top).
 
 Read latency
 ~~~~~~~~~~~~

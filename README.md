@@ -37,6 +37,17 @@ on scan links fell from 2,086 to 436 in each partition and from 5,986 to
 223 at the top, and the partition's outline shrank to 944 sites, so the die
 shrank from 102,536 to 99,704 um2.
 
+Main carries one flow change since release 1.2 (commit a007bb5), at the
+top only: its tree stage swaps the flops that launch short hold paths to RVT
+before any buffer, the SRAM inputs take one delay cell beside the pin, the
+functional input ports and the register paths on one clock leaf take 10 ps
+of hold margin, and the banks' clock pins stand 25 ps ahead of the registers
+instead of 20 (runs/hold_flavour_trials.rst, doc/spec.rst, Hold margins).
+On clean run 7's placement it took the top's hold buffers at global route
+from 2,377 to 713, every class under release 1.1's count. It is judged at
+global route only: no clean run has built it to sign-off yet, so every
+figure below is release 1.2's.
+
 Its figures come from clean run 7 (runs/clean_run_7.rst): `make signoff`
 (13 threads, the Makefile's default) on a clean clone of commit 37ea83d
 with an empty build folder, 4 h 56 min with every step PASS on a slower
@@ -164,7 +175,10 @@ Open, and stated where they matter:
   against release 1.1), and the top's other register inputs, 1,587
   against 424 counted the way release 1.1 counted (a buffer shared with a
   scan link went to the scan links), though under release 1.1's 2,336 that
-  delay such an input. The top's partition-output paths beyond their
+  delay such an input. Most of these were SRAM inputs' delay, put ahead of
+  the write registers' QN inverters (runs/hold_flavour_trials.rst); main's
+  flow change brings both classes under release 1.1's at global route (3
+  and 58), but it has not been built to sign-off. The top's partition-output paths beyond their
   12 ps margin can't be repaired by the eco stage, which sees only the
   partition's views.
 - Hold at FF in the partition fell from +12.2 to +9.96 ps (a scan link
