@@ -318,3 +318,21 @@ the core.
      - not routed
      - 32,056
      - 52.0%
+   * - `clean run 8 <clean_run_8.rst>`_, bf_port
+     - GDS, sign-off
+     - +84.8
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 18,628
+     - 58.1%
+   * - `clean run 8 <clean_run_8.rst>`_, bf_top
+     - GDS, sign-off failed (clock slew at TT)
+     - +37.8
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 32,138
+     - 52.0%

@@ -43,10 +43,14 @@ before any buffer, the SRAM inputs take one delay cell beside the pin, the
 functional input ports and the register paths on one clock leaf take 10 ps
 of hold margin, and the banks' clock pins stand 25 ps ahead of the registers
 instead of 20 (runs/hold_flavour_trials.rst, doc/spec.rst, Hold margins).
-On clean run 7's placement it took the top's hold buffers at global route
-from 2,377 to 713, every class under release 1.1's count. It is judged at
-global route only: no clean run has built it to sign-off yet, so every
-figure below is release 1.2's.
+Clean run 8 (runs/clean_run_8.rst) built it from an empty build folder: on
+the final top every class of hold buffer stands under release 1.1's count
+(675 in all against 7,053: SRAM inputs 380, scan links 236, other register
+inputs 40, partition outputs 14, input ports 5), setup +37.83 ps and hold
++6.04 ps, but the top's sign-off failed one item, the clock slew at TT at
+one register clock pin (65.6 ps against 60 ps), on a clock leaf that the
+tree builder made 66 um wide. So that run is not a release, and every
+figure below is release 1.2's, from clean run 7.
 
 Its figures come from clean run 7 (runs/clean_run_7.rst): `make signoff`
 (13 threads, the Makefile's default) on a clean clone of commit 37ea83d
@@ -177,10 +181,21 @@ Open, and stated where they matter:
   scan link went to the scan links), though under release 1.1's 2,336 that
   delay such an input. Most of these were SRAM inputs' delay, put ahead of
   the write registers' QN inverters (runs/hold_flavour_trials.rst); main's
-  flow change brings both classes under release 1.1's at global route (3
-  and 58), but it has not been built to sign-off. The top's partition-output paths beyond their
+  flow change brought both classes under release 1.1's on clean run 8's
+  final top (5 and 40), but that run failed the top's sign-off (next item).
+  The top's partition-output paths beyond their
   12 ps margin can't be repaired by the eco stage, which sees only the
   partition's views.
+- Clean run 8, main's flow, failed the top's sign-off on the clock slew
+  at TT: 65.6 ps at ``u_ring/u_rotate/bank_word[742]``'s clock pin against
+  60 ps, on ``clknet_leaf_179``, 12 registers over 66 um where the tree
+  builder is asked for 30 um; a larger leaf driver on the routed database
+  gave at best 55.6 ps. The flow has no step that bounds a leaf's width or
+  reads the TT slew before the GDS stage. That run's partition also did not
+  repeat clean run 7's detailed route at the same thread count (+84.8 /
+  +8.9 ps in the flow's report against +86.2 / +10.0), which moved the top's
+  placement. Its core-clock skew was 93.8 ps at SS, within 100 ps, with the
+  banks 25 ps ahead (runs/clean_run_8.rst).
 - Hold at FF in the partition fell from +12.2 to +9.96 ps (a scan link
   across two leaves, at its 13 ps class margin at global route). The
   partition's core tree has late branches under the deskew entries' clock
@@ -204,8 +219,9 @@ Open, and stated where they matter:
 
 signoff/pending is empty.
 
-CI (`bash .ci/run`, on a clean clone with an empty home) passed in 38 min
-4 s on 37ea83d, the commit that clean run 7 built, on the slower machine
+CI (`bash .ci/run`, on a clean clone with an empty home) passed in 26 min
+30 s on a007bb5, main's flow change, beside clean run 8's partition route,
+and in 38 min 4 s on 37ea83d, the commit that clean run 7 built, on the slower machine
 of that run and beside both release bars, with the load average between
 21 and 42 on 15 cores. Its time alone on that machine was not measured; on
 the earlier machine it passed in 10 min 57 s on d08c67b and in 11 min 34 s
