@@ -49,6 +49,13 @@ driver of the same leaf gave 63.2 ps (BUFx8 in SLVT), 58.8 ps (BUFx12f),
 57.3 ps (BUFx12f in SLVT) and 55.6 ps (BUFx16f in SLVT), in a TT session
 with the run's SPEF (a probe, not a flow stage).
 
+Width alone does not set it: on the tree databases 11 leaves of clean run 8
+and 10 of clean run 7 span more than 40 um (clean run 7's widest 64.5 um),
+and clean run 8's ``clknet_leaf_183``, 61 um wide, reads 38.6 ps. On the
+extracted wires leaf 179 carries 23.6 fF of wire against 13.9 fF on leaf
+183, so its route is longer than its span asks; where it runs was not
+traced.
+
 The top's placement differs from clean run 7's because the partition's
 views do (below), and the tree builder is unchanged; this run's hold
 changes act after the tree. The flow has no step that holds a leaf to the
