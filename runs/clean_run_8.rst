@@ -23,13 +23,13 @@ The release bars ran in the same clone while the run went on, each once its
 level's databases were final (``signoff run signoff/NAME.toml --release -j
 N --out build/release/NAME``): the partition's from 04:38 UTC at 2 cores
 (72 minutes, beside the top's flow), the top's from 06:38 UTC at 6 cores
-(beside the run's own steps)::
+(73 minutes, beside the run's own steps)::
 
     SIGNOFF PASS bf_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL bf_top (not signed off): 30 passed; failed: clocks; not applicable: frozen, antenna, rebuilt
 
-The top's bar had not finished when this record was written (07:30 UTC);
-it reads the same databases as the run's own sign-off of the top, which
-failed the clocks item.
+The top's bar failed the same item, the clock slew at TT, and passed the
+rest; its mutants' survivors are 25, 92 and 106, those of clean run 7.
 
 The lock passed (3 of 3) and tb/ is unchanged.
 

@@ -47,8 +47,8 @@ Clean run 8 (runs/clean_run_8.rst) built it from an empty build folder: on
 the final top every class of hold buffer stands under release 1.1's count
 (675 in all against 7,053: SRAM inputs 380, scan links 236, other register
 inputs 40, partition outputs 14, input ports 5), setup +37.83 ps and hold
-+6.04 ps, but the top's sign-off failed one item, the clock slew at TT at
-one register clock pin (65.6 ps against 60 ps), on a clock leaf that the
++6.04 ps, but the top's sign-off and its release bar failed one item, the
+clock slew at TT at one register clock pin (65.6 ps against 60 ps), on a clock leaf that the
 tree builder made 66 um wide. So that run is not a release, and every
 figure below is release 1.2's, from clean run 7.
 
@@ -219,9 +219,11 @@ Open, and stated where they matter:
 
 signoff/pending is empty.
 
-CI (`bash .ci/run`, on a clean clone with an empty home) passed in 26 min
-30 s on a007bb5, main's flow change, beside clean run 8's partition route,
-and in 38 min 4 s on 37ea83d, the commit that clean run 7 built, on the slower machine
+CI (`bash .ci/run`, on a clean clone with an empty home) passed in 24 min
+53 s on 68f6fb8 (this branch's records of clean run 8, beside the top's
+release bar of that run) and in 26 min 30 s on a007bb5, main's flow change,
+beside clean run 8's partition route, both over the 20 minutes that it is
+kept to on a loaded machine of 15 cores at 2.0 GHz, and in 38 min 4 s on 37ea83d, the commit that clean run 7 built, on the slower machine
 of that run and beside both release bars, with the load average between
 21 and 42 on 15 cores. Its time alone on that machine was not measured; on
 the earlier machine it passed in 10 min 57 s on d08c67b and in 11 min 34 s
