@@ -115,16 +115,20 @@ Pins
 Resets and bring-up
 -------------------
 
-Every reset pin is active low, asserts asynchronously and releases
-synchronously to its own clock. A clock must run for its release to take
-effect. The order at power-up is as follows.
+Every reset pin is active low and releases synchronously to its own clock.
+A reset asserts at the first stages of its synchronizer at once, but acts on
+the logic two or three edges of its own clock later, so its clock must run
+for the assertion to take effect as for the release. The order at power-up
+is as follows.
 
 #. Assert ``core_rst_n``, ``apb_rst_n`` and every ``port_rst_n_N``.
-#. Start ``core_clk`` and ``apb_clk``, then release ``core_rst_n`` and
-   ``apb_rst_n`` in either order.
-#. Release each ``port_rst_n_N`` once ``port_clk_N`` runs at its final rate.
-   The port writes from its fifth ``port_clk`` edge after the release, and
-   its lane restarts 8 core cycles after the core side sees the port up.
+#. Start ``core_clk`` and ``apb_clk``, hold ``core_rst_n`` and ``apb_rst_n``
+   for at least three rising edges of their own clocks, then release them in
+   either order.
+#. Release each ``port_rst_n_N`` once ``port_clk_N`` runs at its final rate
+   and has risen at least three times in the reset. The port writes from its
+   fifth ``port_clk`` edge after the release, and its lane restarts 8 core
+   cycles after the core side sees the port up.
 #. Write the alignment pattern to all eight partitions by broadcast,
    ``PATTERN_LO`` at 0x320 and ``PATTERN_HI`` at 0x324. Trim values may be
    written here too, by broadcast at 0x300 to 0x31C or per partition. Their

@@ -85,7 +85,7 @@ Top-level pins
    * - ``fft_sob``
      - out
      - north
-     - the beat is the first of a block
+     - the beat is the first of a block, high only with ``fft_valid``
    * - ``scan_en``
      - in
      - west
@@ -177,7 +177,8 @@ at the top.
    * - ``lane_mark``
      - out
      - north
-     - the word at ``lane_data`` matched the alignment pattern
+     - the word at ``lane_data`` matched the alignment pattern before its
+       trim
    * - ``lane_up``
      - out
      - north
@@ -195,7 +196,9 @@ A request at the pins in cycle k (``cfg_valid`` sampled at edge k) is
 registered at edge k, performed at edge k+1, and its read data is on
 ``sts_rdata`` from edge k+1 until the next read. A read of a word with
 no register returns 0. ``cfg_delay`` and ``cfg_arm`` take effect one edge
-after they are sampled. ``lane_data``, ``lane_valid`` and ``lane_mark``
+after they are sampled. A request or ``cfg_arm`` sampled at edge P, the
+first edge with ``core_rst_n`` sampled high, is ignored, and ``cfg_delay`` is
+taken from edge P + 1. ``lane_data``, ``lane_valid`` and ``lane_mark``
 have the same latency from the elastic buffer in every partition, so a word
 that leaves the eight buffers in one cycle with equal deskew delays leaves
 the eight partitions in one cycle.
@@ -248,9 +251,9 @@ stages, so that no word read before it reaches the pins.
        R + 13 + D.
    * - ``cfg_arm`` sampled at edge a
      - the lane fault is cleared if the core side sees both resets released
-       and no slip in cycle a. ``lane_up`` then rises at edge a+1 if the
-       buffer runs, and otherwise at its start S, 5 + D edges before
-       ``lane_valid``.
+       and no slip found in the cycle after edge a. ``lane_up`` then rises
+       at edge a+1 if the buffer runs, and otherwise at its start S, 5 + D
+       edges before ``lane_valid``.
 
 ``lane_valid`` and ``lane_up`` fall on these events only, except that a
 new delay longer than the buffer's run so far takes ``lane_valid`` low until
@@ -338,9 +341,12 @@ Start-up and loss of alignment
 After reset the output is invalid. Software writes the alignment pattern to
 every partition, then arms training. Training completes as described under
 ``Training`` below, the ring restarts, and the first block is output 71
-cycles after the restart edge R. When any ``lane_up`` falls, the block in flight is
-finished, no new block starts, and training is needed again. Samples of that
-last block that entered the ring after the lane went down are undefined.
+cycles after the restart edge R. When any ``lane_up`` falls, the block in
+flight is finished, no new block starts, and training is needed again. A
+block is in flight from its decision, at edge B - 4 of the block before
+(Timing recovery). Every block decided up to one edge after ``lane_up``
+falls at the partition pins is sent whole. Samples of that last block that
+entered the ring after the lane went down are undefined.
 
 Training
 --------
@@ -349,22 +355,25 @@ Writing 1 to ``TRAIN.ARM`` arms training. Arming stops the ring after the
 block in flight, sets every ``cfg_delay`` to 0, pulses ``cfg_arm`` to every
 partition, and waits 8 cycles. It then records, for each lane, the cycle of
 the first ``lane_mark`` with ``lane_valid`` and ``lane_up`` high. Once every
-lane has a mark, the spread is the latest arrival less the earliest. A spread
-above ``DESKEW_DEPTH`` + 1 (31 at the chosen depth of 30) is a training error.
-Otherwise each lane's delay is set to the latest arrival less its own, and
-after 8 more cycles the next ``lane_mark`` in any lane must arrive in all
-eight lanes in the same cycle. If it does, the lanes are trained and the ring
-restarts. If it does not, or if any ``lane_up`` is low after the first 8 cycles
-(a lane already down at the arm counts), training ends with an error.
-Training has no time-out: while a lane gives no mark, ``TRAIN`` stays
-armed. The alignment pattern must not repeat within
-2 x (``DESKEW_DEPTH`` + 1) + 1 cycles (63 at depth 30, so its period is at
-least 64), and must not
-occur in the sample data.
+lane has a mark, the spread is the latest arrival less the earliest. A
+measured spread above ``DESKEW_DEPTH`` + 1 (31 at the chosen depth of 30) is
+a training error. Otherwise each lane's delay is set to the latest arrival
+less its own, and after 8 more cycles the next ``lane_mark`` in any lane
+must arrive in all eight lanes in the same cycle. If it does, the lanes are
+trained and the ring restarts. If it does not, or if any ``lane_up`` is low
+after the first 8 cycles (a lane already down at the arm counts), training
+ends with an error. Training has no time-out: while a lane gives no mark,
+``TRAIN`` stays armed. The alignment pattern must not repeat within 2 x
+(``DESKEW_DEPTH`` + 1) + 1 cycles (63 at depth 30, so its period is at least
+64), and must not occur in the sample data.
 
 Writing ``TRAIN.ARM`` while armed or trained starts training again from the
-beginning. An arm that falls between the lanes' copies of one pattern gives
-a training error, and software arms again. Commands sampled from the
+beginning. With a spread that Integration allows, an arm that falls between
+the lanes' copies of one pattern gives a training error, and software arms
+again. Training reports a lane spread of ``DESKEW_DEPTH`` + 2 as an error. A
+wider spread, which Integration forbids (Alignment pattern), is reported
+only when the pattern period exceeds it by more than ``DESKEW_DEPTH`` + 1,
+and can otherwise be trained one period out. Commands sampled from the
 restart edge R up to the decision for block 1 all move block 1.
 
 Resets
@@ -394,7 +403,8 @@ Resets
        holds its acknowledge high from its reset until 63 cycles after the
        release and until it has seen the request low, so that a request that
        the APB side raises before it sees the reset is never performed. The
-       first access after a core reset can therefore wait about 60 ns.
+       first access after a core reset can therefore have up to 8 wait
+       states.
    * - ``apb_rst_n``
      - The APB slave idles and its handshake returns to idle. Core
        registers keep their values. A write that was in flight is either
@@ -403,28 +413,35 @@ Resets
 Each reset pin is synchronized in its own domain (asynchronous assertion,
 synchronous release) and then passes two more registers, so that every
 register of the domain sees the reset assert and release at the same edge.
-A reset therefore acts two or three cycles of its domain after the pin falls,
-and lasts at least two cycles of its domain, however short the pulse.
+A reset therefore acts two or three cycles of its domain after the pin falls.
+``core_rst_n`` and ``port_rst_n_N`` then last at least two cycles of their
+domain, however short the pulse. ``apb_rst_n`` must stay low across at least
+three rising edges of ``apb_clk``, and every reset pin must do so with its
+own clock running at power-up.
 
 APB3
 ----
 
 A setup phase (``apb_psel`` high, ``apb_penable`` low) starts a request to
 the core domain, and so does an access phase whose setup phase fell in the
-APB reset, and ``apb_pready`` is low until the core domain has
-answered. With the core running an access has 3 wait states, and 4 when it
-follows another access directly, because a new request waits for the
-previous acknowledge to be seen low. An access while the core is in reset
-ends with ``apb_pslverr`` and no wait state. ``apb_pslverr`` is high with ``apb_pready`` for
-an unmapped address, a read of the broadcast window, or a core domain that is
-in reset, or enters reset, while the access is in flight. ``apb_prdata`` is
-0 when an access ends with ``apb_pslverr``, read or write, and when a write
-ends. Writes to read-only registers are ignored without an error.
-A new request is not started until the previous acknowledge has been seen
-low, so back-to-back accesses are served in order.
+APB reset, and ``apb_pready`` is low until the core domain has answered.
+With the core running an access has 3 wait states, and 4 when it follows
+another access directly, because a new request waits for the previous
+acknowledge to be seen low. An access while the core is in reset ends with
+``apb_pslverr`` and no wait state. An access whose setup phase fell in the
+APB reset while the core is in reset ends with ``apb_pslverr`` at the sixth
+``apb_clk`` edge after ``apb_rst_n`` rises. ``apb_pslverr`` is high with
+``apb_pready`` for an unmapped address, a read of the broadcast window, or a
+core domain that is in reset, or enters reset, while the access is in
+flight. ``apb_prdata`` is 0 when an access ends with ``apb_pslverr``, read
+or write, and when a write ends. Writes to read-only registers are ignored
+without an error. A new request is not started until the previous
+acknowledge has been seen low, so back-to-back accesses are served in order.
 
 Registers
 ---------
+
+Bits that a table does not name read 0, and writes to them change nothing.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -440,9 +457,11 @@ Top registers
    * - 0x000
      - ``TRAIN``
      - RW
-     - write: [0] ARM (1 arms). read: [0] armed, [1] trained, [2] error,
-       [3] running (the ring runs, from the restart until the last read of
-       the final block)
+     - write: [0] ARM (1 arms). read: [0] armed, from the arm until
+       training ends; [1] trained, until the next arm, a core reset or the
+       fall of any ``lane_up``; [2] error, until the next arm or a core
+       reset; [3] running (the ring runs, from the restart until the last
+       read of the final block)
    * - 0x004
      - ``LANES``
      - RO
@@ -508,9 +527,10 @@ Partition registers
    * - 10
      - ``STATUS``
      - RO
-     - [0] ``lane_up``, [1] buffer running, [2] port out of reset,
-       [3] lane fault, [7:4] synchronized fill while the buffer runs (low
-       four bits; undefined while it is stopped), [12:8] deskew delay
+     - [0] ``lane_up``, [1] buffer running, [2] port out of reset, as the
+       core side sees it (on a port reset it falls one edge before [0] and
+       [1]), [3] lane fault, [7:4] synchronized fill while the buffer runs
+       (low four bits; undefined while it is stopped), [12:8] deskew delay
    * - 11
      - ``SLIPS``
      - RW
@@ -519,7 +539,7 @@ Partition registers
      - ``OFFSET``
      - RO
      - [23:0] running offset estimate, 19 bits in two's complement,
-       sign-extended to bit 23; [31:24] read 0. A write changes nothing.
+       sign-extended to bit 23 (reset 0; slips and port resets leave it)
 
 Trim
 ~~~~
@@ -535,8 +555,10 @@ Elastic buffer
 ~~~~~~~~~~~~~~
 
 The synchronized fill is the synchronized write pointer less the read
-pointer. At each start the read pointer is loaded so that the synchronized
-fill is 6. A synchronized fill outside 4 to 8 is a slip: the buffer stops,
+pointer. At a start at edge S the read pointer is loaded with the
+synchronized write pointer of the cycle before S less 5, so the fill after S
+is 6 when the port wrote one word in that cycle and 5 when its clock has
+stopped. A synchronized fill outside 4 to 8 is a slip: the buffer stops,
 the lane fault is set, ``SLIPS`` counts it if the fault was clear, and the
 buffer restarts 8 cycles later. A port clock that misses a few edges without
 a reset can leave the fill inside 4 to 8 (up to two edges for a port at the
@@ -556,10 +578,9 @@ Requests on one resource in one cycle
      - the counter is cleared and the slip is counted, so it reads 1
    * - a write to ``INTERVALS`` in the cycle of a long or short interval
      - cleared, and that interval is counted
-   * - ``cfg_arm`` in the cycle in which a slip or a port reset sets the
-       lane fault
-     - the fault stays set; the lane is not up and training must be armed
-       again once the port runs
+   * - ``cfg_arm`` sampled at edge s, when a slip is found in the cycle
+       after edge s
+     - the fault stays set. An arm sampled at s + 1 clears it.
    * - a command in the decision cycle (sampled at B-5)
      - moves block n+1 (see timing recovery)
    * - ``TRAIN.ARM`` written while training or trained

@@ -389,8 +389,9 @@ Interface. The reasons are as follows.
        the data path. Address, data and direction are held while the request
        is high and the core side takes them at one edge, so a write in
        flight is done whole or not at all. The APB side waits for the
-       acknowledge to be low before its next request, so an acknowledge left
-       from before the reset is not taken as an answer.
+       acknowledge to be low before its next request, so an acknowledge
+       left from before the reset is not taken as an answer, as long as the
+       reset has the length that Interface requires under Resets.
 
 Each reset pin passes a ``bf_rst_sync`` of two flops with asynchronous
 assertion and synchronous release, followed by two plain flops, and the
@@ -688,9 +689,10 @@ Elastic buffer
 The buffer is written once per port cycle and read once per core cycle, at
 the same mean rate. The reader sees the write pointer through two core flops
 after up to 700 ps of wire, so the synchronized pointer trails the true one
-by 2 or 3 entries. At each start the read pointer is loaded from the
-synchronized write pointer less 6, which sets the synchronized fill to 6 and
-the true fill to 8 or 9.
+by 2 or 3 entries. At a start at edge S the read pointer is loaded with the
+synchronized write pointer of the cycle before S less 5, so the synchronized
+fill after S is 6 when the port wrote one word in that cycle and 5 when its
+clock has stopped. With the port running the true fill is then 8 or 9.
 
 After the start two things move the synchronized fill. The port clock's
 phase wanders by up to one period, which moves the true fill by at most one
@@ -805,8 +807,10 @@ Deskew range and pattern period
 The deskew line has ``DESKEW_DEPTH`` + 1 storage entries and a zero-delay
 bypass, so its delays run from 0 to ``DESKEW_DEPTH`` + 1 cycles. The lane
 spread it corrects is ``DESKEW_DEPTH`` + 1 cycles, 31 x 888.9 ps = 27.6 ns
-at the chosen depth of 30, and training reports a larger spread as an
-error.
+at the chosen depth of 30, and training reports a spread of
+``DESKEW_DEPTH`` + 2 as an error. A wider spread, which Integration forbids,
+is reported only when the pattern period exceeds it by more than
+``DESKEW_DEPTH`` + 1, and can otherwise be trained one period out.
 
 Training pairs each lane with the first mark after arming. If arming falls
 between two copies of the pattern, a late lane can catch one copy while an
