@@ -88,7 +88,7 @@ help:
 	@echo "  clean-top       removes build/flow/bf_top"
 	@echo "checks"
 	@echo "  gate-port gate-selftest check-floorplan-port check-floorplan-top floorplan-selftest"
-	@echo "  scan-shift-port scan-shift-top scan-selftest"
+	@echo "  scan-shift-port scan-shift-top scan-selftest flavour-selftest"
 	@echo "a stage runs again only when the content of one of its inputs changed"
 
 # bf_port
@@ -146,7 +146,7 @@ $(eval $(call stage_rules,bf_port,route,$(PORT)/5_1_grt.odb,$(PORT)/5_2_route.od
 
 # hold and setup repair by flavour on the extracted wires of the routed database
 $(eval $(call stage_rules,bf_port,eco,$(PORT)/5_2_route.odb,$(PORT)/5_3_eco.odb,flow/common/eco.tcl, \
-  $(PORT_TIMING) $(PORT_FIGURES) flow/common/extract.tcl))
+  $(PORT_TIMING) $(PORT_FIGURES) flow/common/extract.tcl flow/common/flavour.tcl))
 $(eval $(call stage_rules,bf_port,final,$(PORT)/5_3_eco.odb,$(PORT)/6_final.odb,flow/common/final.tcl, \
   $(PORT_TIMING) $(PORT_FIGURES) flow/bf_port/layout.tcl flow/common/layout.tcl))
 
@@ -247,6 +247,15 @@ scan-selftest: $(PORT)/4_place.odb
 	@grep -q '^SCAN FAIL bf_port: 5 of 6 chains' build/selftest/scan.log
 	@echo "scan-selftest: the simulation fails on the chain with a broken link, and on no other"
 
+# the eco stage's hold repair by flavour must swap a plain flop and keep a
+# synchronizer's, on a case where both launch paths under its margin
+.PHONY: flavour-selftest
+flavour-selftest:
+	@mkdir -p build/selftest
+	@PLATFORM_DIR=$(PLATFORM_DIR) ASAP7_VT='$(ASAP7_VT)' openroad -exit -no_init tests/cases/sync_flavour.tcl \
+	  > build/selftest/flavour.log 2>&1 || { grep 'FLAVOUR FAIL' build/selftest/flavour.log || tail -n 5 build/selftest/flavour.log; exit 1; }
+	@grep '^FLAVOUR PASS' build/selftest/flavour.log
+
 # continuous integration
 .PHONY: ci test-model bench-top bench-port early-port early-top
 # CI stops at the partition's placement, so the top's views of it come from there
@@ -255,7 +264,8 @@ ci:
 
 .PHONY: ci-steps
 ci-steps: test-model bench-top bench-port gate-port gate-selftest check-floorplan-port floorplan-selftest \
-  early-port early-top check-xstate xstate-selftest check-latency latency-selftest scan-shift-port scan-selftest
+  early-port early-top check-xstate xstate-selftest check-latency latency-selftest scan-shift-port scan-selftest \
+  flavour-selftest
 
 test-model:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
@@ -518,7 +528,7 @@ views-selftest: $(HIER_PARTITION) $(HIER_PARTITION_TYPICAL) $(HIER_FRESH_VIEWS)
 # where they hold it at 1 as in shift, and hold on the constraints themselves
 exception-selftest: $(HIER_FLAT) $(HIER_PARTITION)
 	@mkdir -p $(HIER_SELFTEST)/exception
-	@sed '/^set_case_analysis .*scan_en/d' constraints/bf_port.sdc > $(HIER_SELFTEST)/exception/scan_en_free.sdc
+	@sed '/set_case_analysis 0 \[get_ports scan_en\]/d' constraints/bf_port.sdc > $(HIER_SELFTEST)/exception/scan_en_free.sdc
 	@if cmp -s constraints/bf_port.sdc $(HIER_SELFTEST)/exception/scan_en_free.sdc; then \
 	  echo "exception-selftest: no case analysis on scan_en found to remove"; exit 1; fi
 	@{ cat constraints/bf_port.sdc; echo 'set_case_analysis 1 [get_ports scan_en]'; } > $(HIER_SELFTEST)/exception/scan_en_high.sdc

@@ -31,8 +31,27 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 
-# scan_en is low in functional operation and high while the chains shift
-set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+# scan enable
+# scan_en is low in functional operation. While the chains shift it is held high at
+# the scan flops' SE pins instead of the port, because OpenSTA passes no clock edge
+# through a clock gate whose test enable is held at 1
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  set scan_enables {}
+  foreach register [all_registers -edge_triggered] {
+    if {[string match SDF* [get_property $register ref_name]]} {
+      foreach pin [get_pins -of_objects $register] {
+        if {[get_property $pin lib_pin_name] eq "SE"} {
+          lappend scan_enables $pin
+        }
+      }
+    }
+  }
+  if {[llength $scan_enables]} {
+    set_case_analysis 1 $scan_enables
+  }
+}
 
 # port electrical
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

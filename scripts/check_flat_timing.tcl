@@ -3,7 +3,7 @@ source scripts/check_common.tcl
 set name "FLAT TIMING"
 line "Flat timing of bf_top with the eight bf_port copies and extracted parasitics, one session a corner"
 line "The top's constraints hold, with the partition's bound from each port clock to core_clk and its"
-line "func exception on the port chains' scan inputs added, and in shift mode scan_en is held at the"
+line "func exception on the port chains' scan inputs added. In shift mode they hold scan_en at the"
 line "scan flops' enables instead of at its pin."
 line ""
 

@@ -233,18 +233,6 @@ foreach mode $modes {
     set_false_path -setup -through [get_pins u_port_*/scan_port_in*]
   }
 
-  # clock gates while the chains shift
-  # OpenSTA passes no edge through a clock gate whose test enable is held at 1, which
-  # leaves the registers behind it untimed, so scan_en is held at the scan flops'
-  # own enables instead and the gates pass the clock as they do in the chip
-  if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    set enables {}
-    foreach register [all_registers] {
-      lappend enables {*}[get_pins -quiet [get_full_name $register]/SE]
-    }
-    set_case_analysis 1 $enables
-  }
   figure period $mode [get_property [get_clocks core_clk] period]
 
   # registers that the port delays refer to, and their arrival midway between early and late

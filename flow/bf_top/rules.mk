@@ -115,7 +115,7 @@ $(eval $(call stage_rules,bf_top,route,$(TOP)/5_1_grt.odb,$(TOP)/5_2_route.odb,f
 
 # setup repair on the extracted wires of the routed database, by flavour only
 $(eval $(call stage_rules,bf_top,eco,$(TOP)/5_2_route.odb,$(TOP)/5_3_eco.odb,flow/common/eco.tcl, \
-  $(TOP_TIMING) $(TOP_FIGURES) flow/common/extract.tcl))
+  $(TOP_TIMING) $(TOP_FIGURES) flow/common/extract.tcl flow/common/flavour.tcl))
 $(eval $(call stage_rules,bf_top,final,$(TOP)/5_3_eco.odb,$(TOP)/6_final.odb,flow/common/final.tcl, \
   $(TOP_TIMING) $(TOP_FIGURES) flow/bf_top/layout.tcl flow/common/layout.tcl))
 

@@ -15,46 +15,12 @@ foreach corner {slow fast} {
 stage_figures eco_start
 
 # hold repair by flavour
-# the flop that launches a path under the margin at FF swaps to its RVT twin,
-# whose clock-to-QN is slower, with the same outline and pins; it is the net for
-# the few scan links whose step from the global routes to the extracted wires
-# goes past their class margin (worst -16.2 ps on one leaf and -39.6 ps across
-# leaves on release 1.1's final top, -5.3 and -13.5 ps in its partition), and the
-# setup repair below then mends what the slower flop costs its functional paths
-proc rvt_twin {master} {
-  if {![regsub {_ASAP7_75t_(L|SL)$} $master {_ASAP7_75t_R} twin]} {
-    return ""
-  }
-  return $twin
-}
-
-set eco_hold_margin 1.0
-set slowed 0
-for {set round 1} {$round <= 3} {incr round} {
-  set paths [find_timing_paths -path_delay min -scenes fast -slack_max $eco_hold_margin -group_path_count 1000 -endpoint_path_count 1]
-  if {![llength $paths]} {
-    break
-  }
-  set changed 0
-  foreach path $paths {
-    if {[catch {get_cells -of_objects [get_property $path startpoint]} inst] || $inst eq ""} {
-      continue
-    }
-    set master [get_property [get_lib_cells -of_objects $inst] name]
-    set twin [rvt_twin $master]
-    if {![regexp {^(SDF|DFF)} $master] || $twin eq ""} {
-      continue
-    }
-    replace_cell $inst [lindex [get_lib_cells */$twin] 0]
-    incr changed
-  }
-  puts "eco: round $round, [llength $paths] endpoints under the hold margin, $changed flops to RVT"
-  incr slowed $changed
-  if {!$changed} {
-    break
-  }
-}
-puts "eco: $slowed flops swapped to RVT"
+# the flops that launch paths under 1.0 ps at FF swap to their RVT twins, as the
+# net for the few scan links whose step from the global routes to the extracted
+# wires goes past their class margin (worst -16.2 ps on one leaf and -39.6 ps
+# across leaves on release 1.1's final top, -5.3 and -13.5 ps in its partition)
+source flow/common/flavour.tcl
+puts "eco: [routed_hold_by_flavour 1.0] flops swapped to RVT"
 
 # setup repair by flavour
 # the logic cells on every failing path swap to the SLVT cell of the same name,

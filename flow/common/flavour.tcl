@@ -5,6 +5,13 @@
 # floor at SS; the buffer repair that follows mends only what the swaps left.
 # Scan links (SI endpoints) are left to their own repair.
 
+# synchronizer NAME
+# a synchronizer's flops keep their flavour in every stage, since a slower flop
+# resolves a metastable input more slowly
+proc synchronizer {name} {
+  return [string match *sync* $name]
+}
+
 # flavour_twin MASTER
 # the RVT cell of a LVT or SLVT flop, or "" for any other cell
 proc flavour_twin {master} {
@@ -44,9 +51,7 @@ proc flavour_setup {inst} {
 # FF whose setup slack stays at FLOOR (ps) or more, in rounds until no flop
 # is left to swap, estimating the parasitics again by PARASITICS after each
 # round, and returns the count. It runs on the placement estimate only: on
-# global routes, repair_timing refuses the estimate after a swap (EST-0104). The synchronizers'
-# flops keep their flavour, since a slower flop resolves a metastable input
-# more slowly
+# global routes, repair_timing refuses the estimate after a swap (EST-0104)
 proc hold_by_flavour {margin floor parasitics} {
   set swapped 0
   for {set round 1} {$round <= 3} {incr round} {
@@ -56,16 +61,18 @@ proc hold_by_flavour {margin floor parasitics} {
       if {[string match */SI [get_full_name [get_property $path endpoint]]]} {
         continue
       }
-      if {[catch {get_cells -of_objects [get_property $path startpoint]} inst] || $inst eq ""} {
+      set start [get_property $path startpoint]
+      if {[get_property $start is_port]} {
         continue
       }
+      set inst [$start instance]
       dict set flops [get_full_name $inst] $inst
     }
     set changed 0
     set kept 0
     dict for {name inst} $flops {
       set twin [flavour_twin [get_property [get_lib_cells -of_objects $inst] name]]
-      if {$twin eq "" || [string match *sync* $name]} {
+      if {$twin eq "" || [synchronizer $name]} {
         continue
       }
       set setup [flavour_setup $inst]
@@ -85,4 +92,44 @@ proc hold_by_flavour {margin floor parasitics} {
     }
   }
   return $swapped
+}
+
+# routed_hold_by_flavour MARGIN
+# on the extracted wires, the flop that launches a path under MARGIN (ps) at FF
+# swaps to its RVT twin, with no setup floor, in up to three rounds, and the
+# count is returned; the setup repair that follows mends what the slower flops cost
+proc routed_hold_by_flavour {margin} {
+  set slowed 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set paths [find_timing_paths -path_delay min -scenes fast -slack_max $margin -group_path_count 1000 -endpoint_path_count 1]
+    if {![llength $paths]} {
+      break
+    }
+    set changed 0
+    set kept 0
+    foreach path $paths {
+      set start [get_property $path startpoint]
+      if {[get_property $start is_port]} {
+        continue
+      }
+      set inst [$start instance]
+      set twin [flavour_twin [get_property [get_lib_cells -of_objects $inst] name]]
+      if {$twin eq ""} {
+        continue
+      }
+      if {[synchronizer [get_full_name $inst]]} {
+        incr kept
+        continue
+      }
+      replace_cell $inst [lindex [get_lib_cells */$twin] 0]
+      incr changed
+    }
+    puts "eco: round $round, [llength $paths] endpoints under the hold margin, $changed flops to RVT,\
+      $kept synchronizer flops kept"
+    incr slowed $changed
+    if {!$changed} {
+      break
+    }
+  }
+  return $slowed
 }
