@@ -88,7 +88,9 @@ help:
 	@echo "  clean-top       removes build/flow/bf_top"
 	@echo "checks"
 	@echo "  gate-port gate-selftest check-floorplan-port check-floorplan-top floorplan-selftest"
-	@echo "  scan-shift-port scan-shift-top scan-selftest flavour-selftest"
+	@echo "  scan-shift-port scan-shift-top scan-selftest (final netlists) flavour-selftest"
+	@echo "  scan-shift-port-placed scan-selftest-placed (placed partition, in CI)"
+	@echo "  check-shift-si-port check-shift-si-top shift-si-selftest check-shift-si-port-placed"
 	@echo "a stage runs again only when the content of one of its inputs changed"
 
 # bf_port
@@ -214,38 +216,95 @@ floorplan-selftest: $(PORT)/4_place.odb
 	@grep -q "FLOORPLAN FAIL utilization [0-9.]*% not within a point of 58%" build/selftest/final.log
 	@echo "floorplan-selftest: the final check fails on a utilization more than a point off"
 
-# scan shift through every chain of each level's placed netlist
+# scan shift through every chain of each level's final netlist, and in CI,
+# which stops at placement, through the partition's placed netlist as an early
+# check of the first stitch; the tree stage stitches the chains again and
+# rewrites the chain file, so the placed check holds only until then
 SCAN := build/scan
 
-# placed netlists, without the taps
-$(SCAN)/%.v: build/flow/%/4_place.odb
-	@mkdir -p $(SCAN)
-	@INPUT=$< OUTPUT=$@.new openroad -exit -no_init scripts/scan_netlist.tcl > $(SCAN)/$*_netlist.log 2>&1 \
-	  || { tail -n 5 $(SCAN)/$*_netlist.log; exit 1; }
+# netlists without taps, fill and decap
+$(SCAN)/final/%.v: build/flow/%/6_final.odb scripts/scan_netlist.tcl
+	@mkdir -p $(@D)
+	@INPUT=$< OUTPUT=$@.new openroad -exit -no_init scripts/scan_netlist.tcl > $(@D)/$*_netlist.log 2>&1 \
+	  || { tail -n 5 $(@D)/$*_netlist.log; exit 1; }
 	@mv $@.new $@
 
-.PHONY: scan-shift-port scan-shift-top scan-selftest
-scan-shift-port: $(SCAN)/bf_port.v
+$(SCAN)/placed/%.v: build/flow/%/4_place.odb scripts/scan_netlist.tcl
+	@mkdir -p $(@D)
+	@INPUT=$< OUTPUT=$@.new openroad -exit -no_init scripts/scan_netlist.tcl > $(@D)/$*_netlist.log 2>&1 \
+	  || { tail -n 5 $(@D)/$*_netlist.log; exit 1; }
+	@mv $@.new $@
+
+.PHONY: scan-shift-port scan-shift-top scan-selftest scan-shift-port-placed scan-selftest-placed
+scan-shift-port: $(SCAN)/final/bf_port.v
 	@PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/scan_shift.py --design bf_port --netlist $< \
-	  --chains $(PORT)/reports/scan_chains.txt --work $(SCAN)/bf_port --threads $(THREADS)
+	  --chains $(PORT)/reports/scan_chains.txt --work $(SCAN)/final/bf_port --threads $(THREADS)
 
-scan-shift-top: $(SCAN)/bf_top.v $(SCAN)/bf_port.v
-	@PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/scan_shift.py --design bf_top --netlist $(SCAN)/bf_top.v --netlist $(SCAN)/bf_port.v \
-	  --macro $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef --chains $(TOP)/reports/scan_chains.txt \
-	  --partition-chains $(PORT)/reports/scan_chains.txt --work $(SCAN)/bf_top --threads $(THREADS)
+scan-shift-top: $(SCAN)/final/bf_top.v $(SCAN)/final/bf_port.v
+	@PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/scan_shift.py --design bf_top --netlist $(SCAN)/final/bf_top.v \
+	  --netlist $(SCAN)/final/bf_port.v --macro $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+	  --chains $(TOP)/reports/scan_chains.txt --partition-chains $(PORT)/reports/scan_chains.txt \
+	  --work $(SCAN)/final/bf_top --threads $(THREADS)
 
-# the simulation must fail on the chain whose middle flop lost the driver of its SI pin
-scan-selftest: $(PORT)/4_place.odb
-	@mkdir -p build/selftest
-	@INPUT=$< OUTPUT=build/selftest/broken_chain.odb openroad -exit -no_init tests/cases/break_chain.tcl > build/selftest/break.log 2>&1
-	@INPUT=build/selftest/broken_chain.odb OUTPUT=build/selftest/broken_chain.v \
-	  openroad -exit -no_init scripts/scan_netlist.tcl > build/selftest/broken_netlist.log 2>&1
-	@if PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/scan_shift.py --design bf_port --netlist build/selftest/broken_chain.v \
-	  --chains $(PORT)/reports/scan_chains.txt --work build/selftest/scan --threads $(THREADS) > build/selftest/scan.log 2>&1; then \
-	  echo "scan-selftest: the simulation passed a broken chain"; exit 1; fi
-	@grep -q '^scan_core_in\[1\] .* FAIL' build/selftest/scan.log
-	@grep -q '^SCAN FAIL bf_port: 5 of 6 chains' build/selftest/scan.log
-	@echo "scan-selftest: the simulation fails on the chain with a broken link, and on no other"
+scan-shift-port-placed: $(SCAN)/placed/bf_port.v
+	@PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/scan_shift.py --design bf_port --netlist $< \
+	  --chains $(PORT)/reports/scan_chains.txt --work $(SCAN)/placed/bf_port --threads $(THREADS)
+
+# the simulation must fail on the chain whose middle flop lost the driver of its
+# SI pin, in the database that the check reads
+define scan_selftest
+	@mkdir -p build/selftest/$(1)
+	@INPUT=$(2) OUTPUT=build/selftest/$(1)/broken_chain.odb openroad -exit -no_init tests/cases/break_chain.tcl \
+	  > build/selftest/$(1)/break.log 2>&1 || { tail -n 5 build/selftest/$(1)/break.log; exit 1; }
+	@INPUT=build/selftest/$(1)/broken_chain.odb OUTPUT=build/selftest/$(1)/broken_chain.v \
+	  openroad -exit -no_init scripts/scan_netlist.tcl > build/selftest/$(1)/broken_netlist.log 2>&1
+	@if PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/scan_shift.py --design bf_port --netlist build/selftest/$(1)/broken_chain.v \
+	  --chains $(PORT)/reports/scan_chains.txt --work build/selftest/$(1)/scan --threads $(THREADS) \
+	  > build/selftest/$(1)/scan.log 2>&1; then \
+	  echo "$(1): the simulation passed a broken chain"; exit 1; fi
+	@grep -q '^scan_core_in\[1\] .* FAIL' build/selftest/$(1)/scan.log
+	@grep -q '^SCAN FAIL bf_port: 5 of 6 chains' build/selftest/$(1)/scan.log
+	@echo "$(1): the simulation fails on the chain with a broken link in $(2), and on no other"
+endef
+
+scan-selftest: $(PORT)/6_final.odb
+	$(call scan_selftest,scan-selftest,$<)
+
+scan-selftest-placed: $(PORT)/4_place.odb
+	$(call scan_selftest,scan-selftest-placed,$<)
+
+# every SI pin must have a timed hold and setup check in shift, at each level's
+# final database, and in CI at the partition's placement
+SHIFT_SI := build/shift_si
+define shift_si
+	@mkdir -p $(SHIFT_SI)
+	@LEVEL=$(1) INPUT=$(2) SDC_FILE=$(3) PORT_VIEWS=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) ASAP7_VT='$(ASAP7_VT)' \
+	  DONT_USE='$(ASAP7_DONT_USE)' openroad -exit -no_init -threads $(THREADS) scripts/check_shift_si.tcl \
+	  > $(SHIFT_SI)/$(4).log 2>&1 || { grep '^SHIFT SI' $(SHIFT_SI)/$(4).log || tail -n 5 $(SHIFT_SI)/$(4).log; exit 1; }
+	@grep '^SHIFT SI' $(SHIFT_SI)/$(4).log
+endef
+
+.PHONY: check-shift-si-port check-shift-si-top check-shift-si-port-placed shift-si-selftest
+check-shift-si-port: $(PORT)/6_final.odb
+	$(call shift_si,bf_port,$<,constraints/bf_port.sdc,bf_port)
+
+check-shift-si-top: $(TOP)/6_final.odb
+	$(call shift_si,bf_top,$<,constraints/bf_top.sdc,bf_top)
+
+check-shift-si-port-placed: $(PORT)/4_place.odb
+	$(call shift_si,bf_port,$<,constraints/bf_port.sdc,bf_port_placed)
+
+# the check must fail where the constraints hold scan_en itself at 1 in shift
+shift-si-selftest: $(PORT)/6_final.odb
+	@mkdir -p $(SHIFT_SI)/selftest
+	@{ cat constraints/bf_port.sdc; echo 'set_case_analysis 1 [get_ports scan_en]'; } > $(SHIFT_SI)/selftest/scan_en_high.sdc
+	@if LEVEL=bf_port INPUT=$< SDC_FILE=$(SHIFT_SI)/selftest/scan_en_high.sdc PLATFORM_DIR=$(PLATFORM_DIR) ASAP7_VT='$(ASAP7_VT)' \
+	  DONT_USE='$(ASAP7_DONT_USE)' openroad -exit -no_init -threads $(THREADS) scripts/check_shift_si.tcl \
+	  > $(SHIFT_SI)/selftest/scan_en_high.log 2>&1; then \
+	  echo "shift-si-selftest: the check passed scan_en held at 1"; exit 1; fi
+	@grep -q '^SHIFT SI FAIL bf_port: [0-9]* SI pins without a timed hold check' $(SHIFT_SI)/selftest/scan_en_high.log \
+	  || { tail -n 5 $(SHIFT_SI)/selftest/scan_en_high.log; echo "shift-si-selftest: the check failed for another cause"; exit 1; }
+	@echo "shift-si-selftest: the check fails with scan_en held at 1, $$(grep -m 1 'timed hold check at FF' $(SHIFT_SI)/selftest/scan_en_high.log | sed 's/^SHIFT SI bf_port: //')"
 
 # the eco stage's hold repair by flavour must swap a plain flop and keep a
 # synchronizer's, on a case where both launch paths under its margin
@@ -264,7 +323,8 @@ ci:
 
 .PHONY: ci-steps
 ci-steps: test-model bench-top bench-port gate-port gate-selftest check-floorplan-port floorplan-selftest \
-  early-port early-top check-xstate xstate-selftest check-latency latency-selftest scan-shift-port scan-selftest \
+  early-port early-top check-xstate xstate-selftest check-latency latency-selftest scan-shift-port-placed scan-selftest-placed \
+  check-shift-si-port-placed \
   flavour-selftest
 
 test-model:

@@ -101,7 +101,10 @@ Every register belongs to exactly one clock.
 
 The modes are ``func`` and ``shift``. In ``shift`` the pin ``scan_en`` is 1,
 every root runs at 100 MHz from its own pin, and each scan chain stays inside
-one clock domain. Each level has its constraints for both modes.
+one clock domain. Each level has its constraints for both modes. In
+``shift`` they hold the scan flops' SE pins at 1 and leave ``scan_en`` free,
+because OpenSTA passes no clock edge through a clock gate whose test enable
+is held at 1, and the registers behind every gate would lose their clock.
 
 Partition pipeline
 ------------------
@@ -1167,8 +1170,9 @@ with every port clock wandering by up to one period.
 The project's own scripts measure what the sign-off command does not:
 utilization as defined above, clock insertion and skew across both levels,
 flat timing across the hierarchy, Gray-bus skew and delay, SLVT share, scan
-shift through every chain, a four-state reset simulation of the control
-outputs, and the floorplan and scan targets.
+shift through every chain of each level's final netlist, a timed hold and
+setup check on every SI pin in ``shift``, a four-state reset simulation of
+the control outputs, and the floorplan and scan targets.
 
 RTL freeze
 ----------

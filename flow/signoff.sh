@@ -66,7 +66,8 @@ beside() {
 
 port_checks() {
   step signoff-port port quiet "$1"
-  for name in check-gray check-floorplan-port check-final-port scan-shift-port; do
+  for name in check-gray check-floorplan-port check-final-port scan-shift-port scan-selftest \
+    check-shift-si-port shift-si-selftest; do
     step "$name" port quiet
   done
 }
@@ -84,7 +85,7 @@ wait
 # the checks across both levels, with the top's sign-off beside them
 beside step signoff-top top quiet $(( cores > 6 ? cores - 4 : 2 ))
 for name in check-flat-timing check-clocks gray-report check-slvt check-floorplan-top check-final-top \
-  check-latency scan-shift-top; do
+  check-latency scan-shift-top check-shift-si-top; do
   step "$name" top
 done
 wait

@@ -1,7 +1,7 @@
 read_db $::env(INPUT)
 set block [ord::get_db_block]
 
-# the SI pin that a net reaches, through any buffers that repair put on it
+# the SI pin that a net reaches, through any buffers and delay cells that repair put on it
 proc scan_input {net} {
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "SI"} {
@@ -10,7 +10,7 @@ proc scan_input {net} {
   }
   foreach iterm [$net getITerms] {
     set master [[[$iterm getInst] getMaster] getName]
-    if {[$iterm isInputSignal] && [string match BUF* $master]} {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} $master]} {
       set found [scan_input [[[$iterm getInst] getFirstOutput] getNet]]
       if {$found ne ""} {
         return $found
