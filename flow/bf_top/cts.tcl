@@ -161,6 +161,57 @@ clock_tree_synthesis -clk_nets [list [$register_net getName] apb_clk] -root_buf 
   -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# wide leaves
+# a leaf whose registers span more than 50 um (width plus height) is split in
+# two along its longer side, the upper half on a buffer of the leaf's own cell at
+# that half's centre. The tree builder makes such leaves despite the clustering
+# diameter, and in the register rows beside the bank cluster one of 66 um routed
+# round a bank and read 65.6 ps at TT on its extracted wires
+set split_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm [um $x] [um $y]]
+    } else {
+      set driver ""
+      break
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] < 2} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= 50.0} {
+    continue
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set upper [lrange $sorted [expr {[llength $sorted] / 2}] end]
+  set x [expr {[tcl::mathop::+ {*}[lmap sink $upper {lindex $sink 1}]] / [llength $upper]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap sink $upper {lindex $sink 2}]] / [llength $upper]}]
+  set output [clock_buffer [$driver getName]_split [[$driver getMaster] getName] $x $y \
+    [[$driver findITerm A] getNet]]
+  foreach sink $upper {
+    [lindex $sink 0] disconnect
+    [lindex $sink 0] connect $output
+  }
+  incr split_leaves
+  puts [format "wide leaf %s: %d registers over %.1f by %.1f um, %d moved to %s" \
+    [$net getName] [llength $sinks] $width $height [llength $upper] [$driver getName]_split]
+}
+puts "wide leaves split: $split_leaves"
+
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
