@@ -336,3 +336,21 @@ the core.
      - 0
      - 32,138
      - 52.0%
+   * - `clean run 9 <clean_run_9.rst>`_, bf_port
+     - GDS, sign-off
+     - +84.8
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 18,628
+     - 58.1%
+   * - `clean run 9 <clean_run_9.rst>`_, bf_top
+     - GDS, sign-off failed (scan_en port buffer in shift)
+     - +25.9
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0
+     - 32,107
+     - 52.0%

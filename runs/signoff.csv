@@ -69,15 +69,15 @@ bf_port,cell_area_um2,2972.93
 bf_port,core_area_um2,5175.08
 bf_port,die_area_um2,5340.95
 bf_port,excepted_endpoints,290
-bf_port,exceptions,6
-bf_port,hold_slack_ns,0.009958
+bf_port,exceptions,7
+bf_port,hold_slack_ns,0.00894
 bf_port,max_delays_ns,0.7
 bf_port,period_ns,0.8889
-bf_port,power_mw,8.87232
-bf_port,setup_slack_ns,0.082862
+bf_port,power_mw,8.87432
+bf_port,setup_slack_ns,0.080733
 bf_port,synth_cells,17334
-bf_port,timed_endpoints,16424
-bf_port,wire_length_um,117861
+bf_port,timed_endpoints,16471
+bf_port,wire_length_um,117911
 bf_top,bench_block_interval_cycles,6
 bf_top,bench_blocks_checked,500
 bf_top,bench_cycles,6898

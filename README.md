@@ -37,20 +37,40 @@ on scan links fell from 2,086 to 436 in each partition and from 5,986 to
 223 at the top, and the partition's outline shrank to 944 sites, so the die
 shrank from 102,536 to 99,704 um2.
 
-Main carries one flow change since release 1.2 (commit a007bb5), at the
-top only: its tree stage swaps the flops that launch short hold paths to RVT
-before any buffer, the SRAM inputs take one delay cell beside the pin, the
-functional input ports and the register paths on one clock leaf take 10 ps
-of hold margin, and the banks' clock pins stand 25 ps ahead of the registers
-instead of 20 (runs/hold_flavour_trials.rst, doc/spec.rst, Hold margins).
-Clean run 8 (runs/clean_run_8.rst) built it from an empty build folder: on
-the final top every class of hold buffer stands under release 1.1's count
-(675 in all against 7,053: SRAM inputs 380, scan links 236, other register
-inputs 40, partition outputs 14, input ports 5), setup +37.83 ps and hold
-+6.04 ps, but the top's sign-off and its release bar failed one item, the
-clock slew at TT at one register clock pin (65.6 ps against 60 ps), on a clock leaf that the
-tree builder made 66 um wide. So that run is not a release, and every
-figure below is release 1.2's, from clean run 7.
+Main carries these changes since release 1.2, none of them signed off at
+the top yet:
+
+- The top's tree stage swaps the flops that launch short hold paths to RVT
+  before any buffer, the SRAM inputs take one delay cell beside the pin,
+  the functional input ports and the register paths on one clock leaf take
+  10 ps of hold margin, and the banks' clock pins stand 25 ps ahead of the
+  registers instead of 20 (commit a007bb5, runs/hold_flavour_trials.rst).
+- In `shift` the constraints of both levels leave `scan_en` free and hold
+  the scan flops' SE pins at 1, because OpenSTA passes no clock edge
+  through a clock gate whose test enable is held at 1. Every SI pin now has
+  a timed hold and setup check in `shift` (`make check-shift-si-port`,
+  `check-shift-si-top`), against 952 of 4,022 in the partition before.
+- The scan shift simulation runs on each level's final netlist, and CI
+  keeps a run on the placed partition as an early check of the first
+  stitch.
+- The eco stage's hold repair by flavour keeps every synchronizer flop's
+  flavour (`make flavour-selftest`).
+- The top's tree stage splits every clock leaf of registers wider than
+  50 um (commit 7d65e20).
+
+Clean run 9 (runs/clean_run_9.rst) built main at 7d65e20 from an empty
+build folder. The partition signed off (SIGNOFF PASS 27, release bar 28,
+setup +80.73 ps, hold +8.94 ps, and in `shift` +362.93 / +8.94 ps), and
+its rows of runs/signoff.csv come from that run. The top's worst register
+clock slew at TT fell from clean run 8's 65.6 ps to 31.7 ps, setup
++25.94 ps, hold +4.72 ps, but its sign-off failed one item: with
+`scan_en` free in `shift`, sign-off now judges that port there, and at
+the top it meets logic with no input buffer (signoff/pending). Every
+project check of that run passed, scan shift through 6 of 6 and 59 of 59
+chains of the final netlists among them. So release 1.2 stands, and
+every figure below is release 1.2's, from clean run 7, unless a row says
+otherwise. Clean run 8 (runs/clean_run_8.rst) is the earlier build of the
+top's hold change, which failed on the clock slew.
 
 Its figures come from clean run 7 (runs/clean_run_7.rst): `make signoff`
 (13 threads, the Makefile's default) on a clean clone of commit 37ea83d
@@ -138,7 +158,8 @@ says otherwise.
 | SLVT share | at most 28% | 23.3% bf_port, 22.7% bf_top, counted without taps | `make check-slvt` |
 | read latency, SRAM address to output register | 5 cycles | 5 (6 through the kept word) | `make check-latency` |
 | control outputs known after reset (four-state) | none unknown | none unknown | `make check-xstate` |
-| scan shift through every chain | every chain | 6 of 6 (bf_port), 59 of 59 (bf_top with partitions) | `make scan-shift-port`, `make scan-shift-top` |
+| scan shift through every chain | every chain | 6 of 6 (bf_port), 59 of 59 (bf_top with partitions), on the placed netlists; on the final netlists of clean run 9 (main) the same | `make scan-shift-port`, `make scan-shift-top` (final netlists since clean run 9) |
+| SI pins with a timed hold and setup check in `shift` | every SI pin | clean run 9 (main): 4,022 of 4,022 bf_port, 6,580 of 6,580 bf_top; release 1.2's constraints time 952 of 4,022 in the partition | `make check-shift-si-port`, `check-shift-si-top` |
 | scan chain length | about 700 flops | 585 and 714 (bf_port), 650 (bf_top) | scan stitch |
 | scan-link hold buffers | a quarter of release 1.1's | 436 of 2,086 (20.9%) bf_port, 223 of 5,986 (3.7%) bf_top | `make hold-classes-port`, `hold-classes-top` |
 | mutants | 85% of 30, 70% of 20 | bf_port 27 of 30 and 18 of 20 by the top's bench alone, which binds at a release (survivors 11, 14, 20, 95 and 104); bf_top 29 of 30 and 18 of 20 (survivors 25, 92 and 106); each explained in doc/spec.rst | signoff mutants |
@@ -186,16 +207,21 @@ Open, and stated where they matter:
   The top's partition-output paths beyond their
   12 ps margin can't be repaired by the eco stage, which sees only the
   partition's views.
-- Clean run 8, main's flow, failed the top's sign-off on the clock slew
-  at TT: 65.6 ps at ``u_ring/u_rotate/bank_word[742]``'s clock pin against
-  60 ps, on ``clknet_leaf_179``, 12 registers over 66 um where the tree
-  builder is asked for 30 um; a larger leaf driver on the routed database
-  gave at best 55.6 ps. The flow has no step that bounds a leaf's width or
-  reads the TT slew before the GDS stage. That run's partition also did not
-  repeat clean run 7's detailed route at the same thread count (+84.8 /
-  +8.9 ps in the flow's report against +86.2 / +10.0), which moved the top's
-  placement. Its core-clock skew was 93.8 ps at SS, within 100 ps, with the
-  banks 25 ps ahead (runs/clean_run_8.rst).
+- Main's top is not signed off. Clean run 9 failed its electrical item:
+  `scan_en` meets logic at the top with no input buffer, which sign-off
+  judges in `shift` now that the constraints leave `scan_en` free there.
+  The fix, an insert_buffer on `scan_en` in the top's placement stage,
+  needs a new top layout and another clean run (signoff/pending). The
+  top's release bar was not run.
+- The release 1.2 constraints, which the hand-off views of release 1.2
+  carry, leave the registers behind every clock gate without a clock in
+  `shift`; main's constraints mend that, but no release carries them yet.
+- Clean run 8 failed the top's clock slew at TT on a 66 um leaf (65.6 ps).
+  Main's tree stage splits such leaves; in clean run 9 the worst register
+  clock pin read 31.7 ps and the worst of all an SRAM's at 54.4 ps.
+  Clean run 9's partition repeated clean run 8's route (same flow-report
+  and sign-off figures), which differs from clean run 7's. Core-clock skew
+  was 93.2 ps at SS, within 100 ps, with the banks 25 ps ahead.
 - Hold at FF in the partition fell from +12.2 to +9.96 ps (a scan link
   across two leaves, at its 13 ps class margin at global route). The
   partition's core tree has late branches under the deskew entries' clock
@@ -217,10 +243,12 @@ Open, and stated where they matter:
   clean run 7's partition gave the same flow-report figures on two
   machines (its databases were not compared).
 
-signoff/pending is empty.
+signoff/pending lists the top's `scan_en` port buffer.
 
-CI (`bash .ci/run`, on a clean clone with an empty home) passed in 24 min
-53 s on 68f6fb8 (this branch's records of clean run 8, beside the top's
+CI (`bash .ci/run`, on a clean clone with an empty home) passed in 25 min
+56 s on cfa05b2, beside clean run 9's partition flow at 13 threads; the
+commits after it change the top's tree stage and records, which CI does
+not run. It passed in 24 min 53 s on 68f6fb8 (this branch's records of clean run 8, beside the top's
 release bar of that run) and in 26 min 30 s on a007bb5, main's flow change,
 beside clean run 8's partition route, both over the 20 minutes that it is
 kept to on a loaded machine of 15 cores at 2.0 GHz, and in 38 min 4 s on 37ea83d, the commit that clean run 7 built, on the slower machine
@@ -244,7 +272,7 @@ flow. The sign-off verdict is only that of `signoff`.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model tests, the sign-off bench, coverage and mutant checks, the partition flow to placement with its gate, floorplan checks, early sign-off of both levels, the four-state, latency and scan shift checks with their selftests |
+| `bash .ci/run` | the test command: model tests, the sign-off bench, coverage and mutant checks, the partition flow to placement with its gate, floorplan checks, early sign-off of both levels, the four-state and latency checks, the scan shift and shift timing checks on the placed partition, the flavour selftest |
 | `make help` | every flow stage and check |
 | `make gds-port`, `make gds-top` | each level to GDS; the top takes the partition's views from its routed database |
 | `make handoff` | GDS, LEF, Liberty (one corner a session), netlist, SPEF and SDC (one a mode) of both levels, in build/handoff |
