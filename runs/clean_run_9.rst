@@ -11,10 +11,10 @@ from 20:47 UTC. Between the two commits no input of the partition's stages
 changed, so their keys held and make did not run them again. The top ran
 again from its tree stage, whose script changed. The run's steps:
 
-Every step up to and including the top's checks passed but the top's
-sign-off. The hand-off, the view digests, the hold classes and the shift
-power were still running when these records were written, and their
-results are not recorded here.
+It ended at 23:28 UTC with 28 of its 29 steps PASS, all but the top's
+sign-off. The hand-off views were written from this run's databases
+(``make handoff`` PASS), but since the top did not sign off they are not a
+release and their digest was not committed.
 
 Its sign-off verdicts::
 
@@ -199,7 +199,7 @@ Figures
    * - top hold buffers, all (SRAM, scan, other, partition output, input)
      - 2,377 (464, 223, 1,587, 57, 46)
      - 675 (380, 236, 40, 14, 5)
-     - 645 at global route (359, 231, 30, 22, 3), final not counted
+     - 645 (359, 231, 30, 22, 3)
 
 The stage figures of the top, from the flow's reports at its corners: tree
 +8.3 / +11.0 ps (625 hold buffers, 358 of them SRAM delay cells and 201
@@ -210,6 +210,12 @@ not the only change, since the flavour repair (1,266 flops to RVT in three
 rounds, 13 kept for setup) now skips port-launched paths. Which paths
 took the setup was not traced. The top's detailed route took 2,743 s, the
 partition's 7,383 s.
+
+The final top's hold buffers (``make hold-classes-top``) are 645: SRAM
+inputs 359, scan links 231, other register inputs 30, partition outputs 22,
+input ports 3, each class under release 1.1's count. The partition's are
+clean run 8's 613. The shift power estimate is 38.41 mW for the block
+(15.83 mW the top, 2.823 mW a partition).
 
 The top's sign-off in ``shift`` reads setup +453.91 ps at SS and hold
 +4.72 ps at FF, the same hold path as in ``func`` (a ring word into an
@@ -222,3 +228,13 @@ and the release table stay those of release 1.2. runs/signoff.csv takes
 the partition's rows that this run's ``signoff-port`` wrote (exceptions 7
 against 6, setup +80.73 and hold +8.94 ps), against which its release bar
 passed. Its top rows stay release 1.2's, since the top did not sign off.
+
+After the run
+-------------
+
+Commit 05fdada puts one buffer between the top's ``scan_en`` port and its
+loads in the place stage, ahead of global placement. On a copy of this
+run's build the top's placement then drives three buffers from the port
+(the new one, grown to BUFx8 by repair, and two repair buffers) and no
+other cell, with the placement's worst setup unchanged at -71.76 ps. The
+top was not laid out or signed off with it in this session.

@@ -57,6 +57,8 @@ the top yet:
   flavour (`make flavour-selftest`).
 - The top's tree stage splits every clock leaf of registers wider than
   50 um (commit 7d65e20).
+- The top's place stage puts a buffer between the `scan_en` port and
+  its loads (commit 05fdada, judged at placement only).
 
 Clean run 9 (runs/clean_run_9.rst) built main at 7d65e20 from an empty
 build folder. The partition signed off (SIGNOFF PASS 27, release bar 28,
@@ -210,9 +212,9 @@ Open, and stated where they matter:
 - Main's top is not signed off. Clean run 9 failed its electrical item:
   `scan_en` meets logic at the top with no input buffer, which sign-off
   judges in `shift` now that the constraints leave `scan_en` free there.
-  The fix, an insert_buffer on `scan_en` in the top's placement stage,
-  needs a new top layout and another clean run (signoff/pending). The
-  top's release bar was not run.
+  Commit 05fdada buffers the port in the top's place stage (judged at
+  placement only); it needs a new top layout and another clean run before
+  the pending row can go. The top's release bar was not run.
 - The release 1.2 constraints, which the hand-off views of release 1.2
   carry, leave the registers behind every clock gate without a clock in
   `shift`; main's constraints mend that, but no release carries them yet.
