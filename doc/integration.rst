@@ -322,7 +322,8 @@ outputs must still be masked in the capture cycle.
 
 Release 1.1 is signed off from clean run 4 (runs/clean_run_4.rst), and
 release 1.2, whose RTL holds the same gating, from clean run 7
-(runs/clean_run_7.rst).
+(runs/clean_run_7.rst), and release 1.3, with the same RTL, from clean run
+10 (runs/clean_run_10.rst).
 
 Estimates
 ---------
@@ -438,6 +439,10 @@ and the digest of the partition's views is kept in
 runs/bf_port_views_1_2.digest for ``make check-port-views``. Clean runs 5
 and 6 built release 1.2 before the hold margins by class, so their views
 differ from these.
+In clean run 10 (runs/clean_run_10.rst), the run of release 1.3, it wrote
+the views of both levels again; the partition, implemented anew with the
+shift constraints of that release, has its digest in
+runs/bf_port_views_1_3.digest, the default of ``make check-port-views``.
 
 The Gray-bus skew report is also handed over. For every elastic buffer
 write pointer it gives the bit-to-bit skew (limit 150 ps) and the delay from

@@ -197,13 +197,13 @@ release:
 	exit $$status
 
 # the partition's views against a release's digest
-# release 1.2 re-implements the partition, so its views differ from those of
-# releases 1.0 and 1.1 and make signoff writes their digest instead
+# releases 1.2 and 1.3 re-implement the partition, so their views differ from
+# those of the release before, and make signoff writes their digest instead
 # (port-views-digest); a later release that keeps the partition compares its
 # views with the digest of the release named in PORT_VIEWS_DIGEST, date stamps
 # aside (scripts/view_digest.py)
 PORT_HANDOFF_VIEWS := $(filter $(PORT_HANDOFF)/%,$(HANDOFF_VIEWS))
-PORT_VIEWS_DIGEST ?= runs/bf_port_views_1_2.digest
+PORT_VIEWS_DIGEST ?= runs/bf_port_views_1_3.digest
 VIEWS_DIGEST_SELFTEST := build/selftest/view_digest
 
 .PHONY: port-views port-views-digest check-port-views view-digest-selftest

@@ -6,6 +6,8 @@ one ``make signoff THREADS=13`` from a clean checkout with an empty build
 folder, followed by ``signoff run signoff/NAME.toml --release`` at each level,
 and runs/signoff.csv from that run's ``--record``. To rebuild a release,
 check out its commit and run the same command.
+Release 1.3's run began on the build folder of clean run 9 instead of an
+empty one; its row says which stages it ran.
 
 .. list-table::
    :header-rows: 1
@@ -60,3 +62,24 @@ check out its commit and run the same command.
        scan-link hold repaired per class with one delay cell, functional
        hold margins by class, eco stage of hold and setup by flavour at
        both levels; partition outline 944 sites and the die 99,704 um2
+   * - 1.3
+     - the records commit of clean run 10 (records on 15aac5b, with the
+       pending row removed in d6b22e2)
+     - clean run 10 (runs/clean_run_10.rst), 2 h 38 min for ``make
+       signoff`` on clean run 9's build folder, whose content keys reran
+       the top from its place stage; the partition's stages are clean run
+       9's, built from an empty folder at 5ce567b (runs/clean_run_9.rst).
+       The top's sign-off in the run failed only on the stale pending row
+       and passed when run again after d6b22e2 on the same databases
+     - bf_port SIGNOFF PASS 27, release 28, record 81 of 81; bf_top
+       SIGNOFF PASS 30, release 31, record 81 of 81
+     - bf_port: setup +80.73 ps SS, hold +8.94 ps FF, die 5,340.9 um2,
+       wire 117,911 um, 18,628 cells. bf_top: setup +22.49 ps SS, hold
+       +5.71 ps FF, die 99,704 um2, IR drop 0.90%, wire 626,525 um, 32,216
+       cells, 772 hold buffers, 243.8 mW
+     - ``shift`` constraints leave scan_en free and hold the scan flops'
+       SE pins, so every SI pin has a timed check; scan shift simulated on
+       the final netlists; the eco stage keeps synchronizer flavours; the
+       top's tree stage splits wide register leaves and its place stage
+       buffers the scan_en port; the top's hold repair by flavour before
+       any buffer

@@ -354,3 +354,21 @@ the core.
      - 0
      - 32,107
      - 52.0%
+   * - `clean run 10 <clean_run_10.rst>`_, bf_port
+     - GDS, sign-off (clean run 9's databases)
+     - +84.8
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 18,628
+     - 58.1%
+   * - `clean run 10 <clean_run_10.rst>`_, bf_top
+     - GDS, sign-off, release 1.3
+     - +22.5
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 0
+     - 32,216
+     - 52.0%

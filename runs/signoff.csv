@@ -144,16 +144,16 @@ bf_top,bench_wander_start_ps_4,540.5
 bf_top,bench_wander_start_ps_5,492.5
 bf_top,bench_wander_start_ps_6,798.2
 bf_top,bench_wander_start_ps_7,565.3
-bf_top,cell_area_um2,4893.7
+bf_top,cell_area_um2,4788.26
 bf_top,core_area_um2,98977.9
 bf_top,die_area_um2,99704.1
 bf_top,excepted_endpoints,384
-bf_top,exceptions,8
-bf_top,hold_slack_ns,0.001496
+bf_top,exceptions,9
+bf_top,hold_slack_ns,0.005709
 bf_top,max_delays_ns,0.7
 bf_top,period_ns,0.8889
-bf_top,power_mw,244.194
-bf_top,setup_slack_ns,0.032101
+bf_top,power_mw,243.791
+bf_top,setup_slack_ns,0.022492
 bf_top,synth_cells,27478
-bf_top,timed_endpoints,32882
-bf_top,wire_length_um,619667
+bf_top,timed_endpoints,32914
+bf_top,wire_length_um,626525

@@ -17,120 +17,104 @@ hardened once and placed eight times under the top `bf_top`.
 The pictures are written by the flow's final stage (flow/common/picture.tcl,
 reports/final.png of each level) and reduced to 64 colours with
 ImageMagick's `convert -colors 64`: the routed top and partition of release
-1.2 from clean run 7 (runs/clean_run_7.rst), with the partitions drawn as
-their abstracts at the top and the power grid left out.
+1.3, the top from clean run 10 (runs/clean_run_10.rst) and the partition
+from clean run 9, whose databases that run kept, with the partitions drawn
+as their abstracts at the top and the power grid left out.
 
 ## Status
 
-Release 1.2 (commit b4d2771, which adds clean run 7's records to 37ea83d)
-re-implements both levels from rtl/, into which release 1.1's gating of
-the bank enables in scan is now folded (doc/spec.rst, RTL freeze). Once
-the clock trees stand, the scan chains are stitched again leaf by leaf,
-and each scan link's hold is repaired with a margin for its class and one
-delay cell (runs/scan_link_hold.rst, doc/spec.rst, Test and Hold margins).
-The functional hold repair also has a margin for each class of path,
-measured on the extracted wires of the release's first build
-(runs/hold_class_margins.rst), and the top's registers may stand one step
-ahead of the partitions in the tree. Both levels have an eco stage that
-repairs hold and setup by flavour on the extracted wires. The hold buffers
-on scan links fell from 2,086 to 436 in each partition and from 5,986 to
-223 at the top, and the partition's outline shrank to 944 sites, so the die
-shrank from 102,536 to 99,704 um2.
+Release 1.3 (the commit that adds clean run 10's records to
+15aac5b and d6b22e2) is signed off at both levels. Against release 1.2
+(commit b4d2771) it changes:
 
-Main carries these changes since release 1.2, none of them signed off at
-the top yet:
-
+- In `shift` the constraints of both levels leave `scan_en` free and hold
+  the scan flops' SE pins at 1, because OpenSTA passes no clock edge
+  through a clock gate whose test enable is held at 1. Every SI pin now has
+  a timed hold and setup check in `shift` (`make check-shift-si-port`,
+  `check-shift-si-top`), against 952 of 4,022 in the partition with
+  release 1.2's constraints, and the hand-off shift SDC carries the fix.
+- The scan shift simulation runs on each level's final netlist, and CI
+  keeps a run on the placed partition as an early check of the first
+  stitch.
+- The eco stage's hold repair by flavour keeps every synchronizer flop's
+  flavour (`make flavour-selftest`), and neither flavour repair takes a
+  path launched at a port.
 - The top's tree stage swaps the flops that launch short hold paths to RVT
   before any buffer, the SRAM inputs take one delay cell beside the pin,
   the functional input ports and the register paths on one clock leaf take
   10 ps of hold margin, and the banks' clock pins stand 25 ps ahead of the
   registers instead of 20 (commit a007bb5, runs/hold_flavour_trials.rst).
-- In `shift` the constraints of both levels leave `scan_en` free and hold
-  the scan flops' SE pins at 1, because OpenSTA passes no clock edge
-  through a clock gate whose test enable is held at 1. Every SI pin now has
-  a timed hold and setup check in `shift` (`make check-shift-si-port`,
-  `check-shift-si-top`), against 952 of 4,022 in the partition before.
-- The scan shift simulation runs on each level's final netlist, and CI
-  keeps a run on the placed partition as an early check of the first
-  stitch.
-- The eco stage's hold repair by flavour keeps every synchronizer flop's
-  flavour (`make flavour-selftest`).
-- The top's tree stage splits every clock leaf of registers wider than
-  50 um (commit 7d65e20).
-- The top's place stage puts a buffer between the `scan_en` port and
-  its loads (commit 05fdada, judged at placement only).
+  It also splits every clock leaf of registers wider than 50 um (commit
+  7d65e20).
+- The top's place stage puts a buffer between the `scan_en` port and its
+  loads (commit 05fdada).
 
-Clean run 9 (runs/clean_run_9.rst) built main at 7d65e20 from an empty
-build folder. The partition signed off (SIGNOFF PASS 27, release bar 28,
-setup +80.73 ps, hold +8.94 ps, and in `shift` +362.93 / +8.94 ps), and
-its rows of runs/signoff.csv come from that run. The top's worst register
-clock slew at TT fell from clean run 8's 65.6 ps to 31.7 ps, setup
-+25.94 ps, hold +4.72 ps, but its sign-off failed one item: with
-`scan_en` free in `shift`, sign-off now judges that port there, and at
-the top it meets logic with no input buffer (signoff/pending). Every
-project check of that run passed, scan shift through 6 of 6 and 59 of 59
-chains of the final netlists among them. So release 1.2 stands, and
-every figure below is release 1.2's, from clean run 7, unless a row says
-otherwise. Clean run 8 (runs/clean_run_8.rst) is the earlier build of the
-top's hold change, which failed on the clock slew.
+Both levels were implemented anew for it. The top's hold buffers fell
+from 2,377 to 772, and its die stays 99,704 um2.
 
-Its figures come from clean run 7 (runs/clean_run_7.rst): `make signoff`
-(13 threads, the Makefile's default) on a clean clone of commit 37ea83d
-with an empty build folder, 4 h 56 min with every step PASS on a slower
-machine than earlier runs, then `signoff run signoff/NAME.toml --release`
-at each level. The records commit changes no file that the build or the
-sign-off reads other than runs/signoff.csv, which the run wrote. Clean run
-6 (runs/clean_run_6.rst, commit 66d338a) was the first build of this
-release, before the hold margins by class; it stays as a record. The
-partition of clean run 7 came out with the same flow-report figures on two machines
-(an earlier start on another machine was cut off by its shutdown during
-the top's placement).
+Its figures come from clean run 10 (runs/clean_run_10.rst): `make
+signoff` (13 threads, the Makefile's default) on a clean clone of commit
+15aac5b, 2 h 38 min, started on the build folder of clean run 9
+(runs/clean_run_9.rst). The content keys ran the top again from its place
+stage on and kept every stage of the partition, which clean run 9 built
+from an empty folder at 5ce567b with the same inputs; no run built
+release 1.3 from an empty folder in one go. The run's top sign-off failed
+only on the pending row that the scan_en buffer had made stale; d6b22e2
+removes the row and changes nothing else, and `make signoff-top` passed
+on the same databases. The records commit changes no file that the build
+or the sign-off reads other than runs/signoff.csv, which the run wrote;
+it also points `make check-port-views` at the new partition digest.
 
 - `bf_port`: SIGNOFF PASS, 27 checks passed (`--record`, in `make
   signoff`); release bars SIGNOFF PASS, 28 passed, the record 81 of 81.
-  Setup +82.86 ps at SS, hold +9.96 ps at FF, die 5,340.9 um2, IR drop
-  0.31%.
-- `bf_top`: SIGNOFF PASS, 30 checks passed (`--record`, in `make
-  signoff`; faults, equiv, rtl and gatesim among them); release bars
-  SIGNOFF PASS, 31 passed, the record 81 of 81. Setup +32.10 ps at SS, hold +1.50 ps at FF, die 99,704 um2,
-  IR drop 0.90%.
-- The project's checks across both levels passed: flat timing (setup
-  +39.6 ps at SS, hold +1.5 ps at FF, in func and shift), core_clk
-  insertion 499.0 ps and skew 81.4 ps at SS and 76.2 ps at FF, port_clk
-  188.7 and 24.8 ps, view clock arcs, Gray buses, SLVT, latency,
-  four-state, and the scan shift through 6 of 6 and 59 of 59 chains.
+  Setup +80.73 ps at SS, hold +8.94 ps at FF (in `shift` +362.93 / +8.94
+  ps), die 5,340.9 um2, IR drop 0.31%.
+- `bf_top`: SIGNOFF PASS, 30 checks passed (`--record`, `make signoff-top`
+  on the run's databases; faults, equiv, rtl and gatesim among them);
+  release bars SIGNOFF PASS, 31 passed, the record 81 of 81. Setup +22.49 ps at SS, hold +5.71 ps at
+  FF, die 99,704 um2, IR drop 0.90%.
+- The project's checks across both levels passed in the run: flat timing
+  (setup +31.0 ps at SS, hold +5.7 ps at FF in `func`; +362.9 / +5.7 ps in
+  `shift`), core_clk insertion 514.2 ps and skew 97.1 ps at SS and 84.5
+  ps at FF, port_clk 188.8 and 24.8 ps, view clock arcs, Gray buses,
+  SLVT, latency, four-state, SI pins timed in `shift`, and the scan shift
+  through 6 of 6 and 59 of 59 chains of the final netlists.
 
-| figure | bf_port 1.1 | bf_port 1.2 | bf_top 1.1 | bf_top 1.2 |
-|---|---|---|---|---|
-| hold buffers, all | 2,275 | 613 | 7,053 | 2,377 |
-| on scan links | 2,086 | 436 | 5,986 | 223 |
-| on other register inputs | 66 | 64 | 424 (1,912 more shared with a scan link) | 1,587 (none shared) |
-| on input ports to registers | 123 | 113 | 45 | 46 |
-| on SRAM inputs | | | 538 | 464 |
-| on partition outputs to registers | | | 60 | 57 |
-| cells | 20,251 | 18,628 | 38,633 | 33,719 |
-| cell area | 3,063.7 um2 | 2,972.9 um2 | 5,267.7 um2 | 4,893.7 um2 |
-| utilization | 58.1% | 58.1% | 52.3% | 52.1% |
-| die | 5,496.1 um2 | 5,340.9 um2 | 102,536 um2 | 99,704 um2 |
-| wire length | 118,969 um | 117,860 um | 644,478 um | 619,670 um |
-| functional power, sign-off at TT | 8.870 mW | 8.872 mW | 245.03 mW with the partitions | 244.19 mW with the partitions |
-| shift power at 100 MHz, estimate | 2.847 mW | 2.822 mW | 38.86 mW for the block | 38.43 mW for the block |
+| figure | bf_port 1.1 | bf_port 1.2 | bf_port 1.3 | bf_top 1.1 | bf_top 1.2 | bf_top 1.3 |
+|---|---|---|---|---|---|---|
+| hold buffers, all | 2,275 | 613 | 613 | 7,053 | 2,377 | 772 |
+| on scan links | 2,086 | 436 | 436 | 5,986 | 223 | 220 |
+| on other register inputs | 66 | 64 | 64 | 424 (1,912 more shared with a scan link) | 1,587 (none shared) | 51 (none shared) |
+| on input ports to registers | 123 | 113 | 113 | 45 | 46 | 3 |
+| on SRAM inputs | | | | 538 | 464 | 419 |
+| on partition outputs to registers | | | | 60 | 57 | 79 |
+| cells | 20,251 | 18,628 | 18,628 | 38,633 | 33,719 | 32,216 |
+| cell area | 3,063.7 um2 | 2,972.9 um2 | 2,972.9 um2 | 5,267.7 um2 | 4,893.7 um2 | 4,788.3 um2 |
+| utilization | 58.1% | 58.1% | 58.1% | 52.3% | 52.1% | 52.0% |
+| die | 5,496.1 um2 | 5,340.9 um2 | 5,340.9 um2 | 102,536 um2 | 99,704 um2 | 99,704 um2 |
+| wire length | 118,969 um | 117,860 um | 117,911 um | 644,478 um | 619,670 um | 626,525 um |
+| functional power, sign-off at TT | 8.870 mW | 8.872 mW | 8.874 mW | 245.03 mW with the partitions | 244.19 mW with the partitions | 243.79 mW with the partitions |
+| shift power at 100 MHz, estimate | 2.847 mW | 2.822 mW | 2.823 mW | 38.86 mW for the block | 38.43 mW for the block | 38.38 mW for the block |
 
 The 1.1 columns come from clean run 4's final databases, the 1.2 columns
-from clean run 7's, with the same scripts (flow/common/hold.tcl by
-`make hold-classes-port` and `hold-classes-top`, scripts/shift_power.tcl by
-`make shift-power-port` and `shift-power-top`, which states the random scan
-pattern that it assumes). The block now holds 182,743 cells, against
-200,641 in release 1.1 and the statement's estimate of 186,000.
+from clean run 7's and the 1.3 columns from clean run 10's (the
+partition's from clean run 9's), with the same scripts
+(flow/common/hold.tcl by `make hold-classes-port` and `hold-classes-top`,
+scripts/shift_power.tcl by `make shift-power-port` and `shift-power-top`,
+which states the random scan pattern that it assumes). The block now holds
+181,240 cells, against 182,743 in release 1.2 and the statement's
+estimate of 186,000.
 
-Release 1.1 (commit ad35c36) and release 1.0 (commit fedb870) rebuild from
-their own commits: check out the commit and run `make signoff THREADS=13`
-(release 1.0's Makefile defaults to 8 threads, and the detailed route
-depends on the count), then `make release`. The releases with their runs,
-verdicts and main figures are in runs/releases.rst, and runs/runs.rst has
-the table of runs.
+Releases 1.2 (commit b4d2771), 1.1 (commit ad35c36) and 1.0 (commit
+fedb870) rebuild from their own commits: check out the commit and run
+`make signoff THREADS=13` (release 1.0's Makefile defaults to 8 threads,
+and the detailed route depends on the count), then `make release`. The
+releases with their runs, verdicts and main figures are in
+runs/releases.rst, and runs/runs.rst has the table of runs. The hand-off
+shift SDC of releases 1.2 and earlier leaves the registers behind every
+clock gate without a clock in `shift`.
 
-Every figure below comes from clean run 7 (release 1.2) unless the row
+Every figure below comes from clean run 10 (release 1.3) unless the row
 says otherwise.
 
 | target | limit | measured | run |
@@ -139,97 +123,75 @@ says otherwise.
 | elastic-buffer slips in the sustained run | 0 | 0 | same |
 | misaligned blocks in the sustained run | 0 | 0 of 500 | same |
 | sample errors in the sustained run | 0 | 0 of 128,000 checked | same |
-| setup slack, bf_port, extracted | 0 or more | +82.86 ps at SS (release 1.1: +49.85) | signoff |
-| hold slack, bf_port, extracted | 0 or more | +9.96 ps at FF (release 1.1: +12.23; why in runs/clean_run_7.rst) | signoff |
+| setup slack, bf_port, extracted | 0 or more | +80.73 ps at SS (release 1.2: +82.86) | signoff |
+| hold slack, bf_port, extracted | 0 or more | +8.94 ps at FF (release 1.2: +9.96) | signoff |
 | die, bf_port | at most 5,500 um2 | 5,340.9 um2 | signoff goals |
 | power, bf_port | | 8.87 mW | signoff |
-| setup slack, bf_top, extracted, partition views | 0 or more | +32.10 ps at SS (release 1.1: +15.31) | signoff |
-| hold slack, bf_top, extracted, partition views | 0 or more | +1.50 ps at FF (release 1.1: +7.74; an SRAM input at its 15 ps class margin, runs/clean_run_7.rst) | signoff |
+| setup slack, bf_top, extracted, partition views | 0 or more | +22.49 ps at SS, an output path in `func`; the worst register path +27.92 ps (release 1.2: +32.10) | signoff |
+| hold slack, bf_top, extracted, partition views | 0 or more | +5.71 ps at FF, an SRAM write input (release 1.2: +1.50) | signoff |
 | die, bf_top | at most 103,000 um2 | 99,704 um2 | signoff goals |
-| power, bf_top | | 244.2 mW with the eight partitions at 8.87 mW and the 16 SRAMs at about 9.2 mW each (an estimate) | signoff |
-| flat timing across both levels | 0 or more | setup +39.6 ps at SS, hold +1.5 ps at FF, in func and shift | `make check-flat-timing` |
-| core_clk insertion, both levels | at most 600 ps | 499.0 ps at SS | `make check-clocks` |
-| core_clk skew, both levels | at most 100 ps | 81.4 ps at SS, 76.2 ps at FF | `make check-clocks` |
-| port_clk insertion and skew | 350 ps, 80 ps | 188.7 ps and 24.8 ps at SS | `make check-clocks` |
+| power, bf_top | | 243.8 mW with the eight partitions at 8.87 mW and the 16 SRAMs at about 9.2 mW each (an estimate) | signoff |
+| flat timing across both levels | 0 or more | setup +31.0 ps at SS, hold +5.7 ps at FF in func; +362.9 and +5.7 ps in shift | `make check-flat-timing` |
+| core_clk insertion, both levels | at most 600 ps | 514.2 ps at SS | `make check-clocks` |
+| core_clk skew, both levels | at most 100 ps | 97.1 ps at SS, 84.5 ps at FF | `make check-clocks` |
+| port_clk insertion and skew | 350 ps, 80 ps | 188.8 ps and 24.8 ps at SS | `make check-clocks` |
 | partition view clock arcs against the routed partition | within 5 ps | 0.0 ps at SS, TT and FF | `make check-clocks` |
-| clock slew at the register clock pins at TT | 60 ps | within at both levels (signoff clocks PASS; the figures of clean run 5 were 27.8 and 41.6 ps, not read again for this run) | signoff clocks |
-| Gray pointer skew and delay | 150 ps, 700 ps | 63.4 ps and 102.4 ps at SS, 30.3 and 51.8 ps at FF, each copy flat (doc/gray_bus_report.rst) | `make gray-report` |
+| clock slew at the register clock pins at TT | 60 ps | 27.9 ps bf_port, 37.8 ps bf_top | signoff clocks |
+| Gray pointer skew and delay | 150 ps, 700 ps | 62.2 ps and 102.0 ps at SS, 29.2 and 51.4 ps at FF, each copy flat (doc/gray_bus_report.rst) | `make gray-report` |
 | static IR drop | 0.5% partition, 1.5% top | 0.31% partition, 0.90% top (SRAMs estimated) | signoff |
 | DRC, LVS, routing | clean | partition clean (36 of 66 DRC windows), top clean (203 of 1,012 DRC windows) | signoff |
-| utilization | 58% partition, 52% top, within a point | 58.1% partition, 52.1% top | `make check-final-port`, `check-final-top` |
-| SLVT share | at most 28% | 23.3% bf_port, 22.7% bf_top, counted without taps | `make check-slvt` |
+| utilization | 58% partition, 52% top, within a point | 58.1% partition, 52.0% top | `make check-final-port`, `check-final-top` |
+| SLVT share | at most 28% | 23.3% bf_port, 23.8% bf_top, counted without taps | `make check-slvt` |
 | read latency, SRAM address to output register | 5 cycles | 5 (6 through the kept word) | `make check-latency` |
 | control outputs known after reset (four-state) | none unknown | none unknown | `make check-xstate` |
-| scan shift through every chain | every chain | 6 of 6 (bf_port), 59 of 59 (bf_top with partitions), on the placed netlists; on the final netlists of clean run 9 (main) the same | `make scan-shift-port`, `make scan-shift-top` (final netlists since clean run 9) |
-| SI pins with a timed hold and setup check in `shift` | every SI pin | clean run 9 (main): 4,022 of 4,022 bf_port, 6,580 of 6,580 bf_top; release 1.2's constraints time 952 of 4,022 in the partition | `make check-shift-si-port`, `check-shift-si-top` |
+| scan shift through every chain | every chain | 6 of 6 (bf_port), 59 of 59 (bf_top with partitions), on the final netlists | `make scan-shift-port`, `make scan-shift-top` |
+| SI pins with a timed hold and setup check in `shift` | every SI pin | 4,022 of 4,022 bf_port, 6,580 of 6,580 bf_top; release 1.2's constraints time 952 of 4,022 in the partition | `make check-shift-si-port`, `check-shift-si-top` |
 | scan chain length | about 700 flops | 585 and 714 (bf_port), 650 (bf_top) | scan stitch |
-| scan-link hold buffers | a quarter of release 1.1's | 436 of 2,086 (20.9%) bf_port, 223 of 5,986 (3.7%) bf_top | `make hold-classes-port`, `hold-classes-top` |
+| scan-link hold buffers | a quarter of release 1.1's | 436 of 2,086 (20.9%) bf_port, 220 of 5,986 (3.7%) bf_top | `make hold-classes-port`, `hold-classes-top` |
 | mutants | 85% of 30, 70% of 20 | bf_port 27 of 30 and 18 of 20 by the top's bench alone, which binds at a release (survivors 11, 14, 20, 95 and 104); bf_top 29 of 30 and 18 of 20 (survivors 25, 92 and 106); each explained in doc/spec.rst | signoff mutants |
 | coverage, lines and branches | 90% | 100% and 100% (bf_port), 99.7% and 99.6% (bf_top) | signoff coverage |
 | cells, bf_port | 21,000 planned | 17,334 synthesized, 18,628 final | flow reports |
-| cells, bf_top | 18,000 planned | 27,478 synthesized, 33,719 final (2,377 of them hold buffers) | flow reports |
+| cells, bf_top | 18,000 planned | 27,478 synthesized, 32,216 final (772 of them hold buffers) | flow reports |
 
 Closed: the specification (doc/spec.rst, doc/interface.rst, the review
 table doc/design_review.rst with DR-1 to DR-21), the reference model and its
 tests, the RTL of both levels with release 1.1's change folded in, the
 testbench with all ten runs passing (scan_hold among them), the partition's
-pin bench, constraints for `func` and `shift` at both levels, scan at both
-levels with its shift simulation and its chains ordered by clock leaf, the
-sign-off of both levels at the re-derived outline, flat timing and the core
-clock across both levels, the Gray-bus report (doc/gray_bus_report.rst,
+pin bench, constraints for `func` and `shift` at both levels with every
+SI pin timed in `shift`, scan at both levels with its chains ordered by
+clock leaf and its shift simulation on the final netlists, the sign-off of
+both levels at the re-derived outline, flat timing and the core clock
+across both levels, the Gray-bus report (doc/gray_bus_report.rst,
 generated by `make gray-report`), the wander results (doc/wander.rst), the
-hand-off views (`make handoff`, in clean run 7, with their digest in
-runs/bf_port_views_1_2.digest), the integration notes (doc/integration.rst),
-the scan-link recovery with its cause and margins (runs/scan_link_hold.rst),
-the functional hold margins by class (runs/hold_class_margins.rst), which
-brought the partition's input ports and other register inputs and the
-top's SRAM inputs and partition outputs under release 1.1's counts, and
-the project's own checks with their failing cases.
+hand-off views (`make handoff`, in clean run 10, with the partition's
+digest in runs/bf_port_views_1_3.digest), the integration notes
+(doc/integration.rst), the scan-link recovery with its cause and margins
+(runs/scan_link_hold.rst), the functional hold margins by class
+(runs/hold_class_margins.rst), and the project's own checks with their
+failing cases.
 
 Open, and stated where they matter:
 
-- Hold at FF at the top fell from +7.74 ps in release 1.1 to +1.50 ps,
-  on an SRAM input (``u_bank_8/u_macro/wdata_in[11]``) that stood at
-  +17.9 ps on the global routes, above its class margin of 15 ps, and
-  lost 16.4 ps to the extracted wires (runs/clean_run_7.rst). The margin
-  came from the steps of clean run 6, whose worst for that class was
-  -25.1 ps from global routes, so it leaves a few SRAM inputs with almost
-  nothing. Flat timing's worst hold is also +1.5 ps. The margin was not
-  raised after the release build.
-- Two hold-buffer classes are not under release 1.1's count as the
-  release aimed: the top's input ports to registers (46 against 45: 43
-  APB inputs and three scan inputs, their margin unchanged, not traced
-  against release 1.1), and the top's other register inputs, 1,587
-  against 424 counted the way release 1.1 counted (a buffer shared with a
-  scan link went to the scan links), though under release 1.1's 2,336 that
-  delay such an input. Most of these were SRAM inputs' delay, put ahead of
-  the write registers' QN inverters (runs/hold_flavour_trials.rst); main's
-  flow change brought both classes under release 1.1's on clean run 8's
-  final top (5 and 40), but that run failed the top's sign-off (next item).
-  The top's partition-output paths beyond their
-  12 ps margin can't be repaired by the eco stage, which sees only the
-  partition's views.
-- Main's top is not signed off. Clean run 9 failed its electrical item:
-  `scan_en` meets logic at the top with no input buffer, which sign-off
-  judges in `shift` now that the constraints leave `scan_en` free there.
-  Commit 05fdada buffers the port in the top's place stage (judged at
-  placement only); it needs a new top layout and another clean run before
-  the pending row can go. The top's release bar was not run.
-- The release 1.2 constraints, which the hand-off views of release 1.2
-  carry, leave the registers behind every clock gate without a clock in
-  `shift`; main's constraints mend that, but no release carries them yet.
-- Clean run 8 failed the top's clock slew at TT on a 66 um leaf (65.6 ps).
-  Main's tree stage splits such leaves; in clean run 9 the worst register
-  clock pin read 31.7 ps and the worst of all an SRAM's at 54.4 ps.
-  Clean run 9's partition repeated clean run 8's route (same flow-report
-  and sign-off figures), which differs from clean run 7's. Core-clock skew
-  was 93.2 ps at SS, within 100 ps, with the banks 25 ps ahead.
-- Hold at FF in the partition fell from +12.2 to +9.96 ps (a scan link
-  across two leaves, at its 13 ps class margin at global route). The
-  partition's core tree has late branches under the deskew entries' clock
-  gates, whose wires were not traced. The core clock's skew across both
-  levels rose to 81.4 ps at SS (56.1 in clean run 6), within 100 ps, now
-  that the top's registers stand ahead of the partitions.
+- The core clock's skew across both levels is 97.1 ps at SS against its
+  100 ps limit, 2.9 ps of margin (93.2 ps in clean run 9, 81.4 ps in
+  release 1.2). Its ends are an SRAM read clock, 25 ps ahead by the top's
+  tree setting, and a deskew register in a partition (runs/clean_run_10.rst).
+- The top's hold buffers on partition outputs to registers are 79, over
+  release 1.1's 60, against the aim that no class but the scan links rise
+  above release 1.1's count; clean run 9's top had 22. Why this placement
+  gives more short paths from the partitions was not traced. Paths beyond
+  their 12 ps margin can't be repaired by the eco stage, which sees only
+  the partition's views.
+- The top's setup at SS fell from +32.10 ps in release 1.2 to +22.49 ps,
+  an output path in `func` from a partition's scan output to the port
+  `scan_port_out[15]`; its worst register path, a partition's status read
+  data into the top's response register (+27.92 ps), is decided by the
+  wire from the partitions to the register block. Neither was traced
+  further.
+- Hold at FF in the partition fell from +12.2 ps in release 1.1 to +8.94
+  ps (a scan link across two leaves, at its class margin at global route).
+  The partition's core tree has late branches under the deskew entries'
+  clock gates, whose wires were not traced.
 - The delay cells HB2 to HB4 are used only on scan links: a trial that let
   the functional repair use them broke setup (runs/hold_class_margins.rst).
 - The partition's tree stage runs at one thread, since at 13 it did not
@@ -241,24 +203,21 @@ Open, and stated where they matter:
   loaded state, so the bank outputs must be masked there (doc/integration.rst,
   Scan), and no test runs that capture cycle.
 - A detailed route repeats exactly only at the same thread count, and not
-  always on another machine (runs/top_eco_1.rst, runs/clean_run_4.rst);
-  clean run 7's partition gave the same flow-report figures on two
-  machines (its databases were not compared).
+  always on another machine (runs/top_eco_1.rst, runs/clean_run_4.rst).
+  Clean runs 8 and 9 gave the same partition route on one machine; release
+  1.3's partition comes from clean run 9 and was not rebuilt in clean run
+  10.
 
-signoff/pending lists the top's `scan_en` port buffer.
+signoff/pending is empty.
 
 CI (`bash .ci/run`, on a clean clone with an empty home) passed in 25 min
 56 s on cfa05b2, beside clean run 9's partition flow at 13 threads; the
-commits after it change the top's tree stage and records, which CI does
-not run. It passed in 24 min 53 s on 68f6fb8 (this branch's records of clean run 8, beside the top's
-release bar of that run) and in 26 min 30 s on a007bb5, main's flow change,
-beside clean run 8's partition route, both over the 20 minutes that it is
-kept to on a loaded machine of 15 cores at 2.0 GHz, and in 38 min 4 s on 37ea83d, the commit that clean run 7 built, on the slower machine
-of that run and beside both release bars, with the load average between
-21 and 42 on 15 cores. Its time alone on that machine was not measured; on
-the earlier machine it passed in 10 min 57 s on d08c67b and in 11 min 34 s
-on 9dffdc3 when idle, within the 20 minutes that it is kept to. It runs
-the sign-off's planted faults too.
+commits after it change the top's tree and place stages, the pending list
+and records, which CI does not run. On the earlier machines it passed in
+10 min 57 s on d08c67b and in 11 min 34 s on 9dffdc3 when idle, within
+the 20 minutes that it is kept to, and in 38 min 4 s on 37ea83d beside
+both release bars of clean run 7. It runs the sign-off's planted faults
+too.
 
 The RTL was frozen at commit 8aaa61e and changed once since, for release
 1.1's gating, which release 1.2 folds in (doc/spec.rst, RTL freeze). The
@@ -282,7 +241,7 @@ flow. The sign-off verdict is only that of `signoff`.
 | `make release` | the release bars of both levels (`signoff run ... --release`) on the databases that `make signoff` built |
 | `make hold-classes-port`, `make hold-classes-top` | hold buffers by class on a level's final database |
 | `make shift-power-port`, `make shift-power-top` | the estimated power while the chains shift at 100 MHz, with the activity that it assumes |
-| `make check-port-views` | the partition's hand-off views against a release's digest (`PORT_VIEWS_DIGEST`, release 1.2's by default) |
+| `make check-port-views` | the partition's hand-off views against a release's digest (`PORT_VIEWS_DIGEST`, release 1.3's by default) |
 | `signoff run signoff/bf_top.toml` | the sign-off of the top; `signoff/bf_port.toml` for the partition, which must pass first |
 
 Builds go to `build/`. A stage runs again only when the content of one of
