@@ -171,8 +171,25 @@ SRAM's read clock at 54.6 ps (``u_bank_7/u_macro/rclk``). The core
 clock's skew across both levels rose to 97.1 ps at SS (clean run 9: 93.2
 ps), within its 100 ps limit by 2.9 ps: the spread is from an SRAM read
 clock at 379.4 ps to a deskew register of ``u_port_1`` at 476.5 ps, the
-banks standing 25 ps ahead by the tree stage's setting. This margin is
-thin and was not worked on in this run.
+banks standing 25 ps ahead by the tree stage's setting. In ``make
+check-clocks`` the core clock reaches the partitions' pins at 257.1 to
+266.8 ps (mid, SS), with u_port_0, 1, 4 and 5 the latest, where clean run
+9 had 255.1 to 258.3 ps; the partitions' own trees are the same in both
+runs, so the rise comes from the top's tree to the partition pins. The
+earliest SRAM clock moved from 370.9 to 379.4 ps, which took back part of
+it. The four nets from the last branch buffers to the partition pins
+(``core_clock_west_0_output`` to ``core_clock_east_1_output``, each
+driving two pins) have the same buffers at the same places in both runs,
+but their extracted resistance, summed over the SPEF segments of
+reports/final.spef, differs: in clean run 10 ``core_clock_west_1_output``
+reads 2,120.6 ohm in 30 segments against 1,161.2 ohm in 8 in clean run 9,
+and its pin slew at TT 51.6 against 40.4 ps; in clean run 9 it was
+``core_clock_west_0_output`` that read 1,904.9 ohm and 47.2 ps. The
+route of these nets has no non-default rule; their route guides span M1
+to M5 in both runs (M1 to M6 for one net in clean run 10), though
+flow/bf_top/timing.tcl gives clock nets M4 to M7, and their delay moves
+from run to run. Why the guides reach below M4 was not traced. This margin is thin and was not worked on in this
+run.
 
 Hold buffers
 ------------

@@ -63,7 +63,7 @@ empty one; its row says which stages it ran.
        hold margins by class, eco stage of hold and setup by flavour at
        both levels; partition outline 944 sites and the die 99,704 um2
    * - 1.3
-     - the records commit of clean run 10 (records on 15aac5b, with the
+     - 57dafa4 (records of clean run 10 on 15aac5b, with the
        pending row removed in d6b22e2)
      - clean run 10 (runs/clean_run_10.rst), 2 h 38 min for ``make
        signoff`` on clean run 9's build folder, whose content keys reran

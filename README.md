@@ -23,7 +23,7 @@ as their abstracts at the top and the power grid left out.
 
 ## Status
 
-Release 1.3 (the commit that adds clean run 10's records to
+Release 1.3 (commit 57dafa4, which adds clean run 10's records to
 15aac5b and d6b22e2) is signed off at both levels. Against release 1.2
 (commit b4d2771) it changes:
 
@@ -175,7 +175,10 @@ Open, and stated where they matter:
 - The core clock's skew across both levels is 97.1 ps at SS against its
   100 ps limit, 2.9 ps of margin (93.2 ps in clean run 9, 81.4 ps in
   release 1.2). Its ends are an SRAM read clock, 25 ps ahead by the top's
-  tree setting, and a deskew register in a partition (runs/clean_run_10.rst).
+  tree setting, and a deskew register in a partition. The nets from the
+  top's last branch buffers to the partition pins have no non-default
+  rule and their guides reach down to M1, and in this run one of them came out with
+  twice the resistance of the others (runs/clean_run_10.rst).
 - The top's hold buffers on partition outputs to registers are 79, over
   release 1.1's 60, against the aim that no class but the scan links rise
   above release 1.1's count; clean run 9's top had 22. Why this placement
@@ -210,10 +213,11 @@ Open, and stated where they matter:
 
 signoff/pending is empty.
 
-CI (`bash .ci/run`, on a clean clone with an empty home) passed in 25 min
-56 s on cfa05b2, beside clean run 9's partition flow at 13 threads; the
-commits after it change the top's tree and place stages, the pending list
-and records, which CI does not run. On the earlier machines it passed in
+CI (`bash .ci/run`, on a clean clone with an empty home) passed in 19 min
+58 s on 57dafa4, release 1.3, on a machine of 15 cores at 2.0 GHz with no
+other build running; the commit after it changes records alone. It
+passed in 25 min 56 s on cfa05b2 beside clean run 9's partition flow at
+13 threads. On the earlier machines it passed in
 10 min 57 s on d08c67b and in 11 min 34 s on 9dffdc3 when idle, within
 the 20 minutes that it is kept to, and in 38 min 4 s on 37ea83d beside
 both release bars of clean run 7. It runs the sign-off's planted faults
