@@ -371,10 +371,12 @@ Writing ``TRAIN.ARM`` while armed or trained starts training again from the
 beginning. With a spread that Integration allows, an arm that falls between
 the lanes' copies of one pattern gives a training error, and software arms
 again. Training reports a lane spread of ``DESKEW_DEPTH`` + 2 as an error. A
-wider spread, which Integration forbids (Alignment pattern), is reported
-only when the pattern period exceeds it by more than ``DESKEW_DEPTH`` + 1,
-and can otherwise be trained one period out. Commands sampled from the
-restart edge R up to the decision for block 1 all move block 1.
+wider spread, which Integration forbids (Alignment pattern), is reported at
+every arm when the pattern period exceeds it by more than
+``DESKEW_DEPTH`` + 1. Otherwise, depending on when the arm falls, it is
+reported or trained with some lanes a whole number of pattern periods out.
+Commands sampled from the restart edge R up to the decision for block 1 all
+move block 1.
 
 Resets
 ------

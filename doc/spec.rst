@@ -812,8 +812,9 @@ bypass, so its delays run from 0 to ``DESKEW_DEPTH`` + 1 cycles. The lane
 spread it corrects is ``DESKEW_DEPTH`` + 1 cycles, 31 x 888.9 ps = 27.6 ns
 at the chosen depth of 30, and training reports a spread of
 ``DESKEW_DEPTH`` + 2 as an error. A wider spread, which Integration forbids,
-is reported only when the pattern period exceeds it by more than
-``DESKEW_DEPTH`` + 1, and can otherwise be trained one period out.
+is reported at every arm when the pattern period exceeds it by more than
+``DESKEW_DEPTH`` + 1. Otherwise, depending on when the arm falls, it is
+reported or trained with some lanes a whole number of pattern periods out.
 
 Training pairs each lane with the first mark after arming. If arming falls
 between two copies of the pattern, a late lane can catch one copy while an
