@@ -17,10 +17,17 @@ read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
-# worst slew at the register clock pins of each leaf
+# worst slew at the clock pins of each leaf: the flops', the SRAMs' and the
+# partitions', since all_registers counts each of them; the flops' worst is
+# stated on its own too, as sign-off's clock slew limit binds them
 set leaves [dict create]
+set flop {}
 foreach pin [all_registers -clock_pins] {
   set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {[string match *_ASAP7_75t_* [get_property [get_cells -of_objects $pin] ref_name]]
+      && (![llength $flop] || $slew > [lindex $flop 0])} {
+    set flop [list $slew [get_full_name $pin]]
+  }
   set net [get_full_name [get_nets -of_objects $pin]]
   if {![dict exists $leaves $net] || $slew > [lindex [dict get $leaves $net] 0]} {
     dict set leaves $net [list $slew [get_full_name $pin]]
@@ -33,12 +40,16 @@ if {![dict size $leaves]} {
 set file [open $::env(OUTPUT) w]
 set ranked [lsort -real -decreasing -index 1 [lmap {net entry} $leaves {list $net [lindex $entry 0] [lindex $entry 1]}]]
 lassign [lindex $ranked 0] net slew pin
-puts $file [format "worst register clock pin slew at TT: %.1f ps at %s on %s, %d leaves" \
+puts $file [format "worst clock pin slew at TT (flops, SRAMs, partitions): %.1f ps at %s on %s, %d leaves" \
   $slew $pin $net [dict size $leaves]]
+if {![llength $flop]} {
+  error "no flop clock pins"
+}
+puts $file [format "worst flop clock pin slew at TT: %.1f ps at %s" {*}$flop]
 puts $file [format "%-60s %9s  %s" leaf "slew (ps)" "worst pin"]
 foreach entry $ranked {
   lassign $entry net slew pin
   puts $file [format "%-60s %9.1f  %s" $net $slew $pin]
 }
 close $file
-puts [format "worst register clock pin slew at TT: %.1f ps" [lindex $ranked 0 1]]
+puts [format "worst clock pin slew at TT: %.1f ps, of a flop %.1f ps" [lindex $ranked 0 1] [lindex $flop 0]]
