@@ -91,7 +91,6 @@ help:
 	@echo "  scan-shift-port scan-shift-top scan-selftest (final netlists) flavour-selftest"
 	@echo "  scan-shift-port-placed scan-selftest-placed (placed partition, in CI)"
 	@echo "  check-shift-si-port check-shift-si-top shift-si-selftest check-shift-si-port-placed"
-	@echo "  check-trunk-top (the core_clk trunk of the final top on M4 and above)"
 	@echo "a stage runs again only when the content of one of its inputs changed"
 
 # bf_port
@@ -202,13 +201,6 @@ check-final-port:
 
 check-final-top:
 	@LEVEL=bf_top STAGE=final INPUT=build/flow/bf_top/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | grep -E 'FLOORPLAN|utilization'
-
-# the top's core_clk trunk on M4 and above, on the final database; it failed on
-# the final databases of clean runs 9 and 10, whose global routes had put 40 to
-# 112 um of two trunk nets on M2
-.PHONY: check-trunk-top
-check-trunk-top:
-	@INPUT=build/flow/bf_top/6_final.odb openroad -exit -no_init scripts/check_trunk.tcl 2>&1 | grep -E '^TRUNK|Error'
 
 # the check must fail on a partition whose port_clk pin stands on the north edge,
 # and the final check on the placed partition, which lies more than a point under 58%

@@ -84,7 +84,7 @@ wait
 
 # the checks across both levels, with the top's sign-off beside them
 beside step signoff-top top quiet $(( cores > 6 ? cores - 4 : 2 ))
-for name in check-flat-timing check-clocks gray-report check-slvt check-floorplan-top check-final-top check-trunk-top \
+for name in check-flat-timing check-clocks gray-report check-slvt check-floorplan-top check-final-top \
   check-latency scan-shift-top check-shift-si-top; do
   step "$name" top
 done

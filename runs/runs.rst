@@ -372,3 +372,12 @@ the core.
      - 0
      - 32,216
      - 52.0%
+   * - `top trial 3 <top_trial_3.rst>`_, bf_top
+     - GDS, flow report; rejected (core_clk skew 101.6 ps)
+     - +19.9
+     - 0
+     - -3.1 (FF)
+     - 0
+     - 0
+     - 32,216
+     - 52.0%

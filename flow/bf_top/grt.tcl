@@ -99,7 +99,4 @@ stage_paths grt
 # congestion map
 gui::show "source flow/common/congestion.tcl; save_image -resolution 0.15 $::env(REPORT_DIR)/congestion.png" false
 
-# the trunk's guides, last, so that no reroute of this stage replaces them
-source flow/bf_top/trunk.tcl
-
 write_db $::env(OUTPUT)

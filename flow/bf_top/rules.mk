@@ -109,7 +109,7 @@ $(eval $(call stage_rules,bf_top,cts,$(TOP)/4_place.odb,$(TOP)/5_cts.odb,flow/bf
   flow/common/flavour.tcl flow/bf_top/hold.tcl))
 $(eval $(call stage_rules,bf_top,grt,$(TOP)/5_cts.odb,$(TOP)/5_1_grt.odb,flow/bf_top/grt.tcl, \
   $(TOP_TIMING) $(TOP_FIGURES) flow/common/hold.tcl flow/common/grt.tcl flow/common/congestion.tcl \
-  flow/common/scan.tcl flow/bf_top/hold.tcl flow/bf_top/trunk.tcl))
+  flow/common/scan.tcl flow/bf_top/hold.tcl))
 $(eval $(call stage_rules,bf_top,route,$(TOP)/5_1_grt.odb,$(TOP)/5_2_route.odb,flow/bf_top/route.tcl, \
   $(TOP_TIMING) flow/common/fill.tcl))
 
