@@ -135,6 +135,21 @@ move; flat timing, whose constraints treat the scan inputs as sign-off
 does, read +5.9 ps. The flat skew's ends were ``u_bank_8/u_macro/rclk``
 (376.5 ps) and a deskew register of ``u_port_0`` (478.1 ps).
 
+Where the west side loses its time
+----------------------------------
+
+On clean run 10's final top (final.spef at each corner, mid arrivals at
+SS), the two sides part at the first net after the centre buffer:
+``core_clock_centre/Y`` at 150.1 ps reaches ``core_clock_west_repeater_1/A``
+at 168.7 ps and ``core_clock_east_repeater_1/A`` at 162.6 ps, 6.1 ps apart,
+although both repeaters stand 56 um from the centre buffer (x 170.8 and
+283.0 um against 226.9 um). The repeaters then add 26.3 ps (west) and
+24.4 ps (east), and the nodes end at 266.5 to 268.6 ps west and 258.8 to
+262.6 ps east. The same net feeds the register tree's root
+``core_clock_registers``, which stands 9.3 um west of the centre buffer
+(x 217.6 um) and 53 um north of it. Whether that branch is the cause was
+not tested.
+
 Verdict
 -------
 

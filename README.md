@@ -175,10 +175,17 @@ Open, and stated where they matter:
 - The core clock's skew across both levels is 97.1 ps at SS against its
   100 ps limit, 2.9 ps of margin (93.2 ps in clean run 9, 81.4 ps in
   release 1.2). Its ends are an SRAM read clock, 25 ps ahead by the top's
-  tree setting, and a deskew register in a partition. The nets from the
-  top's last branch buffers to the partition pins have no non-default
-  rule and their guides reach down to M1, and in this run one of them came out with
-  twice the resistance of the others (runs/clean_run_10.rst).
+  tree setting, and a deskew register in a partition. The four west
+  partitions take the clock about 9 ps after the east ones, and the two
+  sides part at the net from the trunk's centre buffer, which reaches the
+  west repeater 6.1 ps after the east one at equal distance; the register
+  tree's root hangs on that net 9.3 um west of the buffer, which was not
+  tested as the cause. Two trunk nets of clean run 10 ran on M2, because
+  the global router keeps clock nets on their layers only in its first
+  pass and only where they drive no clock pin. Top trial 3 held the trunk
+  on M4 by its guides: the partitions took the clock 1 to 6 ps later, the
+  west ones still about 9 ps late, and the skew rose to 101.6 ps, so the
+  change was reverted (runs/top_trial_3.rst).
 - The top's hold buffers on partition outputs to registers are 79, over
   release 1.1's 60, against the aim that no class but the scan links rise
   above release 1.1's count; clean run 9's top had 22. Why this placement
@@ -215,7 +222,14 @@ signoff/pending is empty.
 
 CI (`bash .ci/run`, on a clean clone with an empty home) passed in 19 min
 58 s on 57dafa4, release 1.3, on a machine of 15 cores at 2.0 GHz with no
-other build running; the commit after it changes records alone. It
+other build running, and in 20 min 21 s on a53eb22, which changes two
+sentences of the specification and the interface. The commits after
+release 1.3 change documents, records and the top's clock slew report
+(its headline now names flops, SRAMs and partition pins together, and a
+second line gives the worst flop), and add and revert top trial 3's
+trunk guides. Of the files that `make signoff` reads, only
+flow/bf_top/clock_slew.tcl differs from 57dafa4, and it reads the final
+top without changing it. It
 passed in 25 min 56 s on cfa05b2 beside clean run 9's partition flow at
 13 threads. On the earlier machines it passed in
 10 min 57 s on d08c67b and in 11 min 34 s on 9dffdc3 when idle, within
