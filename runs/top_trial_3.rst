@@ -120,8 +120,7 @@ read at each corner):
 
 The comb took 4.6 ps off the wire from ``core_clock_west_1`` to its
 partition, but the spine, whose routes were on M4 in both runs, came out
-3.3 ps slower, the node's own delay rose by 1.9 ps with the heavier M4
-load, and every partition pin took the clock 1 to 6 ps later than in
+3.3 ps slower, the node's own delay rose by 1.9 ps, and every partition pin took the clock 1 to 6 ps later than in
 clean run 10, while the top's registers took it about 3 ps earlier. The
 west partitions still took it about 9 ps after the east ones, as in clean
 run 10, where the west partitions on the node without M2 (276.9 and
@@ -131,8 +130,8 @@ west partitions' lateness, and the global-route estimate had made it much
 slower than the extracted wire is. The flow report's hold miss of -3.1
 ps at FF is the scan input ``scan_core_in[0]`` into ``u_port_0``, whose
 pin took the clock 4.8 ps later at FF while the input's reference did not
-move; flat timing, whose constraints treat the scan inputs as sign-off
-does, read +5.9 ps. The flat skew's ends were ``u_bank_8/u_macro/rclk``
+move; flat timing read +5.9 ps of hold at FF, and the two were not
+compared path by path. The flat skew's ends were ``u_bank_8/u_macro/rclk``
 (376.5 ps) and a deskew register of ``u_port_0`` (478.1 ps).
 
 Where the west side loses its time
