@@ -222,8 +222,10 @@ signoff/pending is empty.
 
 CI (`bash .ci/run`, on a clean clone with an empty home) passed in 19 min
 58 s on 57dafa4, release 1.3, on a machine of 15 cores at 2.0 GHz with no
-other build running, and in 20 min 21 s on a53eb22, which changes two
-sentences of the specification and the interface. The commits after
+other build running, in 20 min 21 s on a53eb22, which changes two
+sentences of the specification and the interface, and in 23 min 33 s on
+07fc087, with no other build running, over the 20 minutes that it is kept
+to; the cause of the longer run was not traced. The commits after
 release 1.3 change documents, records and the top's clock slew report
 (its headline now names flops, SRAMs and partition pins together, and a
 second line gives the worst flop), and add and revert top trial 3's
