@@ -146,8 +146,10 @@ although both repeaters stand 56 um from the centre buffer (x 170.8 and
 24.4 ps (east), and the nodes end at 266.5 to 268.6 ps west and 258.8 to
 262.6 ps east. The same net feeds the register tree's root
 ``core_clock_registers``, which stands 9.3 um west of the centre buffer
-(x 217.6 um) and 53 um north of it. Whether that branch is the cause was
-not tested.
+(x 217.6 um) and 53 um north of it, in the tree stage's output already,
+although flow/bf_top/cts.tcl creates it 2 um above the centre buffer at
+the die's centre; which command of the tree stage moved it was not traced.
+Whether that branch is the cause was not tested.
 
 Verdict
 -------

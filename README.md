@@ -179,8 +179,9 @@ Open, and stated where they matter:
   partitions take the clock about 9 ps after the east ones, and the two
   sides part at the net from the trunk's centre buffer, which reaches the
   west repeater 6.1 ps after the east one at equal distance; the register
-  tree's root hangs on that net 9.3 um west of the buffer, which was not
-  tested as the cause. Two trunk nets of clean run 10 ran on M2, because
+  tree's root hangs on that net 9.3 um west and 53 um north of the buffer,
+  where the tree stage moved it from the spot that flow/bf_top/cts.tcl
+  gives it; neither the move nor the branch as the cause was traced. Two trunk nets of clean run 10 ran on M2, because
   the global router keeps clock nets on their layers only in its first
   pass and only where they drive no clock pin. Top trial 3 held the trunk
   on M4 by its guides: the partitions took the clock 1 to 6 ps later, the
