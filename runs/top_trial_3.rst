@@ -148,8 +148,12 @@ although both repeaters stand 56 um from the centre buffer (x 170.8 and
 ``core_clock_registers``, which stands 9.3 um west of the centre buffer
 (x 217.6 um) and 53 um north of it, in the tree stage's output already,
 although flow/bf_top/cts.tcl creates it 2 um above the centre buffer at
-the die's centre; which command of the tree stage moved it was not traced.
-Whether that branch is the cause was not tested.
+the die's centre. A replay of the tree stage up to the tree builder, at
+8 threads on clean run 10's 4_place.odb, read the buffer at (226.8, 111.9)
+um before ``clock_tree_synthesis`` and at (217.6, 163.5) um after it: the
+tree builder moves the driver of the net that it is given as a root.
+Whether that branch is the cause of the west side's lateness was not
+tested, nor was a root buffer that the tree builder cannot move.
 
 Verdict
 -------

@@ -180,8 +180,8 @@ Open, and stated where they matter:
   sides part at the net from the trunk's centre buffer, which reaches the
   west repeater 6.1 ps after the east one at equal distance; the register
   tree's root hangs on that net 9.3 um west and 53 um north of the buffer,
-  where the tree stage moved it from the spot that flow/bf_top/cts.tcl
-  gives it; neither the move nor the branch as the cause was traced. Two trunk nets of clean run 10 ran on M2, because
+  where the tree builder moves it from the spot that flow/bf_top/cts.tcl
+  gives it; whether that branch is the cause was not tested. Two trunk nets of clean run 10 ran on M2, because
   the global router keeps clock nets on their layers only in its first
   pass and only where they drive no clock pin. Top trial 3 held the trunk
   on M4 by its guides: the partitions took the clock 1 to 6 ps later, the
