@@ -381,3 +381,12 @@ the core.
      - 0
      - 32,216
      - 52.0%
+   * - `top trial 4 <top_trial_4.rst>`_, bf_top
+     - GDS, flow report; not judged (core_clk skew 92.4 ps, flow report)
+     - +21.7
+     - 0
+     - -0.4 (FF)
+     - 0
+     - 0
+     - 32,234
+     - 52.0%

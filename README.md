@@ -181,7 +181,10 @@ Open, and stated where they matter:
   west repeater 6.1 ps after the east one at equal distance; the register
   tree's root hangs on that net 9.3 um west and 53 um north of the buffer,
   where the tree builder moves it from the spot that flow/bf_top/cts.tcl
-  gives it; whether that branch is the cause was not tested. Two trunk nets of clean run 10 ran on M2, because
+  gives it. Top trial 4 held the root in place for the tree builder: the
+  flow report's skew fell from 96.5 to 92.4 ps at SS, but neither the
+  project's checks nor sign-off ran on it, and the change is not on main
+  (runs/top_trial_4.rst). Two trunk nets of clean run 10 ran on M2, because
   the global router keeps clock nets on their layers only in its first
   pass and only where they drive no clock pin. Top trial 3 held the trunk
   on M4 by its guides: the partitions took the clock 1 to 6 ps later, the
