@@ -382,7 +382,7 @@ the core.
      - 32,216
      - 52.0%
    * - `top trial 4 <top_trial_4.rst>`_, bf_top
-     - GDS, flow report; not judged (core_clk skew 92.4 ps, flow report)
+     - GDS, flow report; not signed off (core_clk skew 91.7 ps, check-clocks)
      - +21.7
      - 0
      - -0.4 (FF)

@@ -60,16 +60,17 @@ The flow report's hold miss is the scan input ``scan_core_in[3]`` into
 The root buffer held its place: the partitions' latest registers came 7.7
 ps earlier and the SRAMs 3.6 ps earlier at SS, and the flow report's skew
 fell by 4.1 ps at SS and 2.0 ps at FF, with 15 more hold buffers, 14 of
-them on partition outputs. ``make check-clocks`` (flat) was still running
-when this record was written, so the figures here are the flow report's
-only; in clean run 10 and top trial 3 the flow report's skew at SS came
-within 0.6 ps of check-clocks'.
+them on partition outputs. ``make check-clocks`` (flat, in the trial's
+clone) passed: insertion 504.0 ps, skew 91.7 ps at SS and 81.9 ps at FF,
+from ``u_bank_8/u_macro/rclk`` (375.8 ps) to a deskew register of
+``u_port_0`` (467.5 ps), against 514.2 ps and 97.1 / 84.5 ps in clean run
+10.
 
 Verdict
 -------
 
-Promising but not judged: no flat timing, no check-clocks result and no
-sign-off ran on this trial, and the flow report shows a hold miss of -0.4
+Promising but not judged: neither flat timing nor sign-off ran on this
+trial, and the flow report shows a hold miss of -0.4
 ps on a scan input. The change stays off main; it is a candidate for the
 next release, to be built and signed off in full. The trial's databases
 were not kept in the repository.

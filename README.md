@@ -182,8 +182,8 @@ Open, and stated where they matter:
   tree's root hangs on that net 9.3 um west and 53 um north of the buffer,
   where the tree builder moves it from the spot that flow/bf_top/cts.tcl
   gives it. Top trial 4 held the root in place for the tree builder: the
-  flow report's skew fell from 96.5 to 92.4 ps at SS, but neither the
-  project's checks nor sign-off ran on it, and the change is not on main
+  skew fell to 91.7 ps at SS (`make check-clocks`), but neither flat timing
+  nor sign-off ran on it, and the change is not on main
   (runs/top_trial_4.rst). Two trunk nets of clean run 10 ran on M2, because
   the global router keeps clock nets on their layers only in its first
   pass and only where they drive no clock pin. Top trial 3 held the trunk
