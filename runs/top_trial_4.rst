@@ -16,7 +16,7 @@ down?
 The change
 ----------
 
-On a branch off ad43dbc, not on main: flow/bf_top/cts.tcl sets the root
+On a branch off ad43dbc, kept out of the flow: flow/bf_top/cts.tcl sets the root
 buffer FIRM for ``clock_tree_synthesis`` and PLACED again after it, so
 that the later legalization still places it. A replay of the tree stage up
 to the tree builder showed the FIRM buffer kept at (226.8, 111.9) um. The
@@ -71,6 +71,6 @@ Verdict
 
 Promising but not judged: neither flat timing nor sign-off ran on this
 trial, and the flow report shows a hold miss of -0.4
-ps on a scan input. The change stays off main; it is a candidate for the
+ps on a scan input. The flow does not carry the change; it is a candidate for the
 next release, to be built and signed off in full. The trial's databases
 were not kept in the repository.

@@ -183,7 +183,7 @@ Open, and stated where they matter:
   where the tree builder moves it from the spot that flow/bf_top/cts.tcl
   gives it. Top trial 4 held the root in place for the tree builder: the
   skew fell to 91.7 ps at SS (`make check-clocks`), but neither flat timing
-  nor sign-off ran on it, and the change is not on main
+  nor sign-off ran on it, and the flow does not carry the change
   (runs/top_trial_4.rst). Two trunk nets of clean run 10 ran on M2, because
   the global router keeps clock nets on their layers only in its first
   pass and only where they drive no clock pin. Top trial 3 held the trunk
